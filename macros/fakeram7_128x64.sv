@@ -1,0 +1,55 @@
+// ============================================================================
+// fakeram7_128x64.sv
+// Behavioural model of the 128 x 64 SRAM macro
+// ============================================================================
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] storage [128];
+
+  logic read_enable;
+  logic write_certain;
+  logic write_possible;
+
+  assign read_enable    = (ce_in === 1'b1) && (we_in === 1'b0);
+  assign write_certain  = (ce_in === 1'b1) && (we_in === 1'b1);
+  assign write_possible = (ce_in !== 1'b0) && (we_in !== 1'b0);
+
+  // Read port
+  // The Liberty view gives rd_out one unconditional arc from the rising clock
+  // and says nothing of its value after a write or an idle edge. The model
+  // drives X after both, so that read data is good only in the cycle after a
+  // read edge.
+  always @(posedge clk) begin
+    if (read_enable) begin
+      rd_out <= storage[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+  // Write port
+  // A write replaces the row. An unknown enable or address spoils what it
+  // might have written.
+  always @(posedge clk) begin
+    if (write_possible) begin
+      if (^addr_in === 1'bx) begin
+        for (int row = 0; row < 128; row++) begin
+          storage[row] <= 'x;
+        end
+      end else if (write_certain) begin
+        storage[addr_in] <= wd_in;
+      end else begin
+        storage[addr_in] <= 'x;
+      end
+    end
+  end
+
+endmodule
