@@ -1,0 +1,634 @@
+.. =====================================================================
+.. spec.rst: design specification of the tag cache
+.. =====================================================================
+
+.. |depth| replace:: 16
+.. |depth_status| replace:: planned, to be fixed by the first synthesis
+
+===========================
+Tag Cache Specification
+===========================
+
+1. Design
+=========
+
+The tag cache (top module ``tagcache``) keeps 1,024 recently used 64-byte tag
+blocks of one HBM3 channel on chip and answers the channel cache controller's
+tag lookups and tag updates from them. The chip carries 32 instances, one per
+channel. The block is flat, built in ASAP7 with 20 SRAM macros and about
+50,000 cells, and closed at 960 MHz (revision ``tagcache``). A timing ECO on
+the routed database raises it to 1.0 GHz (revision ``tagcache_1g``).
+
+The on-chip store is organised as four banks. Each bank holds 256 tag blocks
+as a two-way set-associative array of 128 bank sets. A block's index picks
+its bank and bank set, and its block tag is compared with the two ways of
+that bank set. The block data is cut into four 128-bit quarters, each held
+by one slice, so every bank is four 256x128 data SRAMs (one per slice) and
+one 128x64 block-tag SRAM.
+
+Lookups that find their block on chip answer in 5 cycles. A block that is
+not on chip is fetched together with its neighbour (the other block of its
+pair) through the read tracker, and the requests that need it wait in the
+replay queue until the fill is written. Updates modify the on-chip block and
+queue its index in the coalescer, which writes the block back to DRAM later,
+so that repeated updates cost one 512-bit DRAM write.
+
+Everything visible at the ports and registers is defined in the Tag Cache
+Interface specification. This document gives the structure behind it.
+
+1.1 Sizing parameter
+--------------------
+
+The design has one sizing parameter, given in the following table.
+
+=================  =========  ==========  ====================================
+Parameter          Value      Range       Status
+=================  =========  ==========  ====================================
+``TRACKER_DEPTH``  |depth|    12 to 24    |depth_status|
+=================  =========  ==========  ====================================
+
+The tracker depth sets the number of fetches in flight and moves the area
+more than any other choice (section 10.4).
+
+2. Formats
+==========
+
+The request address, the tag block and its 16-bit entries, and the
+block-tag row are defined in the Tag Cache Interface specification, section
+3. The placement of a block on chip follows from the index *i* =
+``req_addr[27:9]`` as given in the following table.
+
+============================  ============================================
+Item                          Value
+============================  ============================================
+Bank *b*                      *i*\ [1:0]
+Bank set *k*                  *i*\ [8:2], row of the block-tag SRAM of *b*
+Block tag                     *i*\ [18:9], 10 bits
+Pair                          *i*\ [18:1], banks *b* and *b*\ ^1, same *k*
+Way *w*                       0 or 1, chosen at the fill
+Data row                      {*k*, *w*} in the data SRAM of bank *b*
+Slice *q* of set *s*          *s*\ [2:1]
+Half of the data row          *s*\ [0] (bits [64·\ *s*\ [0] +: 64])
+Quarter held by slice *q*     block bits [128\ *q* +: 128], sets 2\ *q*
+                              and 2\ *q*\ +1
+============================  ============================================
+
+A lookup thus reads one 128-bit row of one data SRAM, (slice *s*\ [2:1],
+bank *b*), and uses one 64-bit half of it. A fill writes the same row
+address in the four data SRAMs of bank *b*, one per slice.
+
+3. Units
+========
+
+The RTL is divided into the units of the following table, one module per
+file. Every SRAM, clock gate and synchronizer is reached through its
+wrapper.
+
+=====================  ========================================================
+Unit                   Function
+=====================  ========================================================
+``tc_frontend``        Request register, decode, range and opcode checks,
+                       ``req_ready`` register and its reservations, slot
+                       arbitration between requests, replays, fills and drains
+``tc_lookup``          Pipeline control S1 to S4, block-tag SRAMs and compare,
+                       way select, response mux and response register
+``tc_slice`` (x4)      Four data SRAMs of one quarter, bank mux, half select,
+                       four-way compare, victim select, update modify and
+                       parity, write queue with forwarding, fill and drain
+                       data of its quarter
+``tc_tracker``         ``TRACKER_DEPTH`` entries with pair index, per-half
+                       absent, wanted and arrived flags, copies of the two
+                       block-tag rows, 2 x 512-bit pair buffer (bit-sliced by
+                       quarter), match, allocation, fetch link, fill link
+``tc_replay``          32-entry replay queue linked per tracker entry and
+                       half, reissued in arrival order
+``tc_coalescer``       16-entry drain queue of indices with dedupe, drain timer,
+                       watermark, flush, drain register, drain link
+``tc_init``            Block-tag clear, 128 rows in all four banks at once
+``tc_csr``             APB3 slave, handshake crossing and register file
+``tc_cdc_handshake``   Request and acknowledge crossing between ``pclk`` and
+                       ``clk``
+``tc_sync``            Two-flop synchronizer
+``tc_sram_256x128``    Wrapper of ``fakeram_256x128``
+``tc_sram_128x64``     Wrapper of ``fakeram7_128x64``
+``tc_clock_gate``      Wrapper of ``ICGx1_ASAP7_75t_R``
+=====================  ========================================================
+
+The macro instances have fixed names so that the floorplan finds them by
+query. The data SRAMs are ``u_slice_<q>/u_data_<b>/u_ram`` (slice *q* and
+bank *b*, 0 to 3) and the block-tag SRAMs ``u_lookup/u_btag_<b>/u_ram``.
+
+4. Pipeline
+===========
+
+4.1 Request stages
+------------------
+
+A request taken at edge *n* passes the stages of the following table. Cycle
+*k* is the cycle that ends at edge *n*\ +\ *k*, and an SRAM read issued in
+cycle *k* returns its data in cycle *k*\ +1.
+
+=====  =====  ====================================================================
+Cycle  Stage  Work
+=====  =====  ====================================================================
+0      A      ``req_valid`` and ``req_ready`` high, request register loaded
+1      S1     Block-tag reads of banks *b* and *b*\ ^1 at row *k* issued, range
+              and opcode checks
+2      S2     Block-tag compare in bank *b*, neighbour presence in *b*\ ^1,
+              tracker match and allocation, coalescer enqueue of an update,
+              data row {*k*, *w*} issued to SRAM (*s*\ [2:1], *b*)
+3      S3     Data read with forwarding, half select, four-way compare, victim
+              select, slice result register
+4      S4     Slice result mux, response register. An update builds its new row
+              and enters the write queue of its slice
+5             ``rsp_valid`` high
+=====  =====  ====================================================================
+
+The pipeline never stalls after acceptance, so the on-chip latency is fixed
+at 5 cycles. The requirement allows 6, and the spare cycle is kept for
+splitting S3 if placed timing needs it (section 10.3). Every slot decision
+is made before acceptance, through ``req_ready``.
+
+4.2 Decision in S2
+------------------
+
+S2 takes the first of the following outcomes that applies:
+
+#. Range or opcode error. The request goes on to an error response and
+   touches nothing.
+#. Tracker match. The pair matches a busy entry, and the request's half was
+   absent when the entry was allocated. The request is placed in the replay
+   queue on that entry and half. It takes no data read and no response slot.
+#. Block-tag parity failure in bank *b*. Error 3 response.
+#. Block-tag hit. The data row is read, and an update enqueues its block in
+   the coalescer unless it is there.
+#. Miss. A tracker entry is allocated, recording which halves were absent
+   in the reads of banks *b* and *b*\ ^1 and copies of both rows, and the
+   request is placed in the replay queue on it.
+
+The absent flags decide which halves are installed at the fill. A half that
+was present is dropped on return, because the copy on chip can be newer
+than the DRAM's.
+
+4.3 Replays
+-----------
+
+A replayed request enters the pipeline in a cycle in which ``req_ready`` was
+held low for it and runs through S1 to S4 like a new request, with the same
+response timing. Replays of a half start once the half is installed, in
+arrival order, without waiting for the other half. A replayed request never
+matches its own entry. Waiters on a half that is dropped are replayed after
+both fills of the entry have been taken, and then miss and allocate a new
+entry.
+
+4.4 Fills
+---------
+
+A fill is taken into the pair buffer of its entry at its edge, and its
+credit is returned within two cycles. An installed half is written in two
+steps. The block-tag row of bank *b* is written in a cycle in which no
+request in S1 reads that SRAM. The four data rows are written in the next
+cycle, in which no request in S2 reads those SRAMs, because the request that
+took the S1 cycle skipped bank *b*. A request therefore sees either the old
+tags and rows or the new ones.
+
+The way is chosen from the entry's copy of the row, without an SRAM read.
+Only fills and the block-tag clear write block-tag rows, so every fill
+updates the copies held by the other busy entries of the same bank set and
+bank pair, including an entry allocated in the same cycle. The choice
+follows the Tag Cache Interface specification, section 5.6.
+
+4.5 Updates and drains
+----------------------
+
+An update computes its new row in S4 from the slice result register: the
+written way, the aged ways and their parity bits, merged with the other half
+of the row. The row then waits in the write queue of its slice until its
+SRAM is free (section 6.3).
+
+A drain reads the four rows of its block (bank *b*, row {*k*, *w*}, all four
+slices) in one cycle into the drain register and sends them on
+``drain_valid`` when a drain credit is held. It reads only when no update to
+the block is between S2 and its row write.
+
+5. Ordering rules
+=================
+
+The rules of this section hold for every interleaving. Together they give
+the per-block acceptance order seen at the ports.
+
+#. A miss with no matching entry allocates a tracker entry in S2, and the
+   next request's S2 sees it. The entry records which halves of the pair
+   were absent in the S1 reads of banks *b* and *b*\ ^1. A returned half that
+   was present then is dropped.
+#. A request whose block matches a tracker entry waits in the replay queue.
+   Each half of the entry stays matchable until it is installed or dropped
+   and the last request waiting on it has left S2 after reentry. A new
+   request that matches in that window joins the half's list. No later
+   request to the block can then pass an earlier one, and no request that
+   read the old block tags allocates a second entry.
+#. An update to a pending block waits with the lookups and is applied in
+   order right after the fill is written, before the block can be read by a
+   later request or drained. This is the merge on return.
+#. An update enqueues its block in the coalescer when it hits in S2, before
+   its write. A drain reads a block only when no update to that block is
+   between S2 and its row write. An update that follows the drain read
+   enqueues the block again.
+#. A fill never evicts a block that is in the coalescer queue, has an update
+   in flight, sits in the drain register before ``drain_valid`` has left with
+   a credit, or whose waiters are still being replayed. A filled half stays
+   unevictable until every request that waited on it has left S2 after
+   reentry. If both ways are held, a demanded half waits in the pair buffer
+   and asks for an immediate drain of the queued blocks of its bank set,
+   regardless of the drain timer, the watermark and the queue position. A
+   neighbour half that no request waits for is then dropped. A fetch whose
+   pair matches the drain register waits until that drain has left.
+#. A drain or a held fill that has waited 16 cycles on rule 4 or 5 holds
+   ``req_ready`` low until the updates in flight have written and the drain
+   and the fill are done, so that a stream of updates cannot starve them.
+   Replays go on during the hold, because the held fill can depend on them.
+
+6. Memories
+===========
+
+6.1 SRAM use
+------------
+
+The design uses the macros of the following table. The kit's Liberty for
+both is typical only, so sign-off derates them by 10% and every figure that
+rests on them is an estimate.
+
+===================  =====  ==============  ========================  ==============
+Macro                Count  Size (um)       Clock to Q, setup, hold   Use
+                                            (ns, typical)
+===================  =====  ==============  ========================  ==============
+``fakeram_256x128``  16     16.72 x 84.0    0.218, 0.050, 0.050       Block data
+``fakeram7_128x64``  4      16.72 x 21.6    0.218, 0.050, 0.050       Block tags
+===================  =====  ==============  ========================  ==============
+
+Every macro has one port. ``ce_in`` must be high for a read or a write, and
+a write replaces the row. Read data is valid only in the cycle after the
+read edge and is captured there. The kit's model of ``fakeram7_128x64`` is
+an empty stub, so the project has its own models of both macros.
+
+6.2 Port priority
+-----------------
+
+Each SRAM serves one access per cycle, in the order of the following table.
+The SRAMs that a request reads are known from its address one cycle ahead,
+so the lower priorities are granted a cycle in advance.
+
+========  =====================================  =====================================
+Priority  Block-tag SRAM                         Data SRAM
+========  =====================================  =====================================
+1         Request in S1 (banks *b*, *b*\ ^1)     Request in S2 (slice, bank)
+2         Fill tag write                         Fill row write (cycle after its tags)
+3         Block-tag clear                        Write queue, oldest row first
+4                                                Drain read (all four slices at once)
+========  =====================================  =====================================
+
+6.3 Write queue
+---------------
+
+Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
+holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
+A row is written, oldest first among those whose SRAM is free, in a cycle
+in which the SRAM is neither read by S2 nor written by a fill. A read of a
+row that an older update will write takes the newest data from the S4
+bypass or from the queue, so that back-to-back updates to one set see each
+other.
+
+``req_ready`` reserves a queue row in the addressed slice for every update
+from its acceptance until its SRAM write. Because ``req_ready`` is a
+register, it also counts the request it may still admit, which can be an
+update to any slice. With 8 rows, seven updates in a row to one slice are
+taken without a stall while their SRAMs are free, because each holds its
+row for 6 cycles (acceptance to the write in cycle 5).
+
+6.4 Fill and drain scheduling
+-----------------------------
+
+Fills and drains use SRAM cycles that no request uses. With requests spread
+over the banks, each block-tag SRAM is free half the time and each data SRAM
+15 cycles in 16, so they wait a few cycles at most. A fill or drain that has
+waited 16 cycles for its SRAMs takes a one-cycle bubble: ``req_ready`` is
+low and no replay is issued in that cycle, so no request is in S1 in the
+next cycle and none is in S2 in the one after. The tag SRAMs are then free
+for the fill's tag write, and the data SRAMs for its row write or a drain
+read, in consecutive cycles.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+The design has the two clocks of the following table. Both are asynchronous
+to each other and cross only in ``tc_csr``.
+
+=========  ================  ===============  =========================
+Clock      ``func``          ``tagcache_1g``  ``shift``
+=========  ================  ===============  =========================
+``clk``    1.0416 ns         1.000 ns         10 ns
+``pclk``   10 ns             10 ns            10 ns
+=========  ================  ===============  =========================
+
+The setup uncertainty is 30 ps and the hold uncertainty 8 ps in every mode.
+Port budgets count from the mean clock arrival. Front-end ports get 40% of
+the period, DRAM-side ports 45%, APB ports 50% of ``pclk``, and every port
+40% of the shift clock in ``shift``.
+
+7.2 Resets
+----------
+
+ASAP7 has no scan flop with an asynchronous reset, so every flop resets
+synchronously. The top synchronizes ``rst_n`` into ``clk`` with
+``tc_sync`` and owns every reset synchronizer of the core. ``tc_csr`` makes
+its own copies: ``presetn`` into ``pclk``, ``presetn`` into ``clk`` for the
+core side of the crossing, and ``rst_n`` into ``pclk`` for the ``pclk``
+side, so that the APB side can answer at once while the core is in reset.
+Datapath flops that need no reset (pair buffers, write queue data, pipeline
+data) have none.
+
+The behaviour of each reset alone and of both together, and the minimum
+length of 40 ns, are given in the Tag Cache Interface specification, section
+7. The length covers three edges of the slower clock, which is what the
+synchronizer of the other domain needs to assert.
+
+7.3 Crossing
+------------
+
+An APB access is passed to the core as a toggle that crosses through a
+two-flop synchronizer, and the core answers with a toggle back through
+another. Address, write data and read data are held stable in registers
+while their toggle crosses, so they need no synchronizer. The access costs
+about two synchronizer delays of ``pclk`` and one of ``clk``.
+
+7.4 Clock gating
+----------------
+
+Wide registers that load rarely (pair buffers, drain register, write queue
+rows, replay queue entries) are clocked through ``tc_clock_gate``. Each gate
+takes ``scan_en`` on its test enable, so every flop shifts in ``shift``.
+
+8. Test
+=======
+
+Every flop is on one of 16 scan chains, 15 on ``clk`` (chains 0 to 14) and
+one on ``pclk`` (chain 15), using ``scan_in[q]`` and ``scan_out[q]``. The
+RTL declares the scan ports and ties ``scan_out`` low. After the floorplan
+the flops are swapped to ``SDFHx1_ASAP7_75t_R`` and the chains are stitched
+by location after the first global placement. The two stages of a
+synchronizer stay next to each other in one chain, and no chain ends on a
+synchronizer's first stage. The 15 ``clk`` chains are balanced within one
+flop of each other. The SRAMs are not wrapped for test.
+
+9. Floorplan and power grid
+===========================
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of 2.2:1, the long side on the north and south
+edges, sized for 52% utilization (cells and macros over the core area). It
+is derived in the following table, first from the planned cell area and
+then with the scan flops and the 8-row write queues added.
+
+=========================================  ================  ================
+Item                                       Planned           With scan flops
+=========================================  ================  ================
+Data SRAMs, 16 x 16.72 x 84.0 um           22,472 um2        22,472 um2
+Block-tag SRAMs, 4 x 16.72 x 21.6 um       1,445 um2         1,445 um2
+Cells                                      13,000 um2        15,800 um2
+Core area at 52%                           71,000 um2        76,300 um2
+Width, sqrt(2.2 x area)                    395 um            410 um
+Height, width / 2.2                        180 um            186 um
+=========================================  ================  ================
+
+The scan flop (0.365 um2) is 0.073 um2 larger than the plain flop, which
+adds about 1,800 um2 for 24,800 flops, and the 8-row write queues add 2,208
+flops. These figures are estimates. The first synthesis, with the scan
+flops counted, replaces them, and the outline is frozen at RTL freeze.
+
+9.2 Bands
+---------
+
+The core is divided into three horizontal bands, listed from north to
+south in the following table.
+
+========  ========  ==============================================================
+Band      Height    Contents
+========  ========  ==============================================================
+North     40 um     Front-end pins and the pipeline at the middle, the four
+                    block-tag SRAMs beside them, replay queue and coalescer,
+                    CSR and crossing at the west end
+Middle    84 um     The 16 data SRAMs in one row, four slices of four
+South     50 um     Per slice its compare and modify logic, its write queue,
+                    its quarter of the pair buffers and the drain register,
+                    over its 256 fill and drain pins. Tracker control and
+                    credit logic at the middle
+========  ========  ==============================================================
+
+The bands add up to 174 um. The rest of the height is halo between the
+macro row and the bands.
+
+9.3 Macro row
+-------------
+
+The data SRAMs are placed in slice order from west to east, and bank order
+within a slice, so that each slice sits above its own fill and drain pins.
+Within a slice the four macros form two pairs. Each pair is placed as
+[MY][channel][R0]: the west macro is mirrored so that both face a shared
+pin channel of 12 um, and the pairs meet back to back. The row measures
+16 x 16.72 + 8 x 12 = 363.5 um and is centred. The macro pins are on M4 at
+the channel edge, address and control at the north end and read data at the
+south end, so that addresses come from the north band and read data goes to
+the south band.
+
+The whole row, channels and end gaps included, is a hard placement
+blockage, because rows less than 14 um wide beside a macro get no tap
+cells. The channels carry routing only. Every SRAM input is driven from a
+band. The SRAM clock pins are tapped about 60 ps ahead of the register
+tree, which eases hold into the SRAMs and setup out of them.
+
+9.4 Pins
+--------
+
+The ports are placed on the edges of the following table.
+
+=======  =====  =======================================================
+Edge     Pins   Ports
+=======  =====  =======================================================
+North    97     ``req_*``, ``rsp_*``, ``clk`` and ``rst_n`` at the middle
+South    1,079  ``fetch_*``, ``fill_*``, ``drain_*``, ``dram_link_up``
+West     116    APB3 and ``scan_*``
+East     0
+=======  =====  =======================================================
+
+The 512-bit fill and drain buses are split by quarter, and the 128 fill and
+128 drain bits of slice *q* are placed under slice *q*, so that no data bit
+runs along the outline.
+
+9.5 Routing layers
+------------------
+
+Signals route on M1 to M7. A third of the M7 tracks is reserved for the
+top's mesh links crossing the HBM column, as vertical blockage stripes of
+6.4 um (100 tracks) every 19.2 um (300 tracks), placed symmetrically about
+the centre of the outline. M8 and M9 carry only the power grid.
+
+9.6 Power grid
+--------------
+
+The grid is built of the layers of the following table. The straps of
+``VDD`` and ``VSS`` alternate.
+
+=====  ==========  ==========  ======================  ============================
+Layer  Direction   Width (um)  Pitch per net (um)      Role
+=====  ==========  ==========  ======================  ============================
+M1/M2  horizontal  0.018       row (0.27)              Cell rails
+M5     vertical    0.12        5.76                    Rails and macro M4 pins
+M8     horizontal  1.6         10.8                    Grid
+M9     vertical    1.6         19.2                    Grid and supply pins
+=====  ==========  ==========  ======================  ============================
+
+The M9 straps are the block's supply pins, so the supply is taken to be
+present along their whole length. Via stacks from M5 to M8 stand outside the
+reserved M7 stripes.
+
+The budget is 3% of the typical 0.7 V supply per rail, which is 21 mV. The
+macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
+54 mW in all, and the logic is estimated at 40 mW. The same figures serve
+both revisions because the grid is frozen for the ECO. The 94 mW draw
+134 mA. The highest density is over a data SRAM, 4.3 mA on 1,404 um2, or
+3.05 uA/um2. A strap segment of length *L* between feed points, fed from
+both ends and loaded evenly with *j* per um, drops *j r L*\ :sup:`2`/8,
+where *r* is its resistance per um. With the kit's layer resistances the
+drops in the worst spot are those of the following table.
+
+===========================================  ==================  =========
+Part                                         Current             Drop (mV)
+===========================================  ==================  =========
+Rails between M5 straps, 5.76 um             0.5 uA/um           0.1
+Via stack M2 to M5                           3 uA                0.1
+M5 between M8 straps, 10.8 um                18 uA/um            1.0
+Via stack M5 to M8, 2 cuts, 2/3 present      190 uA              4.0
+M8 between M9 straps, 19.2 um                33 uA/um            0.3
+Via M8 to M9, 16 cuts                        630 uA              0.3
+Total                                                            5.8
+===========================================  ==================  =========
+
+The estimate of 5.8 mV (0.8%) leaves most of the budget as margin for the
+logic power estimate and for the top's share, which adds to it. The via
+stack from M5 to M8 dominates, so the M8 pitch is the one that matters. It
+is set at 40 rows, which crosses every data SRAM with about eight straps of
+each net. The M9 pitch equals the period of the M7 stripes, so that the via
+pattern repeats with them, and the drop alone would allow one several times
+larger. The drop is an estimate until the sign-off run measures it with the
+workload's power.
+
+10. Budgets
+===========
+
+10.1 Latency
+------------
+
+The latencies of the block are given in the following table, in ``clk``
+cycles.
+
+=================================================  ==========================
+Case                                               Latency
+=================================================  ==========================
+Hit, miss in the set, or error                     5 (bound 6)
+Miss on chip, from acceptance to ``fetch_valid``   3 with a fetch credit held
+Fill taken to tag write, SRAMs free                1
+Tag write to first replay response                 about 6
+Miss on chip, total                                about 10 + scheduler time
+=================================================  ==========================
+
+10.2 Throughput
+---------------
+
+The block takes one request per cycle. A hit uses the two block-tag SRAMs
+of its bank pair in S1 and one data SRAM in S2. With hits spread over the
+banks each block-tag SRAM is therefore busy half the time and each data
+SRAM one cycle in 16, and 1.0 lookup per cycle holds. Fills and drains use
+the free cycles (section 6.4).
+
+With one update per four lookups, 0.8 lookups per cycle needs the request
+port at 1.0 request per cycle, so update writes and drains may not cost a
+port cycle. The 0.2 updates per cycle spread over 16 data SRAMs ask for
+0.0125 writes per SRAM per cycle, against 15/16 free cycles. One write queue
+of 8 rows per slice covers the bursts (section 6.3). A block is drained at
+most once per DRAIN_DELAY window while it is being updated, so drains take
+a small share of the free cycles.
+
+10.3 Path timing
+----------------
+
+The worst paths at the slow corner, with 5% OCV and 30 ps uncertainty, are
+budgeted in the following table against 1,042 ps (1,000 ps after the ECO).
+SRAM clock to Q is taken as 240 ps, which includes the 10% derate of the
+typical-only view, so the budgets are estimates.
+
+===============================================  ==========================================  ======
+Path                                             Parts (ps)                                  Total
+===============================================  ==========================================  ======
+S2: block-tag SRAM, compare, arbiter, data SRAM  240 + 80 + 40 + 80 wire + 55 setup + 30     525
+address, both ends on the early SRAM clock
+S3: data SRAM, bypass, bank mux, half select,    240 + 60 + 25 + 70 + 60 + 30 setup + 30     455
+compare, victim, slice register                  - 60 early SRAM clock
+S2: tracker match, allocation, entry write       320 tag miss + 80 + 120 + 30                550
+enable
+Tracker buffer read mux to SRAM data input       150 + 80 wire + 55 + 60 early clock + 30    375
+===============================================  ==========================================  ======
+
+These figures assume about 20 ps a gate. Slow-corner RVT gates are closer to
+40 ps at light load, which puts S3 near 800 ps with the S4 bypass on it. The
+spare latency cycle is kept for splitting S3, and the ECO to 1.0 GHz relies
+on SLVT swaps on these paths within the 35% cap. The first synthesis
+decides whether S3 is split.
+
+10.4 Area
+---------
+
+The planned size at ``TRACKER_DEPTH`` = |depth| is given in the following
+table. Flops are counted as scan flops. The first synthesis replaces these
+figures.
+
+=====================================  ======  ======  ===========
+Unit                                   Flops   Cells   Area (um2)
+=====================================  ======  ======  ===========
+Tracker (16 x 1,024 data bits)         17,000  24,000  7,700
+Replay queue (32 x 56 bits)            1,800   4,000   1,100
+Coalescer and drain register           1,000   2,500   700
+Front end and lookup                   900     5,000   1,200
+Slices (4), write queues 8 x 138 bits  5,600   15,400  4,200
+CSR and crossing                       700     3,000   800
+Total                                  27,000  53,900  15,800
+=====================================  ======  ======  ===========
+
+Each tracker entry adds about 1,060 flops, so the allowed depths of 12 to
+24 span about 12,000 to 20,500 um2 of cells.
+
+10.5 IR drop
+------------
+
+The static drop is estimated at 5.8 mV per rail against 21 mV (section
+9.6).
+
+11. Protocol models
+===================
+
+The ordering rules of section 5 are checked with two small Murphi models,
+written before the tracker, the replay queue and the coalescer, and run by
+``make model`` outside CI.
+
+The message model follows the links and the tracker at the smallest size at
+which requests collide: two pairs that map to the same bank set, one way per
+bank, two tracker entries and two coalescer entries. A message that a state
+does not expect is an error. The pipeline model steps S1 to S4, the tracker,
+the replay queue and the coalescer cycle by cycle, with only the stalls and
+bypasses of sections 4 to 6. Both check ownership (one copy of a block on
+chip), data (no update is lost and no stale half is installed), order (per
+block acceptance order) and deadlock.
