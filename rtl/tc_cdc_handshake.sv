@@ -64,11 +64,22 @@ module tc_cdc_handshake #(
   end
 
   // Access payload
+  // Address and write flag are reset, because the clk side decodes them in
+  // every cycle and an unknown decode would reach the registers in a
+  // four-state netlist simulation.
+  always_ff @(posedge pclk) begin
+    if (pclk_clear) begin
+      held_addr  <= '0;
+      held_write <= 1'b0;
+    end else if (send) begin
+      held_addr  <= send_addr;
+      held_write <= send_write;
+    end
+  end
+
   always_ff @(posedge pclk) begin
     if (send) begin
-      held_addr  <= send_addr;
       held_wdata <= send_wdata;
-      held_write <= send_write;
     end
   end
 

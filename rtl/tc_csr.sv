@@ -132,9 +132,9 @@ module tc_csr #(
       ready_q <= 1'b0;
       error_q <= 1'b0;
       rdata_q <= '0;
-    end else if (psel && !ready_q && core_in_reset) begin
-      ready_q <= 1'b1;
-      error_q <= 1'b1;
+    end else if (core_in_reset) begin
+      ready_q <= psel && !ready_q;
+      error_q <= psel && !ready_q;
       rdata_q <= '0;
     end else if (crossing_done) begin
       ready_q <= 1'b1;
@@ -300,7 +300,8 @@ module tc_csr #(
 
   // Sticky errors
   // A new error wins over a clear of the same bit in the same cycle. The
-  // index is taken when the flags, after this cycle's clear, are all zero.
+  // index is taken when the flags, after this cycle's clear, are all zero,
+  // and it returns to zero with them.
   assign error_clear = (write_enable && access_addr == OFFSET_ERROR) ? access_wdata[4:0] : 5'b0;
   assign error_kept  = error_flags & ~error_clear;
 
@@ -308,26 +309,31 @@ module tc_csr #(
     if (core_reset) begin
       error_flags <= '0;
       error_index <= '0;
-    end else begin
-      error_flags <= err_valid ? (error_kept | err_kind) : error_kept;
-      if (err_valid && error_kept == 5'b0) begin
+    end else if (err_valid) begin
+      error_flags <= error_kept | err_kind;
+      if (error_kept == 5'b0) begin
         error_index <= err_index;
+      end
+    end else begin
+      error_flags <= error_kept;
+      if (error_kept == 5'b0) begin
+        error_index <= '0;
       end
     end
   end
 
   // Event counters
-  // A write clears the counter and an event in the same cycle still counts.
+  // A write clears the counter, and an event in the same cycle is lost.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic counter_write;
 
     assign counter_write = write_enable && access_addr == OFFSET_COUNTER_FIRST + 10'(i);
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (core_reset || counter_write) begin
         event_count[i] <= '0;
-      end else begin
-        event_count[i] <= (counter_write ? 32'd0 : event_count[i]) + 32'(events[i]);
+      end else if (events[i]) begin
+        event_count[i] <= event_count[i] + 32'd1;
       end
     end
   end
