@@ -1,0 +1,127 @@
+.. =====================================================================
+.. design_review.rst: failing cases found in review and their fixes
+.. =====================================================================
+
+=======================
+Tag Cache Design Review
+=======================
+
+1. Findings
+===========
+
+The architecture was reviewed before design work by working concrete cases
+through it, and reviewed again after the first fixes. Every finding below is
+a failing case that was shown step by step. High severity means lost data,
+broken order or a hang, and medium severity a stall, a budget overrun or a
+broken layout rule. Rule numbers refer to the Tag Cache Specification,
+section 5.
+
+The findings are listed in the following table. Bench runs are named as
+sign-off prints them, and the Murphi models run under ``make model``.
+
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| Id     | Severity | Failing case                       | Fix                                | Covered by             |
++========+==========+====================================+====================================+========================+
+| DR-1   | high     | 17 misses to new pairs in 17       | req_ready reserves tracker entries | test=pressure; make    |
+|        |          | cycles. The 17th reaches S2 with   | for every request taken and not    | model (pipeline)       |
+|        |          | all 16 tracker entries busy and,   | yet past S2, counting the one it   |                        |
+|        |          | since the pipeline never stalls,   | may still admit.                   |                        |
+|        |          | has no entry to wait on.           |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-2   | high     | A miss to block X allocates pair   | S1 reads the block tags of banks b | test=drain;            |
+|        |          | {X, X'} without reading bank b^1.  | and b^1, and the entry records     | test=random,seed=1;    |
+|        |          | X' is on chip with an update       | which halves were absent (rule 1). | make model (messages)  |
+|        |          | queued, so the stale X' is         |                                    |                        |
+|        |          | installed a second time or the     |                                    |                        |
+|        |          | neighbour is never installed.      |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-3   | high     | Update W waits on entry E. The     | E stays matchable until its last   | test=collide; make     |
+|        |          | fill lands, W reenters, and a new  | waiter has left S2. Replays skip   | model (pipeline)       |
+|        |          | lookup to the block taken in that  | their own entry and new matches    |                        |
+|        |          | cycle passes W because E no longer | join its list (rule 2).            |                        |
+|        |          | matches.                           |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-4   | high     | Block A is read into the drain     | A block in the drain register is   | test=drain; make model |
+|        |          | register without a drain credit,   | unevictable until drain_valid has  | (messages)             |
+|        |          | leaves the queue, is evicted,      | left, a fetch of its pair waits,   |                        |
+|        |          | missed and fetched again before    | and the scheduler serves a fetch   |                        |
+|        |          | its drain is sent. The update is   | after earlier drains to its pair   |                        |
+|        |          | lost.                              | (rule 5).                          |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-5   | high     | A core reset alone while the       | Output dram_link_up. The links     | test=reset_core;       |
+|        |          | scheduler runs. Credits and        | restart with zero credits when it  | test=reset_both        |
+|        |          | returns of earlier fetches fall    | rises, and inputs are ignored      |                        |
+|        |          | out of step, so fetches stop or a  | while it is low.                   |                        |
+|        |          | stale fill_tag writes the wrong    |                                    |                        |
+|        |          | pair.                              |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-6   | medium   | A hit stream to bank b with a fill | A fill writes the block tags in    | test=starve            |
+|        |          | waiting. One bubble frees the tag  | one cycle and the data rows in the |                        |
+|        |          | SRAM and the data SRAMs in         | next, so one bubble covers both.   |                        |
+|        |          | different cycles, so the fill      |                                    |                        |
+|        |          | never finds both free.             |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-7   | medium   | Updates to blocks B and C of one   | After 16 cycles on rule 4 or 5,    | test=starve;           |
+|        |          | bank set every other cycle keep    | req_ready stays low until the      | test=random,seed=2;    |
+|        |          | both ways held. Drains and a fill  | drain and the fill are done (rule  | make model (pipeline)  |
+|        |          | into that set starve, and a flush  | 6).                                |                        |
+|        |          | never ends.                        |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-8   | medium   | An APB write while rst_n is held.  | While the core is in reset every   | test=reset_core        |
+|        |          | The pclk side waits for a core in  | access completes at once with      |                        |
+|        |          | reset and pready stays low for the | pslverr and reads zero.            |                        |
+|        |          | whole reset, hanging the APB.      |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-9   | high     | Per-SRAM write queues (16 x 4 x    | One write queue per slice, shared  | first synthesis run    |
+|        |          | 137 bits) add 8,768 flops that the | by its four SRAMs, and the budget  | record (planned)       |
+|        |          | size budget left out, about 57,000 | redone.                            |                        |
+|        |          | cells in all.                      |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-10  | medium   | The macro row leaves 12 um         | The whole macro row is a hard      | floorplan check in CI; |
+|        |          | channels and end gaps where rows   | placement blockage and every SRAM  | signoff --early        |
+|        |          | get no tap cells. Hold buffers     | input is driven from a band.       | (planned)              |
+|        |          | placed there break the tap rule.   |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-11  | high     | A filled half is evicted by a fill | A filled half is unevictable until | test=collide;          |
+|        |          | into its bank set while its        | its last waiter has left S2.       | test=starve            |
+|        |          | waiters are still being replayed,  | Replays of a half start when it is |                        |
+|        |          | so they miss again. Replays that   | written, and rule 6 never stops    |                        |
+|        |          | wait for the other half, or that   | replays.                           |                        |
+|        |          | rule 6 stops, can deadlock with a  |                                    |                        |
+|        |          | held fill that needs them.         |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-12  | high     | Four write-queue rows per slice,   | Eight rows per slice, each         | test=pressure          |
+|        |          | with req_ready counting queued     | reserved from acceptance until the |                        |
+|        |          | rows only. Updates already in S1   | SRAM write, counting the request   |                        |
+|        |          | to S4 and the one the registered   | the registered req_ready may       |                        |
+|        |          | req_ready admits find the queue    | admit.                             |                        |
+|        |          | full at S4, and an update is lost. |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-13  | medium   | INVALIDATE written with fetches,   | Invalidate is a sequence:          | test=apb               |
+|        |          | replays and queued drains in       | req_ready low, fills and replays   |                        |
+|        |          | flight. Clearing the block tags    | finish, the coalescer and drain    |                        |
+|        |          | under them loses dirty blocks or   | register empty, the block tags are |                        |
+|        |          | lets a late fill install after the | cleared, then requests resume.     |                        |
+|        |          | clear.                             |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-14  | medium   | A message model with one pair per  | The message model has two pairs on | make model (messages)  |
+|        |          | bank set cannot show two pairs     | one bank set, one way per bank,    |                        |
+|        |          | competing for a way, so the        | two tracker entries and two        |                        |
+|        |          | eviction and hold rules go         | coalescer entries.                 |                        |
+|        |          | unchecked.                         |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-15  | medium   | A fill held by rule 5 waits for    | A held fill asks for an immediate  | test=starve            |
+|        |          | the drains of its bank set, which  | drain of the queued blocks of its  |                        |
+|        |          | wait for DRAIN_DELAY or the        | bank set, whatever the timer,      |                        |
+|        |          | watermark, so its requests stall   | watermark and queue position.      |                        |
+|        |          | for up to 65,535 cycles or for     |                                    |                        |
+|        |          | ever with the watermark off.       |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+
+2. Coverage still planned
+=========================
+
+DR-9 is closed by the cell count by unit of the first synthesis, and DR-10
+by the floorplan check that CI runs on the placed design together with the
+tap rule of the early sign-off run. Neither run exists yet, so both rows
+stay open until their run records do.
