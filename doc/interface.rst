@@ -343,11 +343,11 @@ tag-block index and ``drain_data`` the whole block. Each drain uses one drain
 credit, and the block sends no drain without one. The block counts up to 31
 unused drain credits.
 
-The data of a drain is the block after every update that was taken before
-some point in time and before none after it. Successive drains of one block
-carry ever later states. After a flush has completed with no request in
-flight (section 8.1), the last drain of every block equals the block as the
-responses have described it.
+The data of a drain is the block after every update to it that was taken
+up to some point and after none taken later. Successive drains of one block
+carry ever later states. Once STATUS.IDLE is set, the last drain of every
+updated block carries its current state, so the DRAM holds every block as
+the responses describe it.
 
 A block enters the drain queue when an update to it finds it on chip in the
 second pipeline stage, unless it is queued already. Updates with an error
@@ -412,8 +412,10 @@ not on chip.
 
 The register file sits in the ``clk`` domain and is reached through a
 handshake crossing. An access follows APB3. The access phase has wait states
-(``pready`` low) until the core has answered. With ``clk`` at 960 MHz and
-``pclk`` at 100 MHz an access has between 1 and 4 wait states. ``prdata``
+(``pready`` low) until the core has answered. With ``clk`` at 960 MHz or
+1.0 GHz and ``pclk`` at 100 MHz an access has between 3 and 5 wait states,
+the spread coming from the phase of the clocks and from the crossing's
+return to idle after the previous access. ``prdata``
 and ``pslverr`` are valid in the cycle ``pready`` is high. Only one access
 is in flight at a time, as APB3 requires.
 
@@ -549,7 +551,8 @@ response. It empties the tracker, the replay queue, the drain queue and the
 write queues, lowers ``dram_link_up``, and returns every register to its
 reset value. Blocks in the drain queue are lost. After ``rst_n`` rises the
 block tags are cleared in 128 cycles with ``req_ready`` low, and the
-sequence of section 7.6 follows.
+sequence of section 7.6 follows. During a core reset the block ignores
+``req_valid``, ``fill_valid`` and the credit inputs.
 
 While the ``pclk`` side sees the core in reset, every APB access completes
 at once, with ``pready`` high in the first cycle of the access phase,
@@ -563,7 +566,7 @@ complete in this way. Later accesses complete normally.
 -------------
 
 An APB reset (``presetn`` low) clears the ``pclk`` side of the register
-interface and both sides of the crossing. The core, its registers and all
+interface and returns the crossing to idle. The core, its registers and all
 traffic go on. An access in flight is abandoned. A write in flight has
 either taken effect fully or not at all. ``pready``, ``pslverr`` and
 ``prdata`` are low during the reset. An access whose setup phase falls
@@ -634,7 +637,8 @@ changed one. It runs as follows:
 #. INVALIDATE_BUSY rises and ``req_ready`` falls in the ``clk`` cycle after
    the write reaches the core.
 #. Requests in the pipeline and every request waiting for a fill are
-   answered. Every outstanding fetch receives both fills.
+   answered. Every outstanding fetch receives both fills, and every queued
+   update is written.
 #. The drain queue drains completely without waiting for DRAIN_DELAY.
 #. The block tags are cleared in 128 cycles.
 #. INVALIDATE_BUSY falls and ``req_ready`` rises again if CTRL.ENABLE is
@@ -690,6 +694,9 @@ Flush during traffic       Requests go on. Only blocks queued at the write are
                            covered.
 Invalidate during traffic  ``req_ready`` falls. Everything taken is answered.
 Command while busy         Ignored.
+ENABLE cleared in traffic  ``req_ready`` falls. Requests taken, replays, fills and
+                           drains go on and are answered.
+Different blocks           Independent. Order between their responses is free.
 APB during core reset      Completes at once with ``pslverr``, reads zero.
 APB reset during traffic   The core goes on. The APB access in flight is abandoned.
 =========================  ==========================================================

@@ -343,10 +343,12 @@ the period, DRAM-side ports 45%, APB ports 50% of ``pclk``, and every port
 
 ASAP7 has no scan flop with an asynchronous reset, so every flop resets
 synchronously. The top synchronizes ``rst_n`` into ``clk`` with
-``tc_sync`` and owns every reset synchronizer of the core. ``tc_csr`` makes
-its own copies: ``presetn`` into ``pclk``, ``presetn`` into ``clk`` for the
-core side of the crossing, and ``rst_n`` into ``pclk`` for the ``pclk``
-side, so that the APB side can answer at once while the core is in reset.
+``tc_sync`` and owns every reset synchronizer of the core. ``tc_csr``
+synchronizes ``presetn`` and ``rst_n`` into ``pclk`` itself, so that the APB
+side can answer at once while it sees the core in reset. Each side of the
+crossing clears only its own state on its own reset, and the other side
+then completes the handshake alone, so a reset of either domain in
+mid-transfer leaves the crossing idle.
 Datapath flops that need no reset (pair buffers, write queue data, pipeline
 data) have none.
 
@@ -358,11 +360,12 @@ synchronizer of the other domain needs to assert.
 7.3 Crossing
 ------------
 
-An APB access is passed to the core as a toggle that crosses through a
-two-flop synchronizer, and the core answers with a toggle back through
-another. Address, write data and read data are held stable in registers
-while their toggle crosses, so they need no synchronizer. The access costs
-about two synchronizer delays of ``pclk`` and one of ``clk``.
+An APB access is passed to the core over a four-phase request and
+acknowledge handshake, each level crossing through a two-flop synchronizer.
+Address, write data and read data are held stable in registers while their
+level crosses, so they need no synchronizer. An access costs 3 to 5 wait
+states, set mostly by the two ``pclk`` synchronizer delays of the
+acknowledge and of its return to idle.
 
 7.4 Clock gating
 ----------------
