@@ -1,0 +1,176 @@
+.. =====================================================================
+.. integration.rst: notes for placing the tag cache in the chip
+.. =====================================================================
+
+===========================
+Tag Cache Integration Notes
+===========================
+
+1. Block in the chip
+====================
+
+The tag cache is a flat hard block, placed once per HBM3 channel (32 times
+in the chip). It sits between the channel's cache controller on its north
+edge and the channel scheduler on its south edge, with the APB
+configuration bus and scan on its west edge. The port protocols are defined
+in the Tag Cache Interface specification, and the outline, bands and grid
+in the Tag Cache Specification, section 9.
+
+The request address is the channel-local byte address. The channel-select
+bits must be removed before ``req_addr``, and ``req_addr[51:39]`` must be
+zero, or the request is answered with a range error.
+
+2. Neighbours' obligations
+==========================
+
+The two neighbours must keep the rules of the following table. Breaking
+one of them is outside the specification, and the block does not detect
+every case.
+
+=====================  ==========================================================
+Neighbour              Obligation
+=====================  ==========================================================
+Cache controller       Accepts ``rsp_valid`` in every cycle, because the response
+                       has no ready. Matches responses to requests by
+                       ``rsp_id`` where it needs to.
+Channel scheduler      Grants credits only while ``dram_link_up`` is high, and
+                       clears its side of all three links when it falls.
+Channel scheduler      Returns both halves of every fetch with its
+                       ``fetch_tag``, and sends a fill only holding a credit.
+Channel scheduler      Serves a fetch only after writing every earlier drain to
+                       either block of its pair.
+Channel scheduler      Discards the returns of fetches sent before a core reset.
+=====================  ==========================================================
+
+3. Clocks
+=========
+
+The block has two clock inputs, given in the following table. Both must run
+during every reset.
+
+=========  =========================  ================  =======================
+Clock      Function                   Shift             Pin
+=========  =========================  ================  =======================
+``clk``    1.0416 ns, 1.000 ns after  10 ns             North edge, middle
+           the ECO
+``pclk``   10 ns, asynchronous        10 ns             West edge
+=========  =========================  ================  =======================
+
+``clk`` feeds one balanced tree. The SRAM clock pins are tapped about 60 ps
+ahead of the register tree on purpose, and the delivered timing model
+includes this. The two clocks meet only in the block's register crossing,
+which the constraints declare asynchronous, so the chip needs no timing
+between them.
+
+4. Resets
+=========
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and asynchronous to
+both clocks. They may be asserted alone, or together in any order, and
+released in any order. Each must be held low for at least 40 ns with both
+clocks running. At power-up both are asserted while the clocks start. After
+``rst_n`` is released the block clears its block tags for 128 cycles, then
+raises ``dram_link_up`` and ``req_ready``. The scheduler starts its links
+when ``dram_link_up`` rises, and the controller needs no wait of its own
+because ``req_ready`` stays low until then. Configuration writes can be made
+during the clear.
+
+A core reset alone drops every request in flight without response and loses
+the updates still queued for drain, so the chip must treat it as a loss of
+the channel's tag state. The sequence to take a channel down cleanly is to
+clear CTRL.ENABLE, wait for STATUS.IDLE, and then assert ``rst_n``.
+
+5. Port budgets
+===============
+
+Every port is registered inside the block. The chip gets the share of the
+period given in the following table, counted from the mean clock arrival.
+Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and outputs
+with a 10 fF load.
+
+==================================  ======  ===========  ==========  =========
+Ports                               Clock   Share        960 MHz     1.0 GHz
+==================================  ======  ===========  ==========  =========
+``req_*``, ``rsp_*``                clk     40%          417 ps      400 ps
+``fetch_*``, ``fill_*``,            clk     45%          469 ps      450 ps
+``drain_*``, ``dram_link_up``
+APB3                                pclk    50%          5,000 ps    5,000 ps
+Every port, ``shift`` mode          both    40%          4,000 ps    4,000 ps
+==================================  ======  ===========  ==========  =========
+
+6. Pins
+=======
+
+The signal pins are placed by side as given in the Tag Cache Specification,
+section 9.4. The pins of the north and south edges are on M5 and those of
+the west edge on M4. The 512-bit fill and drain buses are ordered by
+quarter from west to east, each quarter under the slice that uses it, so
+the scheduler's buses should arrive spread along the south edge in the
+same order. No signal pin is on the east edge.
+
+7. Power
+========
+
+The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the M9
+straps of the block's grid, vertical and running the full height, 1.6 um
+wide and 19.2 um apart for each net. The top connects its grid to every
+strap. The grid inside the block is described in the Tag Cache
+Specification, section 9.6.
+
+The block's share of the static drop is 3% of the supply on each rail. The
+chip's own drop down to the M9 straps adds to it and must be budgeted at
+the top. The block draws about 94 mW at 1 GHz, 54 mW in the macros and an
+estimated 40 mW in the logic. The macro figure rests on typical-only SRAM
+data and is an estimate.
+
+8. Routing over the block
+=========================
+
+The block uses M1 to M7 for signals and M8 and M9 for power only. A third
+of the M7 tracks is left free for the top, as vertical stripes of 6.4 um
+every 19.2 um, placed symmetrically about the centre of the outline. The
+chip's mesh links that cross the HBM column may use these stripes from the
+north edge to the south edge. The LEF abstract keeps the stripes free of
+M7 obstructions.
+
+9. Scan
+=======
+
+The block has full scan in 16 chains, with the modes of the following
+table. Every flop is a scan flop, and every clock gate takes ``scan_en`` on
+its test enable.
+
+======  ===========  ==========================================================
+Mode    ``scan_en``  Use
+======  ===========  ==========================================================
+func    0            Normal operation
+shift   1            Chains 0 to 14 shift on ``clk``, chain 15 on ``pclk``,
+                     both at 10 ns
+======  ===========  ==========================================================
+
+Chain *q* runs from ``scan_in[q]`` to ``scan_out[q]``. The 15 ``clk``
+chains are balanced within one flop of each other. The chain on ``pclk``
+holds the APB side of the register interface and is much shorter. The
+SRAMs are not wrapped for test, so their outputs are not observable through
+the chains and their read data is unknown in capture.
+
+10. Views delivered
+===================
+
+The block is delivered in two revisions: ``tagcache`` closed at 960 MHz and
+``tagcache_1g`` closed at 1.0 GHz by a timing ECO on the same placement,
+grid and clock tree. Each revision comes with the views of the following
+table, built from a clean checkout by the project's Makefile.
+
+==============  ===========================================================
+View            Content
+==============  ===========================================================
+GDS             Merged layout with the macros
+LEF             Abstract with pins, M7 stripes and obstructions
+Liberty         Timing model of the ports at the slow and fast corners
+Netlist         Verilog of the routed design
+SPEF            Parasitics of the routed design
+SDC             Constraints of the ``func`` and ``shift`` modes
+==============  ===========================================================
+
+The sign-off state of each revision is given in the project's README.
