@@ -1,0 +1,119 @@
+# =============================================================================
+# shift.sdc
+# Scan shift mode constraints, both clocks at 100 MHz
+# =============================================================================
+
+# Units are those of the ASAP7 Liberty: ps and fF.
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+set clk_period  10000.0
+set pclk_period 10000.0
+
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name pclk -period $pclk_period [get_ports pclk]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Every flop takes its scan input and every clock gate is open, so scan_en
+# is held high in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The SRAM macros come with a typical view only, so their arcs take twice the
+# derate of the standard cells.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late  -cell_delay 1.10 $sram_cells
+
+# =============================================================================
+# Port environment
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port delays count from the mean clock arrival at the registers, which the
+# helper finds once the clock tree is built (::clock_tree_built).
+source /opt/signoff/sdc.tcl
+set clk_outside  [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# =============================================================================
+# clk: front end and DRAM links
+# =============================================================================
+
+# In shift every port of the core counts 40% of the shift clock.
+set data_patterns {req_* rsp_* fetch_* fill_* drain_* dram_*}
+set data_inputs   [get_ports -filter "direction == input"  $data_patterns]
+set data_outputs  [get_ports -filter "direction == output" $data_patterns]
+set data_budget   [expr {0.40 * $clk_period}]
+
+set_input_delay  {*}$clk_outside -max $data_budget $data_inputs
+set_input_delay  {*}$clk_outside -min 0            $data_inputs
+set_output_delay {*}$clk_outside -max $data_budget $data_outputs
+set_output_delay {*}$clk_outside -min 0            $data_outputs
+
+# =============================================================================
+# clk: reset, scan enable and chains 0 to 14
+# =============================================================================
+
+set core_inputs  [get_ports {rst_n scan_en}]
+set core_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_budget  [expr {0.40 * $clk_period}]
+
+set_input_delay  {*}$clk_outside -max $core_budget $core_inputs
+set_input_delay  {*}$clk_outside -min 0            $core_inputs
+set_output_delay {*}$clk_outside -max $core_budget $core_outputs
+set_output_delay {*}$clk_outside -min 0            $core_outputs
+
+# =============================================================================
+# pclk: APB, reset and chain 15, west edge
+# =============================================================================
+
+set apb_inputs  [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set apb_budget  [expr {0.50 * $pclk_period}]
+
+set_input_delay  {*}$pclk_outside -max $apb_budget $apb_inputs
+set_input_delay  {*}$pclk_outside -min 0           $apb_inputs
+set_output_delay {*}$pclk_outside -max $apb_budget $apb_outputs
+set_output_delay {*}$pclk_outside -min 0           $apb_outputs
+
+set pclk_inputs  [get_ports {presetn scan_in[15]}]
+set pclk_outputs [get_ports {scan_out[15]}]
+set pclk_budget  [expr {0.40 * $pclk_period}]
+
+set_input_delay  {*}$pclk_outside -max $pclk_budget $pclk_inputs
+set_input_delay  {*}$pclk_outside -min 0            $pclk_inputs
+set_output_delay {*}$pclk_outside -max $pclk_budget $pclk_outputs
+set_output_delay {*}$pclk_outside -min 0            $pclk_outputs
+
+# =============================================================================
+# Crossings between clk and pclk
+# =============================================================================
+
+# The clocks are asynchronous. Every crossing, the resets' copies into the
+# other domain included, ends on a synchronizer or on data that a synchronized
+# handshake holds still. Its delay is bounded to one core period, so the data
+# settle before the far side samples them, and hold across the boundary is
+# not checked because the edges have no fixed relation.
+set_max_delay -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]  $clk_period
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
