@@ -1,0 +1,112 @@
+// ============================================================================
+// tc_apb_master.sv: APB3 master for the register tests
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tc_apb_master
+  import tc_ref_pkg::*;
+(
+  input  logic        pclk,
+  input  logic        presetn,
+  output logic [11:0] paddr,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+
+  int  timeout_cycles = 64;
+  bit  busy           = 0;
+  bit  in_access      = 0;      // setup or access phase under way
+  int  wait_cycles    = 0;      // access-phase cycles with pready low, last access
+  int  access_count   = 0;
+  real start_time     = 0.0;    // setup phase of the last access
+  real end_time       = 0.0;    // completion or abort of the last access
+  bit  last_error     = 0;
+  bit  last_aborted   = 0;
+
+  initial begin
+    paddr   = '0;
+    psel    = 1'b0;
+    penable = 1'b0;
+    pwrite  = 1'b0;
+    pwdata  = '0;
+  end
+
+  // The bus goes idle at once when the master is reset.
+  always @(negedge presetn) begin
+    psel    = 1'b0;
+    penable = 1'b0;
+  end
+
+  task automatic access(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                        output bit [31:0] read_data, output bit error, output bit aborted);
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+
+    while (busy)
+      @(posedge pclk);
+    busy = 1'b1;
+
+    @(posedge pclk);
+    if (presetn !== 1'b1) begin
+      aborted = 1'b1;
+      last_aborted = 1'b1;
+      end_time = $realtime;
+      busy = 1'b0;
+      return;
+    end
+
+    // Setup phase
+    in_access = 1'b1;
+    start_time = $realtime;
+    paddr   <= address;
+    pwrite  <= write;
+    pwdata  <= write ? write_data : 32'h0;
+    psel    <= 1'b1;
+    penable <= 1'b0;
+    @(posedge pclk);
+
+    // Access phase
+    if (presetn === 1'b1)
+      penable <= 1'b1;
+    wait_cycles = 0;
+    forever begin
+      @(posedge pclk);
+      if (presetn !== 1'b1) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (pready === 1'b1) begin
+        read_data = prdata;
+        error = (pslverr === 1'b1);
+        if ($isunknown(pslverr) || (!write && $isunknown(prdata)))
+          tb_error($sformatf("APB %s of %03h completed with unknown data or pslverr",
+                             write ? "write" : "read", address));
+        break;
+      end
+      wait_cycles++;
+      if (wait_cycles > timeout_cycles) begin
+        tb_error($sformatf("APB %s of %03h got no pready in %0d cycles",
+                           write ? "write" : "read", address, timeout_cycles));
+        aborted = 1'b1;
+        break;
+      end
+    end
+
+    psel    <= 1'b0;
+    penable <= 1'b0;
+    in_access = 1'b0;
+    end_time = $realtime;
+    last_error = error;
+    last_aborted = aborted;
+    access_count++;
+    busy = 1'b0;
+  endtask
+
+endmodule

@@ -1,0 +1,298 @@
+// ============================================================================
+// tc_dram_sched.sv: channel scheduler model on the three DRAM links
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tc_dram_sched
+  import tc_ref_pkg::*;
+#(
+  parameter int TAG_COUNT = 32
+) (
+  input  logic         clk,
+  input  logic         link_up,
+
+  input  logic         fetch_valid,
+  input  logic [17:0]  fetch_addr,
+  input  logic [4:0]   fetch_tag,
+  output logic         fetch_credit,
+
+  output logic         fill_valid,
+  output logic [4:0]   fill_tag,
+  output logic         fill_half,
+  output logic [511:0] fill_data,
+  input  logic         fill_credit,
+
+  input  logic         drain_valid,
+  input  logic [18:0]  drain_addr,
+  input  logic [511:0] drain_data,
+  output logic         drain_credit
+);
+
+  // ==========================================================================
+  // Knobs
+  // ==========================================================================
+
+  tc_ref_model model;
+
+  int  fetch_slots       = 8;     // fetch credits plus fetches being served
+  int  drain_slots       = 8;     // drain credits plus drains being written
+  int  credit_gap_pct    = 0;     // chance of skipping a credit pulse in a cycle
+  bit  fetch_hold        = 0;     // grant no fetch credit
+  bit  drain_hold        = 0;     // grant no drain credit
+  int  drain_latency     = 4;     // cycles until a drain slot frees
+  int  fill_latency_min  = 8;
+  int  fill_latency_max  = 24;
+  int  fill_gap_pct      = 0;     // chance of an idle fill cycle
+  bit  fill_hold         = 0;     // send no fill
+  bit  hold_second_half  = 0;     // keep the second half of each fetch until released
+  int  half_order        = 2;     // 0 even first, 1 odd first, 2 random
+  bit  snapshot_at_fetch = 1;     // read DRAM when the fetch arrives, not when served
+  int  max_tag           = 16;    // fetch_tag must be below this
+
+  // ==========================================================================
+  // Counts seen by the bench
+  // ==========================================================================
+
+  int unsigned fetch_count = 0;
+  int unsigned fill_count  = 0;
+  int unsigned drain_count = 0;
+  longint      last_fill_cycle = 0;
+  longint      cycle = 0;
+
+  // ==========================================================================
+  // Fetches being served
+  // ==========================================================================
+
+  typedef struct {
+    bit [17:0] pair;
+    bit [4:0]  tag;
+    longint    ready_cycle;
+    bit        first_half;
+    int        halves_left;
+    bit        second_released;
+    block_t    data [2];
+  } fetch_t;
+
+  fetch_t serving [$];
+  bit     tag_busy [TAG_COUNT];
+  bit     pair_busy [bit [17:0]];
+
+  int fetch_credits_out = 0;
+  int drain_credits_out = 0;
+  int drains_writing    = 0;
+  int fill_credits      = 0;
+  bit link_seen         = 0;
+  longint link_rise_cycle = 0;
+  int     initial_credits = 0;
+  longint credit_due [$];
+  longint drain_free [$];
+
+  // Extra fills injected by a directed case
+  typedef struct {
+    bit [4:0] tag;
+    bit       half;
+    block_t   data;
+  } spurious_t;
+
+  spurious_t spurious [$];
+
+  function void release_second_halves();
+    foreach (serving[k])
+      serving[k].second_released = 1'b1;
+  endfunction
+
+  function bit idle();
+    return serving.size() == 0 && spurious.size() == 0;
+  endfunction
+
+  function void link_down();
+    serving.delete();
+    spurious.delete();
+    foreach (tag_busy[k])
+      tag_busy[k] = 1'b0;
+    pair_busy.delete();
+    fetch_credits_out = 0;
+    drain_credits_out = 0;
+    drains_writing = 0;
+    fill_credits = 0;
+    credit_due.delete();
+    drain_free.delete();
+  endfunction
+
+  function int pick_fill();
+    int candidates [$];
+    foreach (serving[k]) begin
+      if (serving[k].ready_cycle > cycle)
+        continue;
+      if (serving[k].halves_left == 1 && hold_second_half && !serving[k].second_released)
+        continue;
+      candidates.push_back(k);
+    end
+    if (candidates.size() == 0)
+      return -1;
+    return candidates[urange(candidates.size() - 1)];
+  endfunction
+
+  // ==========================================================================
+  // Link process
+  // ==========================================================================
+
+  initial begin
+    fetch_credit = 1'b0;
+    drain_credit = 1'b0;
+    fill_valid   = 1'b0;
+    fill_tag     = '0;
+    fill_half    = 1'b0;
+    fill_data    = '0;
+  end
+
+  always @(posedge clk) begin
+    int     chosen;
+    bit     half;
+    block_t data;
+    index_t index;
+    fetch_t entry;
+
+    cycle <= cycle + 1;
+
+    // Link state
+    if (!link_up) begin
+      if (link_seen)
+        link_down();
+      link_seen = 1'b0;
+      if (fetch_valid === 1'b1 || drain_valid === 1'b1 || fill_credit === 1'b1)
+        tb_error("link traffic while dram_link_up is low");
+      fetch_credit <= 1'b0;
+      drain_credit <= 1'b0;
+      fill_valid   <= 1'b0;
+    end else begin
+      if (!link_seen) begin
+        link_seen = 1'b1;
+        link_rise_cycle = cycle;
+        initial_credits = 0;
+      end
+
+      // Fill credits from the block
+      if (fill_credit) begin
+        fill_credits++;
+        if (initial_credits < 2)
+          initial_credits++;
+        else if (credit_due.size() > 0)
+          void'(credit_due.pop_front());
+        else
+          tb_error("fill_credit pulse with no fill taken");
+        if (fill_credits > 2)
+          tb_error($sformatf("fill credits held by the scheduler reach %0d", fill_credits));
+      end
+      if (initial_credits < 2 && cycle > link_rise_cycle + 2)
+        tb_error("the two initial fill credits did not arrive after dram_link_up");
+      if (credit_due.size() > 0 && credit_due[0] < cycle) begin
+        tb_error("fill credit not returned within 2 cycles of a fill");
+        void'(credit_due.pop_front());
+      end
+
+      // Drains
+      if (drain_valid) begin
+        drain_count++;
+        if (drain_credits_out == 0)
+          tb_error("drain_valid without a drain credit");
+        else
+          drain_credits_out--;
+        drains_writing++;
+        drain_free.push_back(cycle + drain_latency);
+        if (!model.drain(drain_addr, drain_data))
+          tb_error($sformatf("drain of block %05h carries data that is no version of it",
+                             drain_addr));
+      end
+      while (drain_free.size() > 0 && drain_free[0] <= cycle) begin
+        void'(drain_free.pop_front());
+        drains_writing--;
+      end
+
+      // Fetch requests
+      if (fetch_valid) begin
+        fetch_count++;
+        if (fetch_credits_out == 0)
+          tb_error("fetch_valid without a fetch credit");
+        else
+          fetch_credits_out--;
+        if (fetch_tag >= max_tag)
+          tb_error($sformatf("fetch_tag %0d out of range", fetch_tag));
+        else if (tag_busy[fetch_tag])
+          tb_error($sformatf("fetch_tag %0d reused before both halves returned", fetch_tag));
+        tag_busy[fetch_tag] = 1'b1;
+        if (pair_busy.exists(fetch_addr))
+          tb_error($sformatf("pair %05h fetched again before both fills of its last fetch",
+                             fetch_addr));
+        pair_busy[fetch_addr] = 1'b1;
+        entry.pair = fetch_addr;
+        entry.tag = fetch_tag;
+        entry.ready_cycle = cycle + urange(fill_latency_max, fill_latency_min);
+        entry.first_half = (half_order == 2) ? 1'(urange(1)) : 1'(half_order);
+        entry.halves_left = 2;
+        entry.second_released = 1'b0;
+        if (snapshot_at_fetch) begin
+          entry.data[0] = model.dram_read({fetch_addr, 1'b0});
+          entry.data[1] = model.dram_read({fetch_addr, 1'b1});
+        end
+        serving.push_back(entry);
+      end
+
+      // Credit grants
+      if (!fetch_hold && fetch_credits_out + serving.size() < fetch_slots
+          && urange(99) >= credit_gap_pct) begin
+        fetch_credit <= 1'b1;
+        fetch_credits_out++;
+      end else begin
+        fetch_credit <= 1'b0;
+      end
+      if (!drain_hold && drain_credits_out + drains_writing < drain_slots
+          && urange(99) >= credit_gap_pct) begin
+        drain_credit <= 1'b1;
+        drain_credits_out++;
+      end else begin
+        drain_credit <= 1'b0;
+      end
+
+      // Fill returns, one per credit
+      fill_valid <= 1'b0;
+      if (fill_credits > 0 && urange(99) >= fill_gap_pct) begin
+        if (spurious.size() > 0) begin
+          fill_valid <= 1'b1;
+          fill_tag   <= spurious[0].tag;
+          fill_half  <= spurious[0].half;
+          fill_data  <= spurious[0].data;
+          void'(spurious.pop_front());
+          fill_credits--;
+          fill_count++;
+          last_fill_cycle = cycle + 1;
+          credit_due.push_back(cycle + 2);
+        end else if (!fill_hold) begin
+          chosen = pick_fill();
+          if (chosen >= 0) begin
+            half = (serving[chosen].halves_left == 2) ? serving[chosen].first_half
+                                                      : ~serving[chosen].first_half;
+            index = {serving[chosen].pair, half};
+            data = snapshot_at_fetch ? serving[chosen].data[half] : model.dram_read(index);
+            fill_valid <= 1'b1;
+            fill_tag   <= serving[chosen].tag;
+            fill_half  <= half;
+            fill_data  <= data;
+            fill_credits--;
+            fill_count++;
+            last_fill_cycle = cycle + 1;
+            credit_due.push_back(cycle + 2);
+            serving[chosen].halves_left--;
+            if (serving[chosen].halves_left == 0) begin
+              tag_busy[serving[chosen].tag] = 1'b0;
+              pair_busy.delete(serving[chosen].pair);
+              serving.delete(chosen);
+            end
+          end
+        end
+      end
+    end
+  end
+
+endmodule
