@@ -1,0 +1,2421 @@
+// ============================================================================
+// tagcache_tb.sv: self-checking top-level testbench of the tag cache
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module tagcache_tb;
+
+  import tc_ref_pkg::*;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  localparam int    DEPTH         = 16;       // TRACKER_DEPTH of the default build
+  localparam real   PCLK_NS       = 10.0;
+  localparam real   RESET_MIN_NS  = 40.0;     // 4 pclk cycles, for both resets
+  localparam int    INIT_CYCLES   = 128;
+  localparam int    HIT_LATENCY   = 5;
+  localparam int    LATENCY_BOUND = 6;
+  localparam int    SETTLE_CYCLES = 64;
+
+  string   test_name = "random";
+  int      seed      = 1;
+  real     period_ns = 1.0416;
+  longint  watchdog_cycles = 400000;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [11:0] REG_CTRL         = 12'h000;
+  localparam bit [11:0] REG_COMMAND      = 12'h004;
+  localparam bit [11:0] REG_DRAIN_DELAY  = 12'h008;
+  localparam bit [11:0] REG_WATERMARK    = 12'h00C;
+  localparam bit [11:0] REG_STATUS       = 12'h010;
+  localparam bit [11:0] REG_ERROR        = 12'h014;
+  localparam bit [11:0] REG_ERROR_INDEX  = 12'h018;
+  localparam bit [11:0] REG_LOOKUPS      = 12'h020;
+  localparam bit [11:0] REG_HITS         = 12'h024;
+  localparam bit [11:0] REG_MISSES       = 12'h028;
+  localparam bit [11:0] REG_UPDATES      = 12'h02C;
+  localparam bit [11:0] REG_FETCHES      = 12'h030;
+  localparam bit [11:0] REG_FILLS        = 12'h034;
+  localparam bit [11:0] REG_DRAINS       = 12'h038;
+  localparam bit [11:0] REG_REPLAYS      = 12'h03C;
+  localparam bit [11:0] REG_PARAMETERS   = 12'h040;
+
+  localparam int ST_INIT_DONE  = 0;
+  localparam int ST_IDLE       = 1;
+  localparam int ST_LINK_UP    = 2;
+  localparam int ST_FLUSH      = 3;
+  localparam int ST_INVALIDATE = 4;
+
+  localparam bit [31:0] CMD_FLUSH      = 32'h1;
+  localparam bit [31:0] CMD_INVALIDATE = 32'h2;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  logic   clk     = 1'b0;
+  logic   pclk    = 1'b0;
+  logic   rst_n   = 1'b0;
+  logic   presetn = 1'b0;
+  longint cycle   = 0;
+  longint pcycle  = 0;
+
+  initial begin
+    #0.01;
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // pclk starts at a seeded phase so that the crossings see varied alignments.
+  initial begin
+    #0.01;
+    #(real'(urange(9999)) / 1000.0);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge pclk)
+    pcycle <= pcycle + 1;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         req_valid;
+  wire          req_ready;
+  logic [1:0]   req_op;
+  logic [51:0]  req_addr;
+  logic [7:0]   req_id;
+  logic [1:0]   req_way;
+  logic         req_entry_valid;
+  logic         req_entry_dirty;
+
+  wire          rsp_valid;
+  wire  [7:0]   rsp_id;
+  wire          rsp_hit;
+  wire  [1:0]   rsp_way;
+  wire          rsp_dirty;
+  wire          rsp_victim_valid;
+  wire  [10:0]  rsp_victim_tag;
+  wire  [1:0]   rsp_error;
+
+  wire          fetch_valid;
+  wire  [17:0]  fetch_addr;
+  wire  [4:0]   fetch_tag;
+  wire          fetch_credit;
+  wire          fill_valid;
+  wire  [4:0]   fill_tag;
+  wire          fill_half;
+  wire  [511:0] fill_data;
+  wire          fill_credit;
+  wire          drain_valid;
+  wire  [18:0]  drain_addr;
+  wire  [511:0] drain_data;
+  wire          drain_credit;
+  wire          dram_link_up;
+
+  wire  [11:0]  paddr;
+  wire          psel;
+  wire          penable;
+  wire          pwrite;
+  wire  [31:0]  pwdata;
+  wire  [31:0]  prdata;
+  wire          pready;
+  wire          pslverr;
+
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  tagcache dut (
+    .req_valid        (req_valid),
+    .req_ready        (req_ready),
+    .req_op           (req_op),
+    .req_addr         (req_addr),
+    .req_id           (req_id),
+    .req_way          (req_way),
+    .req_entry_valid  (req_entry_valid),
+    .req_entry_dirty  (req_entry_dirty),
+    .rsp_valid        (rsp_valid),
+    .rsp_id           (rsp_id),
+    .rsp_hit          (rsp_hit),
+    .rsp_way          (rsp_way),
+    .rsp_dirty        (rsp_dirty),
+    .rsp_victim_valid (rsp_victim_valid),
+    .rsp_victim_tag   (rsp_victim_tag),
+    .rsp_error        (rsp_error),
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fetch_valid      (fetch_valid),
+    .fetch_addr       (fetch_addr),
+    .fetch_tag        (fetch_tag),
+    .fetch_credit     (fetch_credit),
+    .fill_valid       (fill_valid),
+    .fill_tag         (fill_tag),
+    .fill_half        (fill_half),
+    .fill_data        (fill_data),
+    .fill_credit      (fill_credit),
+    .drain_valid      (drain_valid),
+    .drain_addr       (drain_addr),
+    .drain_data       (drain_data),
+    .drain_credit     (drain_credit),
+    .dram_link_up     (dram_link_up),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .paddr            (paddr),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .pwdata           (pwdata),
+    .prdata           (prdata),
+    .pready           (pready),
+    .pslverr          (pslverr),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  tc_dram_sched u_sched (
+    .clk          (clk),
+    .link_up      (dram_link_up),
+    .fetch_valid  (fetch_valid),
+    .fetch_addr   (fetch_addr),
+    .fetch_tag    (fetch_tag),
+    .fetch_credit (fetch_credit),
+    .fill_valid   (fill_valid),
+    .fill_tag     (fill_tag),
+    .fill_half    (fill_half),
+    .fill_data    (fill_data),
+    .fill_credit  (fill_credit),
+    .drain_valid  (drain_valid),
+    .drain_addr   (drain_addr),
+    .drain_data   (drain_data),
+    .drain_credit (drain_credit)
+  );
+
+  tc_apb_master u_apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .paddr   (paddr),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
+
+  tc_ref_model model;
+
+  // ==========================================================================
+  // Request driver
+  // ==========================================================================
+
+  typedef struct {
+    bit [7:0]  id;
+    longint    seq;
+    bit [1:0]  op;
+    bit [51:0] address;
+    bit [1:0]  way;
+    bit        entry_valid;
+    bit        entry_dirty;
+  } request_t;
+
+  typedef struct {
+    request_t request;
+    result_t  expected;
+    longint   accept_cycle;
+    longint   fill_epoch;
+    bit       exempt;
+    bit       on_chip;
+    bit       must_fill;
+  } pending_t;
+
+  request_t send_queue [$];
+  request_t driven;
+  bit       hold_requests = 1'b0;
+  bit [7:0] free_ids [$];
+  longint   next_seq = 1;
+
+  pending_t pending [256];
+  bit       pending_valid [256];
+  bit [7:0] block_queue [index_t][$];
+  int       outstanding = 0;
+  int       queued_updates [bit [21:0]];
+
+  longint   accept_cycle_of [longint];
+  longint   last_update_cycle [index_t];
+  longint   response_cycle_of [longint];
+  result_t  response_of [longint];
+
+  // Counts since the last core reset or counter clear
+  int unsigned lookups_accepted = 0;
+  int unsigned updates_accepted = 0;
+  int unsigned hits_seen        = 0;
+  int unsigned misses_seen      = 0;
+  int unsigned errors_seen [4];
+  int unsigned accepted_total   = 0;
+  int unsigned responses_total  = 0;
+  int          latency_max_on_chip = 0;
+  int          ready_low_cycles = 0;
+
+  initial begin
+    req_valid       = 1'b0;
+    req_op          = '0;
+    req_addr        = '0;
+    req_id          = '0;
+    req_way         = '0;
+    req_entry_valid = 1'b0;
+    req_entry_dirty = 1'b0;
+    for (int id = 0; id < 256; id++) begin
+      free_ids.push_back(8'(id));
+      pending_valid[id] = 1'b0;
+    end
+    foreach (errors_seen[k])
+      errors_seen[k] = 0;
+  end
+
+  function automatic bit [21:0] set_key(bit [51:0] address);
+    return {block_index(address), set_of(address)};
+  endfunction
+
+  // Queue one request; the driver presents it when earlier ones are taken.
+  task automatic send(bit [1:0] op, bit [51:0] address, bit [1:0] way = 2'd0,
+                      bit entry_valid = 1'b1, bit entry_dirty = 1'b0);
+    request_t request;
+
+    while (free_ids.size() == 0)
+      @(negedge clk);
+    request.id = free_ids.pop_front();
+    request.seq = next_seq++;
+    request.op = op;
+    request.address = address;
+    request.way = way;
+    request.entry_valid = entry_valid;
+    request.entry_dirty = entry_dirty;
+    if (op == OP_UPDATE) begin
+      if (!queued_updates.exists(set_key(address)))
+        queued_updates[set_key(address)] = 0;
+      queued_updates[set_key(address)]++;
+    end
+    send_queue.push_back(request);
+  endtask
+
+  function automatic longint last_seq();
+    return next_seq - 1;
+  endfunction
+
+  task automatic lookup(index_t index, int set, bit [10:0] tag);
+    send(OP_LOOKUP, make_address(index, 3'(set), tag, 6'(urange(63))));
+  endtask
+
+  task automatic update(index_t index, int set, bit [10:0] tag, bit [1:0] way,
+                        bit entry_valid = 1'b1, bit entry_dirty = 1'b1);
+    send(OP_UPDATE, make_address(index, 3'(set), tag, 6'(urange(63))),
+         way, entry_valid, entry_dirty);
+  endtask
+
+  // Lookup meant to hit in a valid way of the set.
+  task automatic lookup_hit(index_t index, int set);
+    lookup(index, set, model.valid_tag(index, set, urange(3)));
+  endtask
+
+  // Update that keeps the set free of repeated tags.
+  task automatic update_fresh(index_t index, int set, bit entry_dirty = 1'b1);
+    bit [10:0] tag;
+    tag = fresh_tag(index, set);
+    update(index, set, tag, model.update_way(index, set, tag), 1'b1, entry_dirty);
+  endtask
+
+  function automatic bit [10:0] fresh_tag(index_t index, int set);
+    bit [10:0] tag;
+    bit        clash;
+    block_t    block;
+
+    block = model.content(index);
+    do begin
+      tag = 11'(urand());
+      clash = 1'b0;
+      for (int way = 0; way < 4; way++)
+        if (get_entry(block, set, way)[10:0] == tag)
+          clash = 1'b1;
+    end while (clash);
+    return tag;
+  endfunction
+
+  function automatic void present(request_t request);
+    req_valid       <= 1'b1;
+    req_op          <= request.op;
+    req_addr        <= request.address;
+    req_id          <= request.id;
+    req_way         <= request.way;
+    req_entry_valid <= request.entry_valid;
+    req_entry_dirty <= request.entry_dirty;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rsp_valid === 1'b1)
+      check_response();
+
+    if (req_valid && req_ready === 1'b1)
+      accept(driven);
+    else if (req_valid && rst_n)
+      ready_low_cycles++;
+
+    if (!req_valid || req_ready === 1'b1) begin
+      if (send_queue.size() > 0 && !hold_requests) begin
+        driven = send_queue.pop_front();
+        present(driven);
+      end else begin
+        req_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  function automatic void accept(request_t request);
+    pending_t entry;
+    index_t   index;
+
+    if (reset_edges >= RESET_TAKES)
+      tb_error($sformatf("request %0d accepted while the core is in reset", request.seq));
+    if (cycle < init_end_cycle)
+      tb_error($sformatf("request %0d accepted %0d cycles after reset, during initialization",
+                         request.seq, cycle - reset_release_cycle));
+
+    index = block_index(request.address);
+    entry.request = request;
+    entry.accept_cycle = cycle;
+    entry.exempt = request_error(request.op, request.address) != ERR_NONE;
+    entry.on_chip = !entry.exempt && known_on_chip(index) && earlier_on_chip(index);
+    entry.must_fill = !entry.exempt && !filled_in_epoch(index);
+    entry.fill_epoch = epoch_start;
+    entry.expected = model.apply(request.op, request.address, request.way,
+                                 request.entry_valid, request.entry_dirty);
+
+    entry.must_fill = entry.must_fill && residency_open;
+    if (pending_valid[request.id])
+      tb_error($sformatf("bench reused id %0d", request.id));
+    pending[request.id] = entry;
+    pending_valid[request.id] = 1'b1;
+    outstanding++;
+    if (!entry.exempt) begin
+      block_queue[index].push_back(request.id);
+      if (unsettled(bank_key(index)))
+        settle_waits[bank_key(index)].push_back(request.seq);
+    end
+    open_seqs[request.seq] = 1'b1;
+    accept_cycle_of[request.seq] = cycle;
+
+    if (request.op == OP_UPDATE) begin
+      queued_updates[set_key(request.address)]--;
+      last_update_cycle[index] = cycle;
+      updates_accepted++;
+    end else if (request.op == OP_LOOKUP) begin
+      lookups_accepted++;
+    end
+    accepted_total++;
+  endfunction
+
+  function automatic void check_response();
+    pending_t entry;
+    index_t   index;
+    int       latency;
+    bit [7:0] id;
+    result_t  seen;
+    int       position;
+    bit [7:0] queue [$];
+
+    id = rsp_id;
+    if ($isunknown(rsp_id) || !pending_valid[id]) begin
+      tb_error($sformatf("response with id %0h that is not outstanding", rsp_id));
+      return;
+    end
+    entry = pending[id];
+    index = block_index(entry.request.address);
+    latency = int'(cycle - entry.accept_cycle);
+
+    seen.hit = rsp_hit;
+    seen.way = rsp_way;
+    seen.dirty = rsp_dirty;
+    seen.victim_valid = rsp_victim_valid;
+    seen.victim_tag = rsp_victim_tag;
+    seen.error = rsp_error;
+
+    // Order within one tag block
+    if (!entry.exempt) begin
+      queue = block_queue[index];
+      position = -1;
+      foreach (queue[k])
+        if (position < 0 && queue[k] == id)
+          position = k;
+      if (position != 0)
+        tb_error($sformatf("request %0d to block %05h answered ahead of %0d older ones",
+                           entry.request.seq, index, position));
+      if (position >= 0)
+        block_queue[index].delete(position);
+    end
+
+    // Fields
+    if (seen !== entry.expected)
+      tb_error($sformatf({"request %0d (op %0d addr %013h way %0d v%0d d%0d): response ",
+                          "hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d, expected ",
+                          "hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d"},
+                         entry.request.seq, entry.request.op, entry.request.address,
+                         entry.request.way, entry.request.entry_valid, entry.request.entry_dirty,
+                         seen.hit, seen.way, seen.dirty, seen.victim_valid, seen.victim_tag,
+                         seen.error, entry.expected.hit, entry.expected.way,
+                         entry.expected.dirty, entry.expected.victim_valid,
+                         entry.expected.victim_tag, entry.expected.error));
+
+    // Latency
+    if (latency < HIT_LATENCY)
+      tb_error($sformatf("request %0d answered %0d cycles after acceptance", entry.request.seq,
+                         latency));
+    if (entry.exempt && latency > LATENCY_BOUND)
+      tb_error($sformatf("request %0d with error %0d answered after %0d cycles",
+                         entry.request.seq, entry.expected.error, latency));
+    if (entry.on_chip) begin
+      if (latency > LATENCY_BOUND)
+        tb_error($sformatf("request %0d to on-chip block %05h answered after %0d cycles",
+                           entry.request.seq, index, latency));
+      if (latency > latency_max_on_chip)
+        latency_max_on_chip = latency;
+    end
+    if (entry.must_fill && !(fill_cycle.exists(index) && fill_cycle[index] >= entry.fill_epoch))
+      tb_error($sformatf("request %0d to block %05h answered with no fill of the block",
+                         entry.request.seq, index));
+
+    // Bookkeeping
+    if (!entry.exempt && residency_open)
+      confirm(index);
+    if (entry.expected.error == ERR_NONE) begin
+      if (seen.hit)
+        hits_seen++;
+      else
+        misses_seen++;
+    end
+    errors_seen[entry.expected.error]++;
+    response_cycle_of[entry.request.seq] = cycle;
+    response_of[entry.request.seq] = seen;
+    open_seqs.delete(entry.request.seq);
+    pending_valid[id] = 1'b0;
+    free_ids.push_back(id);
+    outstanding--;
+    responses_total++;
+  endfunction
+
+  // Every request accepted and not answered is dropped by a core reset.
+  function automatic void drop_outstanding();
+    for (int id = 0; id < 256; id++) begin
+      if (pending_valid[id]) begin
+        open_seqs.delete(pending[id].request.seq);
+        pending_valid[id] = 1'b0;
+        free_ids.push_back(8'(id));
+      end
+    end
+    block_queue.delete();
+    outstanding = 0;
+  endfunction
+
+  function automatic void clear_counts();
+    lookups_accepted = 0;
+    updates_accepted = 0;
+    hits_seen = 0;
+    misses_seen = 0;
+    u_sched.fetch_count = 0;
+    u_sched.fill_count = 0;
+    u_sched.drain_count = 0;
+  endfunction
+
+  // ==========================================================================
+  // Residency seen from the ports
+  // ==========================================================================
+
+  // A block counts as on chip after one of its requests is answered while no
+  // fill into its bank set can still be installing. A fill that is held in the
+  // tracker installs before its waiters answer, so those waiters are tracked.
+  longint fill_cycle [index_t];
+  bit     confirmed [index_t];
+  index_t confirmed_by_key [bit [8:0]][$];
+  longint unsettled_until [bit [8:0]];
+  longint settle_waits [bit [8:0]][$];
+  bit     open_seqs [longint];
+  longint epoch_start = 0;
+  bit     residency_open = 1'b1;
+
+  bit [17:0] tag_pair [32];
+  int        fetches_of_pair [bit [17:0]];
+  longint    fetch_cycle_of_pair [bit [17:0]];
+  int        drains_of [index_t];
+  longint    drain_cycle_of [index_t];
+  longint    last_drain_cycle = 0;
+  longint    last_fetch_cycle = 0;
+
+  function automatic bit [8:0] bank_key(index_t index);
+    return {bank_set_of(index), bank_of(index)};
+  endfunction
+
+  function automatic bit unsettled(bit [8:0] key);
+    longint waits [$];
+    longint open [$];
+    if (unsettled_until.exists(key) && unsettled_until[key] > cycle)
+      return 1'b1;
+    if (!settle_waits.exists(key))
+      return 1'b0;
+    waits = settle_waits[key];
+    foreach (waits[k])
+      if (open_seqs.exists(waits[k]))
+        open.push_back(waits[k]);
+    settle_waits[key] = open;
+    return open.size() > 0;
+  endfunction
+
+  // Every earlier request to the block answers at n+5 as well.
+  function automatic bit earlier_on_chip(index_t index);
+    bit [7:0] queue [$];
+    if (!block_queue.exists(index))
+      return 1'b1;
+    queue = block_queue[index];
+    foreach (queue[k])
+      if (!pending[queue[k]].on_chip)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void confirm(index_t index);
+    if (unsettled(bank_key(index)) || confirmed.exists(index))
+      return;
+    confirmed[index] = 1'b1;
+    confirmed_by_key[bank_key(index)].push_back(index);
+  endfunction
+
+  function automatic bit known_on_chip(index_t index);
+    return residency_open && confirmed.exists(index);
+  endfunction
+
+  function automatic bit filled_in_epoch(index_t index);
+    return fill_cycle.exists(index) && fill_cycle[index] >= epoch_start;
+  endfunction
+
+  function automatic void forget_residency();
+    confirmed.delete();
+    confirmed_by_key.delete();
+  endfunction
+
+  function automatic void note_fill(index_t index);
+    bit [8:0] key;
+    bit [7:0] queue [$];
+    index_t   blocks [$];
+
+    key = bank_key(index);
+    fill_cycle[index] = cycle;
+    unsettled_until[key] = cycle + SETTLE_CYCLES;
+    if (block_queue.exists(index)) begin
+      queue = block_queue[index];
+      foreach (queue[k])
+        settle_waits[key].push_back(pending[queue[k]].request.seq);
+    end
+    if (confirmed_by_key.exists(key)) begin
+      blocks = confirmed_by_key[key];
+      foreach (blocks[k])
+        confirmed.delete(blocks[k]);
+      confirmed_by_key.delete(key);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (dram_link_up === 1'b1) begin
+      if (fetch_valid === 1'b1) begin
+        tag_pair[fetch_tag] = fetch_addr;
+        if (!fetches_of_pair.exists(fetch_addr))
+          fetches_of_pair[fetch_addr] = 0;
+        fetches_of_pair[fetch_addr]++;
+        fetch_cycle_of_pair[fetch_addr] = cycle;
+        last_fetch_cycle = cycle;
+      end
+      if (fill_valid === 1'b1)
+        note_fill({tag_pair[fill_tag], fill_half});
+      if (drain_valid === 1'b1) begin
+        if (!drains_of.exists(drain_addr))
+          drains_of[drain_addr] = 0;
+        drains_of[drain_addr]++;
+        drain_cycle_of[drain_addr] = cycle;
+        last_drain_cycle = cycle;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Reset monitor
+  // ==========================================================================
+
+  localparam int RESET_TAKES    = 5;        // clk edges until outputs must be low
+  localparam int LINK_UP_LATEST = 141;      // clk edges from rst_n rising to dram_link_up
+
+  int     reset_edges = 0;
+  longint reset_release_cycle = 0;
+  longint init_end_cycle = 0;
+  bit     first_reset_done = 1'b0;
+  bit     link_was_up = 1'b0;
+  bit     link_checked = 1'b1;
+  int     core_resets = 0;
+
+  bit [31:0] ctrl_value;
+  bit [31:0] drain_delay_value;
+  bit [31:0] watermark_value;
+
+  function automatic void config_defaults();
+    ctrl_value = 32'h3;
+    drain_delay_value = 32'd256;
+    watermark_value = 32'd12;
+  endfunction
+
+  initial
+    config_defaults();
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_edges++;
+      if (reset_edges == 1) begin
+        residency_open = 1'b0;
+        forget_residency();
+      end
+      if (reset_edges == RESET_TAKES) begin
+        drop_outstanding();
+        model.core_reset();
+      end
+      if (reset_edges >= RESET_TAKES && first_reset_done
+          && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || fetch_valid !== 1'b0
+              || drain_valid !== 1'b0 || fill_credit !== 1'b0 || dram_link_up !== 1'b0))
+        tb_error($sformatf("outputs active %0d cycles into a core reset: ready %b rsp %b fetch %b drain %b credit %b link %b",
+                           reset_edges, req_ready, rsp_valid, fetch_valid, drain_valid,
+                           fill_credit, dram_link_up));
+      link_was_up = 1'b0;
+    end else begin
+      if (reset_edges > 0) begin
+        if (reset_edges < RESET_TAKES) begin
+          drop_outstanding();
+          model.core_reset();
+        end
+        reset_release_cycle = cycle;
+        init_end_cycle = cycle + INIT_CYCLES;
+        epoch_start = cycle;
+        residency_open = 1'b1;
+        link_checked = 1'b0;
+        clear_counts();
+        config_defaults();
+        first_reset_done = 1'b1;
+        core_resets++;
+      end
+      reset_edges = 0;
+
+      // Link after initialization
+      if (dram_link_up === 1'b1 && !link_was_up && cycle < init_end_cycle)
+        tb_error($sformatf("dram_link_up rose %0d cycles after reset, before initialization ended",
+                           cycle - reset_release_cycle));
+      if (!link_checked && dram_link_up !== 1'b1 && cycle > reset_release_cycle + LINK_UP_LATEST) begin
+        tb_error("dram_link_up did not rise after initialization");
+        link_checked = 1'b1;
+      end
+      if (dram_link_up === 1'b1)
+        link_checked = 1'b1;
+      if (link_was_up && dram_link_up !== 1'b1)
+        tb_error("dram_link_up fell without a core reset");
+      link_was_up = (dram_link_up === 1'b1);
+
+      // Known outputs after reset
+      if (first_reset_done) begin
+        if ($isunknown({req_ready, rsp_valid, fetch_valid, drain_valid, fill_credit, dram_link_up}))
+          tb_error($sformatf("unknown control output: ready %b rsp %b fetch %b drain %b credit %b link %b",
+                             req_ready, rsp_valid, fetch_valid, drain_valid, fill_credit,
+                             dram_link_up));
+        if (rsp_valid === 1'b1 && $isunknown({rsp_id, rsp_hit, rsp_way, rsp_dirty,
+                                              rsp_victim_valid, rsp_victim_tag, rsp_error}))
+          tb_error("unknown response field");
+        if (fetch_valid === 1'b1 && $isunknown({fetch_addr, fetch_tag}))
+          tb_error("unknown fetch field");
+        if (drain_valid === 1'b1 && $isunknown({drain_addr, drain_data}))
+          tb_error("unknown drain field");
+      end
+    end
+  end
+
+  always @(posedge pclk)
+    if (presetn === 1'b1 && first_reset_done && $isunknown({pready, pslverr}))
+      tb_error("unknown pready or pslverr");
+
+  // Both resets from time zero; later resets come from the tests.
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_MIN_NS + 10.0 + real'(urange(1000)) / 100.0);
+    rst_n = 1'b1;
+    #(real'(urange(1000)) / 100.0);
+    presetn = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!(rst_n === 1'b1 && dram_link_up === 1'b1 && cycle > init_end_cycle)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4 * INIT_CYCLES + 200) begin
+        tb_error("core did not come out of initialization");
+        return;
+      end
+    end
+    repeat (4)
+      @(posedge clk);
+  endtask
+
+  task automatic core_reset_pulse(real length_ns = RESET_MIN_NS);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns = RESET_MIN_NS);
+    presetn = 1'b0;
+    #(length_ns);
+    presetn = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Register access
+  // ==========================================================================
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, output bit error);
+    bit aborted;
+    u_apb.access(1'b0, address, 32'h0, data, error, aborted);
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, output bit error);
+    bit [31:0] unused;
+    bit        aborted;
+    u_apb.access(1'b1, address, data, unused, error, aborted);
+    if (!error && !aborted) begin
+      if (address[11:2] == REG_CTRL[11:2])
+        ctrl_value = data & 32'h3;
+      if (address[11:2] == REG_DRAIN_DELAY[11:2])
+        drain_delay_value = data & 32'hffff;
+      if (address[11:2] == REG_WATERMARK[11:2])
+        watermark_value = data & 32'h1f;
+    end
+  endtask
+
+  task automatic write_reg(bit [11:0] address, bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    if (error)
+      tb_error($sformatf("APB write of %03h got pslverr", address));
+  endtask
+
+  task automatic read_reg(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    apb_read(address, data, error);
+    if (error)
+      tb_error($sformatf("APB read of %03h got pslverr", address));
+  endtask
+
+  task automatic expect_reg(bit [11:0] address, bit [31:0] expected, bit [31:0] mask,
+                            string name);
+    bit [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (expected & mask))
+      tb_error($sformatf("%s reads %08h, expected %08h (mask %08h)", name, data, expected, mask));
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    read_reg(REG_STATUS, status);
+  endtask
+
+  // Poll STATUS until the masked bits match.
+  task automatic wait_status(bit [31:0] mask, bit [31:0] value, int limit_cycles, string what);
+    bit [31:0] status;
+    longint    start;
+    start = cycle;
+    forever begin
+      read_status(status);
+      if ((status & mask) == (value & mask))
+        return;
+      if (cycle - start > limit_cycles) begin
+        tb_error($sformatf("%s: STATUS %08h after %0d cycles", what, status, cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic wait_cycles(int count);
+    repeat (count)
+      @(posedge clk);
+  endtask
+
+  // Wait until every queued request is taken and answered.
+  task automatic wait_quiet(int limit_cycles = 20000, string what = "traffic");
+    longint start;
+    start = cycle;
+    while (send_queue.size() > 0 || outstanding > 0 || req_valid) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        tb_error($sformatf("%s: %0d queued and %0d outstanding requests after %0d cycles",
+                           what, send_queue.size(), outstanding, limit_cycles));
+        return;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic links_open();
+    u_sched.fetch_hold = 1'b0;
+    u_sched.drain_hold = 1'b0;
+    u_sched.fill_hold = 1'b0;
+    u_sched.hold_second_half = 1'b0;
+    u_sched.release_second_halves();
+    u_sched.credit_gap_pct = 0;
+    u_sched.fill_gap_pct = 0;
+  endtask
+
+  // Flush, wait for an idle block, and hold DRAM to the model.
+  task automatic settle_and_compare();
+    index_t list [$];
+
+    links_open();
+    wait_quiet(40000, "final drain of requests");
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_status((1 << ST_FLUSH) | (1 << ST_IDLE), (1 << ST_IDLE), 40000, "flush before the end");
+    if (model.undrained(list) > 0)
+      foreach (list[k])
+        if (k < 8)
+          tb_error($sformatf("block %05h: updates never reached DRAM after a flush", list[k]));
+  endtask
+
+  task automatic check_counters(bit check_events = 1'b1);
+    expect_reg(REG_LOOKUPS, lookups_accepted, 32'hffffffff, "LOOKUPS");
+    expect_reg(REG_UPDATES, updates_accepted, 32'hffffffff, "UPDATES");
+    expect_reg(REG_HITS, hits_seen, 32'hffffffff, "HITS");
+    expect_reg(REG_MISSES, misses_seen, 32'hffffffff, "MISSES");
+    if (check_events) begin
+      expect_reg(REG_FETCHES, u_sched.fetch_count, 32'hffffffff, "FETCHES");
+      expect_reg(REG_FILLS, u_sched.fill_count, 32'hffffffff, "FILLS");
+      expect_reg(REG_DRAINS, u_sched.drain_count, 32'hffffffff, "DRAINS");
+    end
+  endtask
+
+  // ==========================================================================
+  // Block choice
+  // ==========================================================================
+
+  bit touched [index_t];
+
+  function automatic index_t fresh_block(int bank = -1, int bank_set = -1);
+    index_t index;
+    do begin
+      index = index_t'(urand());
+      if (bank >= 0)
+        index[1:0] = 2'(bank);
+      if (bank_set >= 0)
+        index[8:2] = 7'(bank_set);
+    end while (touched.exists(index) || touched.exists(index ^ 19'd1));
+    touched[index] = 1'b1;
+    touched[index ^ 19'd1] = 1'b1;
+    return index;
+  endfunction
+
+  function automatic index_t neighbour(index_t index);
+    return index ^ 19'd1;
+  endfunction
+
+  // Look up a block and wait for it to be on chip.
+  task automatic make_resident(index_t index);
+    lookup_hit(index, urange(7));
+    wait_quiet(4000, "making a block resident");
+  endtask
+
+  task automatic expect_answered_before(longint seq, longint limit, string what);
+    if (!response_cycle_of.exists(seq))
+      tb_error($sformatf("%s: request %0d not answered by cycle %0d", what, seq, limit));
+    else if (response_cycle_of[seq] > limit)
+      tb_error($sformatf("%s: request %0d answered at cycle %0d, later than %0d", what, seq,
+                         response_cycle_of[seq], limit));
+  endtask
+
+  task automatic wait_answered(longint seq, int limit_cycles, string what);
+    longint start;
+    start = cycle;
+    while (!response_cycle_of.exists(seq)) begin
+      @(posedge clk);
+      if (cycle - start > limit_cycles) begin
+        tb_error($sformatf("%s: request %0d not answered in %0d cycles", what, seq,
+                           limit_cycles));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  index_t pool [$];
+  bit     background_on = 1'b0;
+  int     background_threads = 0;
+
+  // Blocks of a few bank sets, more per bank set than it has ways, plus a
+  // spread of others.
+  task automatic build_pool(int bank_sets, int tags_per_set, int spread);
+    int        sets [$];
+    int        bank_set;
+    bit [9:0]  block_tag;
+    index_t    index;
+
+    pool.delete();
+    while (sets.size() < bank_sets) begin
+      bank_set = urange(127);
+      if (!(bank_set inside {sets}))
+        sets.push_back(bank_set);
+    end
+    foreach (sets[k]) begin
+      for (int t = 0; t < tags_per_set; t++) begin
+        index = fresh_block(0, sets[k]);
+        for (int bank = 0; bank < 4; bank++) begin
+          index[1:0] = 2'(bank);
+          touched[index] = 1'b1;
+          pool.push_back(index);
+        end
+      end
+    end
+    for (int k = 0; k < spread; k++)
+      pool.push_back(fresh_block());
+  endtask
+
+  int traffic_update_pct = 30;
+  int traffic_hit_pct    = 60;
+  int traffic_idle_pct   = 10;
+  int traffic_depth      = 2;
+
+  task automatic random_request(index_t index);
+    int        set;
+    bit [10:0] tag;
+    bit [1:0]  way;
+    bit        fresh;
+
+    set = urange(7);
+    if (urange(99) < traffic_update_pct) begin
+      for (int retry = 0; retry < 8 && queued_updates.exists({index, 3'(set)})
+                          && queued_updates[{index, 3'(set)}] > 0; retry++)
+        set = urange(7);
+      if (!(queued_updates.exists({index, 3'(set)}) && queued_updates[{index, 3'(set)}] > 0)) begin
+        fresh = urange(1);
+        tag = fresh ? fresh_tag(index, set) : model.valid_tag(index, set, urange(3));
+        way = model.update_way(index, set, tag);
+        if (urange(99) < 25)
+          way = 2'(urange(3));
+        update(index, set, tag, way, urange(99) < 90, 1'(urange(1)));
+        return;
+      end
+    end
+    if (urange(99) < traffic_hit_pct)
+      lookup_hit(index, set);
+    else
+      lookup(index, set, 11'(urand()));
+  endtask
+
+  task automatic random_traffic(int count);
+    for (int n = 0; n < count; n++) begin
+      while (send_queue.size() >= traffic_depth)
+        @(negedge clk);
+      if (urange(99) < traffic_idle_pct)
+        wait_cycles(urange(6, 1));
+      random_request(pool[urange(pool.size() - 1)]);
+    end
+  endtask
+
+  // Credit and latency changes while traffic runs.
+  task automatic throttle_thread(bit heavy);
+    background_threads++;
+    while (background_on) begin
+      wait_cycles(urange(heavy ? 400 : 800, 100));
+      if (!background_on)
+        break;
+      u_sched.fill_latency_min = urange(heavy ? 40 : 16, 4);
+      u_sched.fill_latency_max = u_sched.fill_latency_min + urange(heavy ? 120 : 40);
+      u_sched.credit_gap_pct = urange(heavy ? 70 : 20);
+      u_sched.fill_gap_pct = urange(heavy ? 60 : 20);
+      u_sched.fetch_slots = urange(16, heavy ? 1 : 4);
+      u_sched.drain_slots = urange(8, 1);
+      u_sched.drain_latency = urange(heavy ? 60 : 10, 1);
+      u_sched.snapshot_at_fetch = urange(1);
+      case (urange(heavy ? 4 : 8))
+        0: u_sched.fetch_hold = 1'b1;
+        1: u_sched.drain_hold = 1'b1;
+        2: u_sched.fill_hold = 1'b1;
+        default: begin
+          u_sched.fetch_hold = 1'b0;
+          u_sched.drain_hold = 1'b0;
+          u_sched.fill_hold = 1'b0;
+        end
+      endcase
+    end
+    links_open();
+    background_threads--;
+  endtask
+
+  // Configuration changes and status checks over APB while traffic runs.
+  task automatic config_thread(bit neighbour_toggle);
+    bit [31:0] status;
+
+    background_threads++;
+    while (background_on) begin
+      wait_cycles(urange(600, 150));
+      if (!background_on)
+        break;
+      case (urange(3))
+        0: write_reg(REG_DRAIN_DELAY, urange(300, 1));
+        1: write_reg(REG_WATERMARK, urange(16));
+        2: if (neighbour_toggle)
+             write_reg(REG_CTRL, {30'd0, 1'(urange(1)), 1'b1});
+        default: ;
+      endcase
+      read_status(status);
+      if (status[ST_INIT_DONE] !== 1'b1 || status[ST_LINK_UP] !== 1'b1)
+        tb_error($sformatf("STATUS %08h in mid-traffic lacks INIT_DONE or LINK_UP", status));
+      if (status[12:8] > DEPTH || status[21:16] > 32 || status[28:24] > 16)
+        tb_error($sformatf("STATUS %08h shows an occupancy above its size", status));
+    end
+    background_threads--;
+  endtask
+
+  task automatic stop_background();
+    background_on = 1'b0;
+    while (background_threads > 0)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Sustained streams
+  // ==========================================================================
+
+  index_t stream_blocks [$];
+  int     stream_update_every = 0;
+  longint stream_until = 0;
+
+  task automatic stream_thread();
+    int        count;
+    index_t    index;
+    int        set;
+    bit [10:0] tag;
+
+    count = 0;
+    while (cycle < stream_until) begin
+      while (send_queue.size() >= 4 && cycle < stream_until)
+        @(negedge clk);
+      if (cycle >= stream_until)
+        break;
+      count++;
+      index = stream_blocks[urange(stream_blocks.size() - 1)];
+      set = urange(7);
+      if (stream_update_every > 0 && count % stream_update_every == 0) begin
+        while (queued_updates.exists({index, 3'(set)}) && queued_updates[{index, 3'(set)}] > 0) begin
+          index = stream_blocks[urange(stream_blocks.size() - 1)];
+          set = urange(7);
+        end
+        tag = urange(3) == 0 ? fresh_tag(index, set) : model.valid_tag(index, set, urange(3));
+        update(index, set, tag, model.update_way(index, set, tag), 1'b1, 1'b1);
+      end else begin
+        lookup_hit(index, set);
+      end
+    end
+  endtask
+
+  // Lookups per cycle over a window of full-rate requests.
+  task automatic measure(int update_every, int window, output real rate);
+    int unsigned lookups_before;
+    longint      start;
+
+    stream_update_every = update_every;
+    stream_until = cycle + 300 + window + 20;
+    fork
+      stream_thread();
+    join_none
+    wait_cycles(300);
+    lookups_before = lookups_accepted;
+    start = cycle;
+    wait_cycles(window);
+    rate = real'(lookups_accepted - lookups_before) / real'(cycle - start);
+    wait (cycle >= stream_until);
+    wait_quiet(4000, "end of a stream");
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    bit [9:0] block_tag;
+    real      hit_rate;
+    real      mixed_rate;
+    index_t   index;
+
+    u_sched.fetch_slots = 16;
+    u_sched.fill_latency_min = 20;
+    u_sched.fill_latency_max = 40;
+    u_sched.drain_slots = 8;
+    u_sched.drain_latency = 8;
+
+    // One block per bank and bank set, 512 in all, fetched as 256 pairs
+    block_tag = 10'(urand());
+    stream_blocks.delete();
+    for (int bank_set = 0; bank_set < 128; bank_set++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        index = make_index(block_tag, 7'(bank_set), 2'(bank));
+        touched[index] = 1'b1;
+        stream_blocks.push_back(index);
+      end
+    end
+    for (int bank_set = 0; bank_set < 128; bank_set++) begin
+      lookup_hit(make_index(block_tag, 7'(bank_set), 2'd0), urange(7));
+      lookup_hit(make_index(block_tag, 7'(bank_set), 2'd3), urange(7));
+    end
+    wait_quiet(20000, "warming the workload blocks");
+    wait_cycles(SETTLE_CYCLES + 4);
+    foreach (stream_blocks[k])
+      lookup_hit(stream_blocks[k], urange(7));
+    wait_quiet(4000, "confirming the workload blocks");
+
+    measure(0, 10000, hit_rate);
+    $display("FIGURE hit_throughput %0.4f", hit_rate);
+    measure(5, 10000, mixed_rate);
+    $display("FIGURE mixed_throughput %0.4f", mixed_rate);
+    $display("on-chip latency at most %0d cycles", latency_max_on_chip);
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: random
+  // ==========================================================================
+
+  task automatic run_random();
+    bit heavy;
+
+    heavy = (seed % 2) == 0;
+    build_pool(heavy ? 2 : 3, 3, 16);
+    traffic_update_pct = heavy ? 40 : 30;
+    traffic_idle_pct = heavy ? 5 : 15;
+    write_reg(REG_DRAIN_DELAY, heavy ? 8 : 64);
+
+    background_on = 1'b1;
+    fork
+      throttle_thread(heavy);
+      config_thread(heavy);
+    join_none
+    random_traffic(heavy ? 5000 : 4000);
+    stop_background();
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: collide
+  // ==========================================================================
+
+  task automatic run_collide();
+    index_t    x;
+    index_t    blocks [$];
+    longint    seq_first;
+    longint    seq_second;
+    longint    released;
+    bit [10:0] tag;
+    int        bank_set;
+    index_t    a;
+    index_t    b;
+    index_t    y;
+
+    // Chain on one missing block, mixed sets and ops
+    x = fresh_block();
+    for (int k = 0; k < 12; k++) begin
+      if (k % 3 == 1)
+        update_fresh(x, k % 2);
+      else
+        lookup_hit(x, k % 2);
+    end
+    wait_quiet(4000, "chain on a missing block");
+
+    // Read-modify-write hazards on one row: sets 2 and 3 share a slice row
+    for (int k = 0; k < 24; k++) begin
+      if (k % 2 == 0)
+        update_fresh(x, 2 + (k / 2) % 2, 1'(urange(1)));
+      else
+        lookup_hit(x, 2 + urange(1));
+    end
+    wait_quiet(4000, "updates on one row");
+    for (int k = 0; k < 16; k++) begin
+      if (queued_updates.exists({x, 3'd5}) && queued_updates[{x, 3'd5}] > 0)
+        lookup_hit(x, 5);
+      else
+        update(x, 5, model.valid_tag(x, 5, urange(3)),
+               model.update_way(x, 5, model.valid_tag(x, 5, 0)), 1'b1, 1'(urange(1)));
+    end
+    wait_quiet(4000, "updates on one set");
+
+    // Three blocks on one bank and bank set, two ways
+    bank_set = urange(127);
+    blocks.delete();
+    for (int k = 0; k < 3; k++)
+      blocks.push_back(fresh_block(1, bank_set));
+    for (int k = 0; k < 60; k++) begin
+      if (k % 4 == 3 && !(queued_updates.exists({blocks[k % 3], 3'd1})
+                          && queued_updates[{blocks[k % 3], 3'd1}] > 0))
+        update_fresh(blocks[k % 3], 1);
+      else
+        lookup_hit(blocks[k % 3], urange(7));
+    end
+    wait_quiet(8000, "three blocks on one bank set");
+
+    // Both halves of one pair missing in consecutive cycles: one fetch
+    x = fresh_block(0);
+    lookup_hit(x, 0);
+    lookup_hit(neighbour(x), 0);
+    wait_quiet(4000, "both halves of a pair");
+    if (fetches_of_pair[pair_of(x)] != 1)
+      tb_error($sformatf("pair %05h fetched %0d times for two back-to-back misses",
+                         pair_of(x), fetches_of_pair[pair_of(x)]));
+
+    // New request to a pending block in every cycle around its fill
+    for (int order = 0; order < 2; order++) begin
+      for (int offset = -4; offset <= 12; offset++) begin
+        x = fresh_block();
+        u_sched.half_order = order == 0 ? int'(x[0]) : int'(~x[0]);
+        u_sched.fill_hold = 1'b1;
+        update_fresh(x, 3);
+        wait_quiet_queue();
+        wait_cycles(u_sched.fill_latency_max + 8);
+        if (offset < 0) begin
+          lookup_hit(x, 3);
+          wait_cycles(-offset);
+          u_sched.fill_hold = 1'b0;
+        end else begin
+          u_sched.fill_hold = 1'b0;
+          wait_cycles(offset);
+          lookup_hit(x, 3);
+          update_fresh(neighbour(x), 3);
+        end
+        wait_quiet(4000, "request around a fill");
+      end
+    end
+    u_sched.half_order = 2;
+
+    // Replays of a half start before the other half arrives
+    x = fresh_block(2);
+    u_sched.half_order = 0;
+    u_sched.hold_second_half = 1'b1;
+    lookup_hit(x & ~19'd1, 4);
+    seq_first = last_seq();
+    lookup_hit(x | 19'd1, 4);
+    seq_second = last_seq();
+    wait_quiet_queue();
+    wait_cycles(u_sched.fill_latency_max + 60);
+    released = cycle;
+    u_sched.release_second_halves();
+    u_sched.hold_second_half = 1'b0;
+    wait_quiet(4000, "split halves");
+    expect_answered_before(seq_first, released, "even half answered while the odd half was held");
+    if (response_cycle_of.exists(seq_second) && response_cycle_of[seq_second] <= released)
+      tb_error("odd half answered before its fill was sent");
+    u_sched.half_order = 2;
+
+    // A filled half with waiters is not evicted by the next fill into its bank set
+    bank_set = urange(127);
+    a = fresh_block(1, bank_set);
+    b = fresh_block(1, bank_set);
+    make_resident(a);
+    make_resident(b);
+    x = fresh_block(1, bank_set);
+    y = fresh_block(1, bank_set);
+    u_sched.fill_hold = 1'b1;
+    u_sched.half_order = 1;
+    for (int k = 0; k < 6; k++) begin
+      lookup_hit(x, k);
+      lookup_hit(y, k);
+    end
+    wait_quiet_queue();
+    wait_cycles(u_sched.fill_latency_max + 8);
+    u_sched.fill_hold = 1'b0;
+    wait_quiet(4000, "two fills into one full bank set");
+    u_sched.half_order = 2;
+    if (fetches_of_pair[pair_of(x)] != 1 || fetches_of_pair[pair_of(y)] != 1)
+      tb_error("a block with waiting requests was fetched twice");
+
+    // Two pairs on one bank set with few entries and small queues
+    bank_set = urange(127);
+    pool.delete();
+    for (int k = 0; k < 3; k++) begin
+      x = fresh_block(0, bank_set);
+      pool.push_back(x);
+      pool.push_back(neighbour(x));
+    end
+    u_sched.fetch_slots = 2;
+    u_sched.drain_slots = 2;
+    write_reg(REG_DRAIN_DELAY, 4);
+    write_reg(REG_WATERMARK, 2);
+    traffic_update_pct = 40;
+    traffic_idle_pct = 20;
+    background_on = 1'b1;
+    fork
+      throttle_thread(1'b1);
+    join_none
+    random_traffic(1500);
+    stop_background();
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  task automatic wait_quiet_queue();
+    while (send_queue.size() > 0 || req_valid)
+      @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Run: pressure
+  // ==========================================================================
+
+  task automatic run_pressure();
+    int unsigned accepted_before;
+    bit [31:0]   status;
+    index_t      x;
+    index_t      blocks [$];
+    int          bank_set;
+    int          low_before;
+
+    // Every tracker entry busy: the next misses wait at the port
+    u_sched.fetch_hold = 1'b1;
+    u_sched.fill_hold = 1'b1;
+    accepted_before = accepted_total;
+    for (int k = 0; k < DEPTH + 8; k++)
+      lookup_hit(fresh_block(), urange(7));
+    wait_cycles(300);
+    if (accepted_total - accepted_before != DEPTH)
+      tb_error($sformatf("%0d misses to new pairs accepted with %0d tracker entries",
+                         accepted_total - accepted_before, DEPTH));
+    read_status(status);
+    if (status[12:8] != DEPTH)
+      tb_error($sformatf("STATUS.TRACKER_USED is %0d with every entry busy", status[12:8]));
+    u_sched.fetch_hold = 1'b0;
+    u_sched.fill_hold = 1'b0;
+    wait_quiet(8000, "misses behind a full tracker");
+
+    // Replay queue full
+    x = fresh_block();
+    u_sched.fill_hold = 1'b1;
+    accepted_before = accepted_total;
+    for (int k = 0; k < 40; k++) begin
+      if (k % 5 == 4 && !(queued_updates.exists({x, 3'(k % 8)}) && queued_updates[{x, 3'(k % 8)}] > 0))
+        update_fresh(x, k % 8);
+      else
+        lookup_hit(x, k % 8);
+    end
+    wait_cycles(300);
+    read_status(status);
+    $display("replay queue full: %0d accepted, STATUS %08h", accepted_total - accepted_before, status);
+    if (accepted_total - accepted_before != 32)
+      tb_error($sformatf("%0d requests to one pending block accepted with 32 replay entries",
+                         accepted_total - accepted_before));
+    if (status[21:16] != 32)
+      tb_error($sformatf("STATUS.REPLAY_USED is %0d with the replay queue full", status[21:16]));
+    u_sched.fill_hold = 1'b0;
+    wait_quiet(8000, "requests behind a full replay queue");
+
+    // Updates and lookups on one data SRAM in every cycle fill its write queue
+    blocks.delete();
+    for (int k = 0; k < 12; k++) begin
+      x = fresh_block(0);
+      blocks.push_back(x);
+      lookup_hit(x, 0);
+    end
+    wait_quiet(8000, "resident blocks of bank 0");
+    wait_cycles(SETTLE_CYCLES + 4);
+    low_before = ready_low_cycles;
+    for (int k = 0; k < 600; k++) begin
+      x = blocks[urange(blocks.size() - 1)];
+      bank_set = urange(1);
+      while (send_queue.size() >= 3)
+        @(negedge clk);
+      if (k % 2 == 0 && !(queued_updates.exists({x, 3'(bank_set)}) && queued_updates[{x, 3'(bank_set)}] > 0))
+        update_fresh(x, bank_set);
+      else
+        lookup_hit(x, bank_set);
+    end
+    wait_quiet(8000, "write queue pressure");
+    $display("write queue pressure: req_ready low for %0d cycles", ready_low_cycles - low_before);
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: drain
+  // ==========================================================================
+
+  // Use up the drain credits that the block holds, with drains of spare blocks.
+  task automatic exhaust_drain_credits(ref index_t spare [$]);
+    int k;
+    k = 0;
+    while (u_sched.drain_credits_out > 0 && k < spare.size()) begin
+      update_fresh(spare[k], 0);
+      k++;
+      wait_quiet(4000, "using drain credits");
+      wait_cycles(int'(drain_delay_value) + 40);
+    end
+    if (u_sched.drain_credits_out > 0)
+      tb_error("could not use up the drain credits");
+  endtask
+
+  task automatic run_drain();
+    index_t x;
+    index_t w;
+    index_t y;
+    index_t z;
+    index_t spare [$];
+    int     bank_set;
+    longint accepted;
+    longint drained;
+    int     drains_before;
+    int     fetches_before;
+
+    // Drain waits for its credit while its bank set fills around it
+    for (int k = 0; k < 12; k++) begin
+      spare.push_back(fresh_block(2));
+      lookup_hit(spare[k], 0);
+    end
+    wait_quiet(8000, "spare blocks");
+    write_reg(REG_DRAIN_DELAY, 4);
+    u_sched.drain_hold = 1'b1;
+    exhaust_drain_credits(spare);
+
+    bank_set = urange(127);
+    x = fresh_block(1, bank_set);
+    w = fresh_block(1, bank_set);
+    make_resident(w);
+    make_resident(x);
+    update_fresh(x, 6);
+    wait_quiet(2000, "update of the draining block");
+    wait_cycles(40);
+    y = fresh_block(1, bank_set);
+    z = fresh_block(1, bank_set);
+    fetches_before = fetches_of_pair[pair_of(x)];
+    lookup_hit(y, 1);
+    lookup_hit(z, 2);
+    lookup_hit(neighbour(x), 3);
+    lookup_hit(x, 6);
+    wait_cycles(300);
+    if (fetches_of_pair[pair_of(x)] != fetches_before)
+      tb_error("pair of a block in the drain register fetched before its drain left");
+    u_sched.drain_hold = 1'b0;
+    wait_quiet(8000, "requests behind a held drain");
+    if (fetches_of_pair[pair_of(x)] != fetches_before
+        && !(drain_cycle_of.exists(x) && drain_cycle_of[x] <= fetch_cycle_of_pair[pair_of(x)]))
+      tb_error("pair of a held drain fetched before the drain left");
+    lookup_hit(x, 6);
+    lookup_hit(neighbour(x), 3);
+    wait_quiet(4000, "lookups after the held drain");
+
+    // Miss whose neighbour is resident with an undrained update
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    write_reg(REG_WATERMARK, 0);
+    write_reg(REG_CTRL, 32'h1);
+    x = fresh_block(0);
+    make_resident(neighbour(x));
+    update_fresh(neighbour(x), 2);
+    update_fresh(neighbour(x), 5);
+    wait_quiet(2000, "dirty neighbour");
+    write_reg(REG_CTRL, 32'h3);
+    u_sched.snapshot_at_fetch = 1'b1;
+    lookup_hit(x, 2);
+    wait_quiet(4000, "miss next to a dirty neighbour");
+    lookup_hit(neighbour(x), 2);
+    lookup_hit(neighbour(x), 5);
+    lookup_hit(x, 5);
+    wait_quiet(4000, "lookups of both halves");
+    if (fetches_of_pair[pair_of(x)] != 2)
+      tb_error($sformatf("pair %05h fetched %0d times, expected twice", pair_of(x),
+                         fetches_of_pair[pair_of(x)]));
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_status(1 << ST_FLUSH, 0, 4000, "flush of the dirty neighbour");
+
+    // Drain delay
+    write_reg(REG_DRAIN_DELAY, 100);
+    x = spare[11];
+    update_fresh(x, 4);
+    wait_quiet(2000, "update before the drain delay");
+    accepted = accept_cycle_of[last_seq()];
+    wait_cycles(200);
+    drained = drain_cycle_of.exists(x) ? drain_cycle_of[x] : 0;
+    if (drained < accepted + 100 || drained > accepted + 100 + 40)
+      tb_error($sformatf("block drained %0d cycles after its update with DRAIN_DELAY 100",
+                         drained - accepted));
+
+    // Repeated updates of one block drain once
+    drains_before = drains_of.exists(spare[10]) ? drains_of[spare[10]] : 0;
+    for (int k = 0; k < 5; k++) begin
+      update_fresh(spare[10], k);
+      wait_quiet(1000, "coalesced updates");
+    end
+    wait_cycles(200);
+    if (drains_of[spare[10]] - drains_before != 1)
+      tb_error($sformatf("five updates inside the drain delay gave %0d drains",
+                         drains_of[spare[10]] - drains_before));
+
+    // Watermark
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    write_reg(REG_WATERMARK, 4);
+    drains_before = u_sched.drain_count;
+    for (int k = 0; k < 3; k++) begin
+      update_fresh(spare[k], 1);
+      wait_quiet(1000, "updates below the watermark");
+    end
+    wait_cycles(100);
+    if (u_sched.drain_count != drains_before)
+      tb_error("a drain left below the watermark");
+    update_fresh(spare[3], 1);
+    wait_quiet(1000, "update reaching the watermark");
+    wait_cycles(40);
+    if (u_sched.drain_count != drains_before + 1)
+      tb_error($sformatf("%0d drains at the watermark, expected one",
+                         u_sched.drain_count - drains_before));
+    if (!drains_of.exists(spare[0]) || drain_cycle_of[spare[0]] <= accept_cycle_of[last_seq()])
+      tb_error("the oldest queued block did not drain at the watermark");
+
+    // Watermark 0 disables it; flush drains the rest
+    write_reg(REG_WATERMARK, 0);
+    for (int k = 4; k < 9; k++) begin
+      update_fresh(spare[k], 2);
+      wait_quiet(1000, "updates with the watermark off");
+    end
+    wait_cycles(100);
+    if (u_sched.drain_count != drains_before + 1)
+      tb_error("a drain left with the watermark off and a long delay");
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_status(1 << ST_FLUSH, 0, 4000, "flush");
+    if (u_sched.drain_count != drains_before + 1 + 8)
+      tb_error($sformatf("flush drained %0d blocks, expected 8",
+                         u_sched.drain_count - drains_before - 1));
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: starve
+  // ==========================================================================
+
+  task automatic run_starve();
+    index_t blocks [$];
+    index_t x;
+    index_t b;
+    index_t c;
+    longint seq;
+    int     bank_set;
+    bit [31:0] status;
+    longint flush_start;
+
+    // Hit stream on one bank with a fill waiting for it
+    for (int k = 0; k < 24; k++) begin
+      blocks.push_back(fresh_block(2));
+      lookup_hit(blocks[k], 0);
+    end
+    wait_quiet(8000, "resident blocks of bank 2");
+    x = fresh_block(2);
+    for (int k = 0; k < 400; k++) begin
+      while (send_queue.size() >= 3)
+        @(negedge clk);
+      if (k == 20) begin
+        lookup_hit(x, 1);
+        seq = last_seq();
+      end else begin
+        lookup_hit(blocks[urange(blocks.size() - 1)], urange(7));
+      end
+    end
+    wait_quiet(4000, "hit stream on one bank");
+    if (!fill_cycle.exists(x))
+      tb_error("block missed in a hit stream was never filled");
+    else
+      expect_answered_before(seq, fill_cycle[x] + 64, "miss inside a hit stream on its bank");
+
+    // Held fill drains its bank set at once
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    write_reg(REG_WATERMARK, 0);
+    bank_set = urange(127);
+    b = fresh_block(3, bank_set);
+    c = fresh_block(3, bank_set);
+    make_resident(b);
+    make_resident(c);
+    update_fresh(b, 0);
+    update_fresh(c, 0);
+    wait_quiet(2000, "dirty ways of one bank set");
+    wait_cycles(100);
+    x = fresh_block(3, bank_set);
+    lookup_hit(x, 2);
+    seq = last_seq();
+    wait_answered(seq, 2000, "fill held by two dirty ways");
+    if (fill_cycle.exists(x))
+      expect_answered_before(seq, fill_cycle[x] + 200, "fill held by two dirty ways");
+    if (!drains_of.exists(b) && !drains_of.exists(c))
+      tb_error("held fill installed with no drain of its bank set");
+
+    // Updates to both ways every other cycle with a miss into the set
+    write_reg(REG_DRAIN_DELAY, 16);
+    bank_set = urange(127);
+    b = fresh_block(1, bank_set);
+    c = fresh_block(1, bank_set);
+    make_resident(b);
+    make_resident(c);
+    wait_cycles(SETTLE_CYCLES);
+    blocks.delete();
+    for (int k = 0; k < 8; k++) begin
+      blocks.push_back(fresh_block(0));
+      lookup_hit(blocks[k], 0);
+    end
+    wait_quiet(4000, "other blocks");
+    x = fresh_block(1, bank_set);
+    fork
+      begin
+        wait_cycles(200);
+        write_reg(REG_COMMAND, CMD_FLUSH);
+        flush_start = cycle;
+        wait_status(1 << ST_FLUSH, 0, 3000, "flush under a stream of updates");
+      end
+    join_none
+    for (int k = 0; k < 2400; k++) begin
+      while (send_queue.size() >= 2)
+        @(negedge clk);
+      if (k == 100) begin
+        lookup_hit(x, 3);
+        seq = last_seq();
+        lookup_hit(x, 4);
+        update_fresh(x, 5);
+      end else if (k % 2 == 0) begin
+        index_t target;
+        target = (k % 4 == 0) ? b : c;
+        if (queued_updates.exists({target, 3'(k % 8)}) && queued_updates[{target, 3'(k % 8)}] > 0)
+          lookup_hit(target, k % 8);
+        else
+          update_fresh(target, k % 8);
+      end else begin
+        lookup_hit(blocks[urange(blocks.size() - 1)], urange(7));
+      end
+    end
+    wait_quiet(8000, "update stream on both ways");
+    expect_answered_before(seq, accept_cycle_of[seq] + 600, "miss into a bank set under updates");
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: errors
+  // ==========================================================================
+
+  task automatic expect_error_index(index_t index, string what);
+    expect_reg(REG_ERROR_INDEX, {1'b1, 12'd0, index}, 32'h8007ffff, what);
+  endtask
+
+  task automatic run_errors();
+    index_t    x;
+    index_t    e;
+    bit [31:0] data;
+    bit [4:0]  tag;
+    block_t    garbage;
+
+    write_reg(REG_ERROR, 32'h1f);
+    expect_reg(REG_ERROR, 0, 32'h1f, "ERROR after clearing");
+
+    // Range error, first error recorded
+    x = fresh_block();
+    send(OP_LOOKUP, {13'h0400, 11'h12, x, 3'd1, 6'd0});
+    wait_quiet(200, "range error");
+    expect_reg(REG_ERROR, 32'h4, 32'h1f, "ERROR after a range error");
+    expect_error_index(x, "ERROR_INDEX after a range error");
+
+    // Reserved ops, and range winning over op
+    send(2'd2, make_address(fresh_block(), 3'd0, 11'h1));
+    send(2'd3, make_address(fresh_block(), 3'd7, 11'h2));
+    send(2'd3, {13'h1fff, 11'h3, fresh_block(), 3'd2, 6'd0});
+    send(OP_UPDATE, {13'h0001, 11'h4, x, 3'd1, 6'd0}, 2'd2, 1'b1, 1'b1);
+    wait_quiet(200, "reserved ops");
+    expect_reg(REG_ERROR, 32'hc, 32'h1f, "ERROR after reserved ops");
+    expect_error_index(x, "ERROR_INDEX keeps the first error");
+
+    // RW1C, one bit at a time
+    write_reg(REG_ERROR, 32'h4);
+    expect_reg(REG_ERROR, 32'h8, 32'h1f, "ERROR after clearing RANGE");
+    write_reg(REG_ERROR, 32'h8);
+    expect_reg(REG_ERROR, 32'h0, 32'h1f, "ERROR after clearing OPCODE");
+
+    // Entry parity from bad fill data
+    e = fresh_block();
+    model.corrupt(e, 3, 1);
+    lookup_hit(e, 3);
+    lookup_hit(e, 2);
+    update_fresh(e, 3);
+    update_fresh(e, 4);
+    lookup_hit(e, 3);
+    wait_quiet(2000, "parity error after a fill");
+    expect_reg(REG_ERROR, 32'h2, 32'h1f, "ERROR after an entry parity error");
+    expect_error_index(e, "ERROR_INDEX after an entry parity error");
+    wait_cycles(SETTLE_CYCLES);
+    lookup_hit(e, 4);
+    lookup_hit(e, 3);
+    lookup_hit(e, 3);
+    wait_quiet(2000, "parity error on chip");
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Neighbour half with bad parity, found later
+    e = fresh_block();
+    model.corrupt(neighbour(e), 0, 3);
+    lookup_hit(e, 0);
+    wait_quiet(2000, "pair with a bad neighbour");
+    wait_cycles(SETTLE_CYCLES);
+    lookup_hit(neighbour(e), 0);
+    lookup_hit(neighbour(e), 1);
+    wait_quiet(2000, "bad neighbour on chip");
+    expect_reg(REG_ERROR, 32'h2, 32'h1f, "ERROR after a bad neighbour");
+    expect_error_index(neighbour(e), "ERROR_INDEX after a bad neighbour");
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Fill for an idle tag
+    garbage = '1;
+    u_sched.spurious.push_back('{tag: 5'd7, half: 1'b0, data: garbage});
+    wait_cycles(20);
+    expect_reg(REG_ERROR, 32'h10, 32'h1f, "ERROR after a fill for an idle tag");
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Fill of a half that already returned
+    x = fresh_block();
+    u_sched.half_order = int'(x[0]);
+    u_sched.hold_second_half = 1'b1;
+    lookup_hit(x, 6);
+    wait_quiet_queue();
+    wait (fill_cycle.exists(x));
+    tag = 5'd0;
+    for (int k = 0; k < 32; k++)
+      if (tag_pair[k] == pair_of(x))
+        tag = 5'(k);
+    u_sched.spurious.push_back('{tag: tag, half: x[0], data: garbage});
+    wait_cycles(20);
+    u_sched.release_second_halves();
+    u_sched.hold_second_half = 1'b0;
+    u_sched.half_order = 2;
+    wait_quiet(2000, "repeated half");
+    lookup_hit(x, 6);
+    lookup_hit(neighbour(x), 6);
+    lookup_hit(x, 1);
+    wait_quiet(2000, "lookups after a repeated half");
+    expect_reg(REG_ERROR, 32'h10, 32'h1f, "ERROR after a repeated half");
+
+    // Errors mixed into ordinary traffic on one block
+    x = fresh_block();
+    for (int k = 0; k < 12; k++) begin
+      case (k % 4)
+        0: lookup_hit(x, k % 8);
+        1: send(2'd2, make_address(x, 3'(k % 8), 11'h5));
+        2: send(OP_LOOKUP, {13'h0010, 11'h5, x, 3'(k % 8), 6'd0});
+        default: update_fresh(x, k % 8);
+      endcase
+    end
+    wait_quiet(4000, "errors among requests to one block");
+    write_reg(REG_ERROR, 32'h1f);
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: apb
+  // ==========================================================================
+
+  task automatic expect_slverr(bit write, bit [11:0] address, bit [31:0] data, string what);
+    bit [31:0] read_data;
+    bit        error;
+    if (write)
+      apb_write(address, data, error);
+    else
+      apb_read(address, read_data, error);
+    if (!error)
+      tb_error($sformatf("%s: no pslverr", what));
+    if (!write && read_data !== 0)
+      tb_error($sformatf("%s: reads %08h", what, read_data));
+  endtask
+
+  task automatic run_apb();
+    bit [31:0]   data;
+    bit [31:0]   status;
+    bit          error;
+    index_t      x;
+    index_t      blocks [$];
+    int unsigned accepted_before;
+    longint      issued;
+    int          fetches_before;
+    index_t      list [$];
+    bit [11:0]   unlisted [5];
+
+    unlisted = '{12'h01c, 12'h044, 12'h080, 12'h400, 12'hffc};
+
+    // Values after reset
+    expect_reg(REG_CTRL, 32'h3, 32'hffffffff, "CTRL after reset");
+    expect_reg(REG_COMMAND, 32'h0, 32'hffffffff, "COMMAND after reset");
+    expect_reg(REG_DRAIN_DELAY, 32'd256, 32'hffffffff, "DRAIN_DELAY after reset");
+    expect_reg(REG_WATERMARK, 32'd12, 32'hffffffff, "DRAIN_WATERMARK after reset");
+    expect_reg(REG_STATUS, 32'h7, 32'hffffffff, "STATUS after reset");
+    expect_reg(REG_ERROR, 32'h0, 32'hffffffff, "ERROR after reset");
+    expect_reg(REG_ERROR_INDEX, 32'h0, 32'hffffffff, "ERROR_INDEX after reset");
+    for (int k = 0; k < 8; k++)
+      expect_reg(REG_LOOKUPS + 12'(4 * k), 32'h0, 32'hffffffff, "counter after reset");
+    expect_reg(REG_PARAMETERS, {16'd0, 8'h01, 3'd0, 5'(DEPTH)}, 32'hffffffff, "PARAMETERS");
+
+    // Writable fields
+    write_reg(REG_DRAIN_DELAY, 32'ha5a51234);
+    expect_reg(REG_DRAIN_DELAY, 32'h1234, 32'hffffffff, "DRAIN_DELAY field");
+    write_reg(REG_WATERMARK, 32'hfffffff3);
+    expect_reg(REG_WATERMARK, 32'h13, 32'hffffffff, "DRAIN_WATERMARK field");
+    write_reg(REG_CTRL, 32'hfffffffe);
+    expect_reg(REG_CTRL, 32'h2, 32'hffffffff, "CTRL field");
+    write_reg(REG_CTRL, 32'h3);
+    write_reg(REG_DRAIN_DELAY + 12'h2, 32'd77);
+    expect_reg(REG_DRAIN_DELAY + 12'h3, 32'd77, 32'hffffffff, "paddr[1:0] ignored");
+    write_reg(REG_DRAIN_DELAY, 32'd256);
+    write_reg(REG_WATERMARK, 32'd12);
+
+    // Read-only and unlisted offsets
+    expect_slverr(1'b1, REG_STATUS, 32'hffffffff, "write to STATUS");
+    expect_slverr(1'b1, REG_ERROR_INDEX, 32'hffffffff, "write to ERROR_INDEX");
+    expect_slverr(1'b1, REG_PARAMETERS, 32'hffffffff, "write to PARAMETERS");
+    expect_reg(REG_PARAMETERS, {16'd0, 8'h01, 3'd0, 5'(DEPTH)}, 32'hffffffff,
+               "PARAMETERS after a write");
+    foreach (unlisted[k]) begin
+      expect_slverr(1'b0, unlisted[k], 0, "read of an unlisted offset");
+      expect_slverr(1'b1, unlisted[k], 32'h1, "write to an unlisted offset");
+    end
+    apb_read(REG_COMMAND, data, error);
+    if (error || data != 0)
+      tb_error($sformatf("COMMAND reads %08h with pslverr %0d", data, error));
+
+    // Counters against the bench's own counts, and clearing by any write
+    pool.delete();
+    for (int k = 0; k < 8; k++)
+      pool.push_back(fresh_block());
+    random_traffic(300);
+    wait_quiet(8000, "traffic for the counters");
+    check_counters();
+    read_reg(REG_REPLAYS, data);
+    write_reg(REG_LOOKUPS, 32'h12345678);
+    expect_reg(REG_LOOKUPS, 0, 32'hffffffff, "LOOKUPS after a write");
+    expect_reg(REG_UPDATES, updates_accepted, 32'hffffffff, "UPDATES after writing LOOKUPS");
+    for (int k = 0; k < 8; k++)
+      write_reg(REG_LOOKUPS + 12'(4 * k), 32'h0);
+    clear_counts();
+    for (int k = 0; k < 8; k++)
+      expect_reg(REG_LOOKUPS + 12'(4 * k), 32'h0, 32'hffffffff, "counter after a write");
+
+    // ENABLE off holds requests at the port
+    write_reg(REG_CTRL, 32'h2);
+    wait_cycles(4);
+    accepted_before = accepted_total;
+    for (int k = 0; k < 4; k++)
+      lookup_hit(pool[k], k);
+    wait_cycles(300);
+    if (accepted_total != accepted_before)
+      tb_error("request accepted with CTRL.ENABLE off");
+    write_reg(REG_CTRL, 32'h3);
+    wait_quiet(2000, "requests after CTRL.ENABLE on");
+
+    // NEIGHBOR off: the other half is not installed
+    write_reg(REG_CTRL, 32'h1);
+    x = fresh_block();
+    lookup_hit(x, 0);
+    wait_quiet(2000, "miss with NEIGHBOR off");
+    lookup_hit(neighbour(x), 0);
+    wait_quiet(2000, "neighbour with NEIGHBOR off");
+    if (fetches_of_pair[pair_of(x)] != 2)
+      tb_error($sformatf("NEIGHBOR off: pair fetched %0d times, expected twice",
+                         fetches_of_pair[pair_of(x)]));
+    write_reg(REG_CTRL, 32'h3);
+    x = fresh_block();
+    lookup_hit(x, 0);
+    wait_quiet(2000, "miss with NEIGHBOR on");
+    wait_cycles(SETTLE_CYCLES);
+    lookup_hit(neighbour(x), 0);
+    wait_quiet(2000, "neighbour with NEIGHBOR on");
+    if (fetches_of_pair[pair_of(x)] != 1)
+      tb_error($sformatf("NEIGHBOR on: pair fetched %0d times, expected once",
+                         fetches_of_pair[pair_of(x)]));
+
+    // Occupancies in STATUS
+    u_sched.fetch_hold = 1'b1;
+    u_sched.fill_hold = 1'b1;
+    wait_cycles(20);
+    for (int k = 0; k < 5; k++) begin
+      x = fresh_block();
+      blocks.push_back(x);
+      lookup_hit(x, k);
+    end
+    lookup_hit(blocks[0], 6);
+    lookup_hit(blocks[0], 7);
+    wait_quiet_queue();
+    wait_cycles(20);
+    read_status(status);
+    if (status[12:8] != 5)
+      tb_error($sformatf("STATUS.TRACKER_USED %0d with five pairs pending", status[12:8]));
+    if (status[21:16] != 7)
+      tb_error($sformatf("STATUS.REPLAY_USED %0d with seven requests waiting", status[21:16]));
+    if (status[ST_IDLE])
+      tb_error("STATUS.IDLE with fetches pending");
+    links_open();
+    wait_quiet(4000, "pending pairs");
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    write_reg(REG_WATERMARK, 0);
+    for (int k = 0; k < 3; k++)
+      update_fresh(blocks[k], 0);
+    wait_quiet(2000, "queued updates");
+    wait_cycles(20);
+    read_status(status);
+    if (status[28:24] != 3)
+      tb_error($sformatf("STATUS.COALESCER_USED %0d with three blocks queued", status[28:24]));
+    if (status[ST_IDLE])
+      tb_error("STATUS.IDLE with blocks queued");
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_status((1 << ST_FLUSH) | (1 << ST_IDLE) | (32'h1f << 24), 1 << ST_IDLE, 2000,
+                "flush of three blocks");
+    write_reg(REG_DRAIN_DELAY, 32'd20);
+    write_reg(REG_WATERMARK, 32'd12);
+
+    // Invalidate in mid-traffic
+    build_pool(2, 3, 8);
+    traffic_update_pct = 40;
+    traffic_idle_pct = 5;
+    background_on = 1'b1;
+    fork
+      begin
+        background_threads++;
+        random_traffic(600);
+        background_threads--;
+      end
+    join_none
+    wait_cycles(1500);
+    residency_open = 1'b0;
+    forget_residency();
+    epoch_start = cycle;
+    issued = cycle;
+    write_reg(REG_COMMAND, CMD_INVALIDATE);
+    write_reg(REG_COMMAND, CMD_INVALIDATE);
+    read_status(status);
+    if (!status[ST_INVALIDATE])
+      tb_error("STATUS.INVALIDATE_BUSY low right after INVALIDATE");
+    wait_status(1 << ST_INVALIDATE, 0, 6000, "invalidate");
+    forget_residency();
+    residency_open = 1'b1;
+    void'(model.undrained(list));
+    foreach (list[k])
+      if (last_update_cycle[list[k]] < issued)
+        tb_error($sformatf("block %05h: update before INVALIDATE not drained by it", list[k]));
+    stop_background();
+    wait_quiet(20000, "traffic across an invalidate");
+    blocks.delete();
+    foreach (pool[k])
+      if (pool[k][0] == 1'b0 && blocks.size() < 6)
+        blocks.push_back(pool[k]);
+    foreach (blocks[k]) begin
+      fetches_before = fetches_of_pair[pair_of(blocks[k])];
+      lookup_hit(blocks[k], 0);
+      wait_quiet(2000, "lookup after invalidate");
+      if (fetches_of_pair[pair_of(blocks[k])] == fetches_before
+          && fill_cycle[blocks[k]] < issued)
+        tb_error($sformatf("block %05h still on chip after INVALIDATE", blocks[k]));
+    end
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Runs: resets
+  // ==========================================================================
+
+  task automatic traffic_loop();
+    background_threads++;
+    while (background_on)
+      random_traffic(20);
+    background_threads--;
+  endtask
+
+  task automatic start_traffic(int update_pct = 40);
+    traffic_update_pct = update_pct;
+    traffic_idle_pct = 10;
+    background_on = 1'b1;
+    fork
+      traffic_loop();
+    join_none
+  endtask
+
+  // A register access in the first pclk cycle after a reset ends either
+  // completes with pslverr or returns the value given.
+  task automatic first_access_after(bit [11:0] address, bit [31:0] expected, bit alternative_ok,
+                                    bit [31:0] alternative, string what, bit error_ok = 1'b1);
+    bit [31:0] data;
+    bit        error;
+    apb_read(address, data, error);
+    if (u_apb.last_aborted)
+      tb_error($sformatf("%s: access aborted", what));
+    else if (error && !error_ok)
+      tb_error($sformatf("%s: pslverr", what));
+    else if (error && data !== 0)
+      tb_error($sformatf("%s: pslverr with data %08h", what, data));
+    else if (!error && data !== expected && !(alternative_ok && data === alternative))
+      tb_error($sformatf("%s: reads %08h, expected %08h", what, data, expected));
+  endtask
+
+  task automatic expect_defaults(string what);
+    expect_reg(REG_CTRL, 32'h3, 32'hffffffff, {"CTRL ", what});
+    expect_reg(REG_DRAIN_DELAY, 32'd256, 32'hffffffff, {"DRAIN_DELAY ", what});
+    expect_reg(REG_WATERMARK, 32'd12, 32'hffffffff, {"DRAIN_WATERMARK ", what});
+    expect_reg(REG_ERROR, 32'h0, 32'hffffffff, {"ERROR ", what});
+  endtask
+
+  // An access that was under way when the core reset started must end, and
+  // with pslverr once the pclk side can have seen the reset.
+  task automatic check_access_across_core_reset(real asserted, string what);
+    if (u_apb.last_aborted)
+      tb_error($sformatf("%s: access in flight did not complete", what));
+    else if (u_apb.end_time > asserted + 4.0 * PCLK_NS + 0.5 && !u_apb.last_error)
+      tb_error($sformatf("%s: access ending %0.1f ns into a core reset had no pslverr", what,
+                         u_apb.end_time - asserted));
+    if (u_apb.end_time > asserted + 8.0 * PCLK_NS)
+      tb_error($sformatf("%s: access in flight took %0.1f ns to end after the core reset",
+                         what, u_apb.end_time - asserted));
+  endtask
+
+  task automatic run_reset_core();
+    bit [31:0] data;
+    bit        error;
+    real       asserted;
+    int unsigned accepted_before;
+
+    build_pool(3, 3, 16);
+    u_sched.fill_latency_min = 30;
+    u_sched.fill_latency_max = 90;
+    for (int round = 0; round < 4; round++) begin
+      write_reg(REG_DRAIN_DELAY, 16'h4000 + round);
+      write_reg(REG_WATERMARK, 0);
+      if (round == 1)
+        write_reg(REG_CTRL, 32'h1);
+      start_traffic();
+      wait_cycles(urange(1500, 400));
+
+      // Reset with a register write under way
+      asserted = 0.0;
+      fork
+        write_reg_quiet(REG_DRAIN_DELAY, 32'h55);
+        begin
+          wait (u_apb.in_access);
+          #(real'(urange(400)) / 10.0);
+          asserted = $realtime;
+          if (round == 3) begin
+            rst_n = 1'b0;
+
+            // Accesses while the pclk side sees the core in reset
+            #(3.0 * PCLK_NS);
+            for (int k = 0; k < 3; k++) begin
+              while (u_apb.busy)
+                @(posedge pclk);
+              apb_read(REG_CTRL, data, error);
+              if (!error || data !== 0 || u_apb.wait_cycles != 0)
+                tb_error($sformatf("read during a core reset: data %08h pslverr %0d after %0d wait cycles",
+                                   data, error, u_apb.wait_cycles));
+              apb_write(REG_WATERMARK, 32'h3, error);
+              if (!error || u_apb.wait_cycles != 0)
+                tb_error("write during a core reset did not end at once with pslverr");
+            end
+            rst_n = 1'b1;
+          end else begin
+            core_reset_pulse();
+          end
+        end
+      join
+      check_access_across_core_reset(asserted, "core reset");
+
+      // Request and register access in the first cycle after the reset
+      first_access_after(REG_CTRL, 32'h3, 1'b0, 0, "CTRL read right after a core reset");
+      stop_background();
+      wait_ready();
+      accepted_before = accepted_total;
+      lookup_hit(pool[urange(pool.size() - 1)], 0);
+      wait_quiet(2000, "request after a core reset");
+      expect_defaults("after a core reset");
+    end
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  task automatic write_reg_quiet(bit [11:0] address, bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+  endtask
+
+  task automatic run_reset_apb();
+    bit [31:0] value;
+    bit [31:0] next;
+    bit [31:0] data;
+    bit        error;
+    int unsigned accepted_before;
+
+    build_pool(3, 3, 16);
+    value = 32'd300;
+    write_reg(REG_DRAIN_DELAY, value);
+    write_reg(REG_WATERMARK, 5);
+    start_traffic();
+    wait_cycles(500);
+    for (int round = 0; round < 6; round++) begin
+      next = 32'd1000 + 32'(round);
+      accepted_before = accepted_total;
+      fork
+        write_reg_quiet(REG_DRAIN_DELAY, next);
+        begin
+          wait (u_apb.in_access);
+          #(real'(urange(500)) / 10.0);
+          apb_reset_pulse();
+        end
+      join
+      first_access_after(REG_DRAIN_DELAY, value, 1'b1, next, "DRAIN_DELAY right after an APB reset",
+                         1'b0);
+      read_reg(REG_DRAIN_DELAY, data);
+      if (data != value && data != next)
+        tb_error($sformatf("DRAIN_DELAY %0d after an APB reset, expected %0d or %0d", data,
+                           value, next));
+      value = data;
+      expect_reg(REG_WATERMARK, 5, 32'hffffffff, "DRAIN_WATERMARK kept by an APB reset");
+      if (accepted_total == accepted_before)
+        tb_error("core took no request across an APB reset");
+      wait_cycles(urange(300, 50));
+    end
+    stop_background();
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // Reset kinds for the sweep: 0 core, 1 APB, 2 both
+  task automatic reset_of_kind(int kind);
+    case (kind)
+      0: core_reset_pulse();
+      1: apb_reset_pulse();
+      default: begin
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        #(RESET_MIN_NS);
+        rst_n = 1'b1;
+        presetn = 1'b1;
+      end
+    endcase
+  endtask
+
+  task automatic run_reset_both();
+    bit [31:0] data;
+    bit [31:0] value;
+    bit        error;
+    real       asserted;
+    longint    start;
+    int        length;
+    string     kind_name [3];
+
+    kind_name = '{"core", "APB", "both"};
+
+    // From random start states, in each order
+    build_pool(3, 3, 16);
+    for (int round = 0; round < 4; round++) begin
+      write_reg(REG_DRAIN_DELAY, urange(400, 1));
+      write_reg(REG_WATERMARK, urange(16));
+      write_reg(REG_CTRL, {30'd0, 1'(urange(1)), 1'b1});
+      start_traffic(urange(60, 10));
+      wait_cycles(urange(2000, 200));
+      case (round)
+        0: begin
+          rst_n = 1'b0;
+          presetn = 1'b0;
+          #(RESET_MIN_NS);
+          rst_n = 1'b1;
+          presetn = 1'b1;
+        end
+        1: begin
+          rst_n = 1'b0;
+          #(RESET_MIN_NS / 2.0);
+          presetn = 1'b0;
+          #(RESET_MIN_NS / 2.0);
+          rst_n = 1'b1;
+          #(RESET_MIN_NS / 2.0);
+          presetn = 1'b1;
+        end
+        2: begin
+          presetn = 1'b0;
+          #(RESET_MIN_NS / 4.0);
+          rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          presetn = 1'b1;
+          rst_n = 1'b1;
+        end
+        default: begin
+          presetn = 1'b0;
+          #(RESET_MIN_NS);
+          presetn = 1'b1;
+          rst_n = 1'b0;
+          #(RESET_MIN_NS);
+          rst_n = 1'b1;
+        end
+      endcase
+      first_access_after(REG_CTRL, 32'h3, 1'b0, 0, "CTRL read right after both resets");
+      stop_background();
+      wait_ready();
+      expect_defaults("after both resets");
+    end
+    settle_and_compare();
+    check_counters();
+
+    // Each reset started in each clk cycle of a register write
+    start = cycle;
+    write_reg(REG_DRAIN_DELAY, 32'd500);
+    length = int'(cycle - start);
+    value = 32'd500;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= length; offset++) begin
+        asserted = 0.0;
+        fork
+          write_reg_quiet(REG_DRAIN_DELAY, 32'd2000 + 32'(offset));
+          begin
+            wait (u_apb.in_access);
+            repeat (offset)
+              @(posedge clk);
+            #(period_ns / 4.0);
+            asserted = $realtime;
+            reset_of_kind(kind);
+          end
+        join
+        if (kind == 0)
+          check_access_across_core_reset(asserted, "core reset in a transfer");
+        if (kind == 1) begin
+          first_access_after(REG_DRAIN_DELAY, value, 1'b1, 32'd2000 + 32'(offset),
+                             "DRAIN_DELAY right after an APB reset in a transfer", 1'b0);
+        end else begin
+          first_access_after(REG_CTRL, 32'h3, 1'b0, 0, "CTRL right after a reset in a transfer");
+          wait_ready();
+          value = 32'd256;
+        end
+        read_reg(REG_DRAIN_DELAY, data);
+        if (kind != 1 && data != 256)
+          tb_error($sformatf("DRAIN_DELAY %0d after a %s reset in a transfer", data,
+                             kind_name[kind]));
+        if (kind == 1 && data != value && data != 32'd2000 + 32'(offset))
+          tb_error($sformatf("DRAIN_DELAY %0d after an APB reset in a transfer", data));
+        value = data;
+        lookup_hit(fresh_block(), 0);
+        wait_quiet(2000, "request after a reset in a transfer");
+      end
+    end
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic finish_run();
+    $display("test %s seed %0d: %0d requests, %0d responses, %0d hits, %0d misses, errors %0d/%0d/%0d, %0d fetches, %0d fills, %0d drains, %0d core resets, %0d cycles",
+             test_name, seed, accepted_total, responses_total, hits_seen, misses_seen,
+             errors_seen[1], errors_seen[2], errors_seen[3], u_sched.fetch_count,
+             u_sched.fill_count, u_sched.drain_count, core_resets, cycle);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns <= 0.0)
+      period_ns = 1.0416;
+    seed_random(seed);
+    model = new(32'(seed) * 32'h2545f491 + 32'h1234567);
+    u_sched.model = model;
+    u_sched.max_tag = DEPTH;
+    $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
+
+    power_on_reset();
+    case (test_name)
+      "workload":   run_workload();
+      "random":     run_random();
+      "collide":    run_collide();
+      "pressure":   run_pressure();
+      "drain":      run_drain();
+      "starve":     run_starve();
+      "errors":     run_errors();
+      "apb":        run_apb();
+      "reset_core": run_reset_core();
+      "reset_apb":  run_reset_apb();
+      "reset_both": run_reset_both();
+      default:      tb_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        tb_error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        finish_run();
+      end
+      if (error_count >= error_limit) begin
+        $display("stopping after %0d errors", error_count);
+        finish_run();
+      end
+    end
+  end
+
+endmodule
