@@ -1,0 +1,45 @@
+# =============================================================================
+# detail_place.tcl
+# Design repair, legal placement and placed views
+# =============================================================================
+
+source flow/load.tcl
+load_stage $::env(FLOW_IN)
+
+set_dont_use $dont_use_cells
+
+# =============================================================================
+# Repair and legalization
+# =============================================================================
+
+# Slew, load and fanout repair also builds the buffer tree of scan_en, which
+# reaches every flop and clock gate.
+estimate_parasitics -placement
+# The margins leave room for the slew that legalization and mirroring add.
+repair_design -slew_margin 10 -cap_margin 10
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > [stage_report placed_wns.rpt]
+report_worst_slack -min -digits 1 >> [stage_report placed_wns.rpt]
+report_tns -digits 1 >> [stage_report placed_wns.rpt]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  > [stage_report placed_paths.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [stage_report placed_electrical.rpt]
+report_design_area > [stage_report placed_area.rpt]
+
+# =============================================================================
+# Save
+# =============================================================================
+
+write_db $::env(FLOW_OUT)
+write_def [file rootname $::env(FLOW_OUT)].def
+write_verilog [file rootname $::env(FLOW_OUT)].v

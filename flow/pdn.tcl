@@ -1,0 +1,81 @@
+# =============================================================================
+# pdn.tcl
+# Power grid on M1, M2, M5, M8 and M9
+# =============================================================================
+
+source flow/load.tcl
+load_stage $::env(FLOW_IN)
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# =============================================================================
+# Core grid
+# =============================================================================
+
+# Rails are picked up by thin M5 straps, which hang from M8 straps every
+# 21.6 um. The M9 straps are the block's supply pins. Each VDD and VSS pair of
+# M5 straps sits midway between two reserved M7 stripes, at the stripes'
+# pitch, so that no via stack lands on a reserved M7 track.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stripes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend stripes [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+  }
+}
+set stripes [lsort -real -index 0 $stripes]
+if {[llength $stripes] < 2} {
+  error "pdn: found [llength $stripes] reserved M7 stripes"
+}
+set stripe_pitch [expr {([lindex $stripes end 0] - [lindex $stripes 0 0]) / ([llength $stripes] - 1)}]
+set gap_middle   [expr {([lindex $stripes 0 1] + [lindex $stripes 1 0]) / 2}]
+set core_x0      [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set m5_offset    [expr {fmod($gap_middle - 1.06 - $core_x0, $stripe_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 2.000 -pitch $stripe_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# The stacked V6 cuts stand too close at the default pitch, and so do the
+# M8 to M9 cuts, so both connections get a wider cut pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# =============================================================================
+# SRAM grid
+# =============================================================================
+
+# The SRAMs' supply pins are M4 stripes across their whole width. M5 straps
+# over each macro join them and climb to the M8 straps of the core grid.
+# Stacks that would land in a reserved M7 stripe are not made, and the
+# failed-via report lists them.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} \
+  -grid_over_boundary
+
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.0
+
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+
+pdngen -failed_via_report [stage_report pdn_failed_vias.rpt]
+
+# =============================================================================
+# Save
+# =============================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(FLOW_OUT)
