@@ -45,6 +45,8 @@ module tc_cdc_handshake #(
   logic                  held_write;
 
   logic                  request_sync;
+  logic                  capture;
+  logic                  pending;
   logic                  acknowledge;
   logic [DATA_WIDTH-1:0] response_rdata;
   logic                  response_error;
@@ -64,22 +66,11 @@ module tc_cdc_handshake #(
   end
 
   // Access payload
-  // Address and write flag are reset, because the clk side decodes them in
-  // every cycle and an unknown decode would reach the registers in a
-  // four-state netlist simulation.
-  always_ff @(posedge pclk) begin
-    if (pclk_clear) begin
-      held_addr  <= '0;
-      held_write <= 1'b0;
-    end else if (send) begin
-      held_addr  <= send_addr;
-      held_write <= send_write;
-    end
-  end
-
   always_ff @(posedge pclk) begin
     if (send) begin
+      held_addr  <= send_addr;
       held_wdata <= send_wdata;
+      held_write <= send_write;
     end
   end
 
@@ -107,25 +98,44 @@ module tc_cdc_handshake #(
     .q     (request_sync)
   );
 
-  assign access_valid = request_sync && !acknowledge && !clk_clear;
-  assign access_addr  = held_addr;
-  assign access_wdata = held_wdata;
-  assign access_write = held_write;
+  // The payload is copied into clk flops one cycle ahead of the access, so
+  // that the register decode never reads a pclk flop.
+  assign capture = request_sync && !acknowledge && !pending;
 
   always_ff @(posedge clk) begin
     if (clk_clear) begin
+      pending     <= 1'b0;
       acknowledge <= 1'b0;
-    end else if (access_valid) begin
+    end else if (capture) begin
+      pending     <= 1'b1;
+    end else if (pending) begin
+      pending     <= 1'b0;
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
   end
 
+  // The copy is reset, because the register decode reads it in every cycle
+  // and would spread an unknown in a four-state netlist.
+  always_ff @(posedge clk) begin
+    if (clk_clear) begin
+      access_addr  <= '0;
+      access_wdata <= '0;
+      access_write <= 1'b0;
+    end else if (capture) begin
+      access_addr  <= held_addr;
+      access_wdata <= held_wdata;
+      access_write <= held_write;
+    end
+  end
+
+  assign access_valid = pending;
+
   // Response is kept through a core reset, because the pclk side may still
   // take it after acknowledge was seen.
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (pending) begin
       response_rdata <= access_rdata;
       response_error <= access_error;
     end
