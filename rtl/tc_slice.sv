@@ -1,0 +1,503 @@
+// ============================================================================
+// tc_slice.sv
+// One 128-bit quarter of every tag block
+// ============================================================================
+
+module tc_slice
+  import tc_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 16
+) (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+
+  // Request read in S2
+  input  logic                     read_valid,
+  input  logic                     read_proceed,
+  input  logic [1:0]               read_bank,
+  input  logic [7:0]               read_row,
+  input  logic                     read_half,
+  input  logic [10:0]              read_tag,
+  input  logic                     read_update,
+  input  logic [1:0]               read_way,
+  input  logic                     read_entry_valid,
+  input  logic                     read_entry_dirty,
+
+  // Result in S4
+  output logic                     result_hit,
+  output logic [1:0]               result_way,
+  output logic                     result_dirty,
+  output logic                     result_victim_valid,
+  output logic [10:0]              result_victim_tag,
+  output logic                     result_parity_error,
+
+  // Write queue state
+  output logic [3:0]               queue_load,
+  output logic                     queue_empty,
+
+  // Pair buffer write
+  input  logic                     buffer_write,
+  input  logic [4:0]               buffer_entry,
+  input  logic                     buffer_half,
+  input  logic [ROW_BITS-1:0]      fill_data,
+
+  // Fill data write
+  input  logic                     install_valid,
+  input  logic [1:0]               install_bank,
+  input  logic [7:0]               install_row,
+  input  logic [4:0]               install_entry,
+  input  logic                     install_half,
+
+  // Drain read
+  input  logic                     drain_read,
+  input  logic [1:0]               drain_bank,
+  input  logic [7:0]               drain_row,
+  output logic [ROW_BITS-1:0]      drain_data,
+
+  // Pending updates by location
+  input  logic [1:0]               hold_bank,
+  input  logic [6:0]               hold_set,
+  output logic [1:0]               hold_way,
+  input  logic [1:0]               check_bank,
+  input  logic [7:0]               check_row,
+  output logic                     check_busy
+);
+
+  localparam int BUFFER_ROWS = 2 * TRACKER_DEPTH;
+  localparam int BUFFER_BITS = $clog2(BUFFER_ROWS);
+
+  // ==========================================================================
+  // S3 request register
+  // ==========================================================================
+
+  logic        s3_active;
+  logic [1:0]  s3_bank;
+  logic [7:0]  s3_row;
+  logic        s3_half;
+  logic [10:0] s3_tag;
+  logic        s3_update;
+  logic [1:0]  s3_way;
+  logic        s3_entry_valid;
+  logic        s3_entry_dirty;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s3_active <= 1'b0;
+    end else begin
+      s3_active <= read_valid && read_proceed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      s3_bank        <= read_bank;
+      s3_row         <= read_row;
+      s3_half        <= read_half;
+      s3_tag         <= read_tag;
+      s3_update      <= read_update;
+      s3_way         <= read_way;
+      s3_entry_valid <= read_entry_valid;
+      s3_entry_dirty <= read_entry_dirty;
+    end
+  end
+
+  // ==========================================================================
+  // Write queue
+  // ==========================================================================
+
+  logic                s4_write;
+  logic [1:0]          s4_bank;
+  logic [7:0]          s4_row;
+  logic [ROW_BITS-1:0] s4_data;
+
+  logic [QUEUE_ROWS-1:0] queue_valid;
+  logic [1:0]            queue_bank [QUEUE_ROWS];
+  logic [7:0]            queue_row  [QUEUE_ROWS];
+  logic [ROW_BITS-1:0]   queue_data [QUEUE_ROWS];
+  logic [2:0]            queue_head;
+  logic [2:0]            queue_tail;
+  logic [3:0]            queue_count;
+  logic [QUEUE_ROWS-1:0] queue_merge;
+  logic [QUEUE_ROWS-1:0] queue_load_row;
+  logic                  queue_append;
+  logic                  retire;
+  logic [1:0]            head_bank;
+
+  assign head_bank = queue_bank[queue_head];
+
+  // The head row leaves in a cycle in which no read, fill or drain uses its SRAM
+  assign retire = queue_valid[queue_head]
+               && !(read_valid && read_bank == head_bank)
+               && !(install_valid && install_bank == head_bank)
+               && !(drain_read && drain_bank == head_bank);
+
+  // A second update to a queued row rewrites that row in place. The head row
+  // that leaves in this cycle is not rewritten, so the update takes a new row.
+  for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_merge
+    assign queue_merge[row] = queue_valid[row]
+                           && queue_bank[row] == s4_bank
+                           && queue_row[row] == s4_row
+                           && !(retire && queue_head == 3'(row));
+  end
+
+  assign queue_append = s4_write && !(|queue_merge);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      queue_valid <= '0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (retire) begin
+        queue_valid[queue_head] <= 1'b0;
+        queue_head              <= queue_head + 3'd1;
+      end
+      if (queue_append) begin
+        queue_valid[queue_tail] <= 1'b1;
+        queue_tail              <= queue_tail + 3'd1;
+      end
+      queue_count <= queue_count + 4'(queue_append) - 4'(retire);
+    end
+  end
+
+  for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_queue
+    logic gated_clk;
+
+    assign queue_load_row[row] = (s4_write && queue_merge[row])
+                              || (queue_append && queue_tail == 3'(row));
+
+    tc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load_row[row]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [1:0]          bank_q;
+    logic [7:0]          row_q;
+    logic [ROW_BITS-1:0] data_q;
+
+    always_ff @(posedge gated_clk) begin
+      bank_q <= s4_bank;
+      row_q  <= s4_row;
+      data_q <= s4_data;
+    end
+
+    assign queue_bank[row] = bank_q;
+    assign queue_row[row]  = row_q;
+    assign queue_data[row] = data_q;
+  end
+
+  assign queue_load  = queue_count + 4'(s3_active && s3_update) + 4'(s4_write);
+  assign queue_empty = queue_count == 4'd0 && !(s3_active && s3_update) && !s4_write;
+
+  // ==========================================================================
+  // Pair buffer
+  // ==========================================================================
+
+  logic [ROW_BITS-1:0] buffer [BUFFER_ROWS];
+  logic [ROW_BITS-1:0] buffer_out;
+
+  for (genvar row = 0; row < BUFFER_ROWS; row++) begin : g_buffer
+    logic gated_clk;
+
+    tc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (buffer_write && {buffer_entry, buffer_half} == 6'(row)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [ROW_BITS-1:0] data_q;
+
+    always_ff @(posedge gated_clk) begin
+      data_q <= fill_data;
+    end
+
+    assign buffer[row] = data_q;
+  end
+
+  assign buffer_out = buffer[BUFFER_BITS'({install_entry, install_half})];
+
+  // ==========================================================================
+  // Data SRAMs
+  // ==========================================================================
+
+  logic [ROW_BITS-1:0] bank_rdata [BANKS];
+  logic [BANKS-1:0]    bank_ce;
+  logic [BANKS-1:0]    bank_we;
+  logic [7:0]          bank_addr  [BANKS];
+  logic [ROW_BITS-1:0] bank_wdata [BANKS];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic read_select;
+    logic install_select;
+    logic drain_select;
+    logic retire_select;
+
+    assign read_select    = read_valid && read_bank == 2'(bank);
+    assign install_select = install_valid && install_bank == 2'(bank);
+    assign drain_select   = drain_read && drain_bank == 2'(bank);
+    assign retire_select  = retire && head_bank == 2'(bank);
+
+    assign bank_ce[bank] = read_select || install_select || drain_select || retire_select;
+    assign bank_we[bank] = !read_select && (install_select || retire_select);
+
+    // The read address comes from the block-tag compare, so it takes the last mux
+    always_comb begin
+      if (read_select) begin
+        bank_addr[bank] = read_row;
+      end else if (install_select) begin
+        bank_addr[bank] = install_row;
+      end else if (drain_select) begin
+        bank_addr[bank] = drain_row;
+      end else begin
+        bank_addr[bank] = queue_row[queue_head];
+      end
+    end
+
+    assign bank_wdata[bank] = install_select ? buffer_out : queue_data[queue_head];
+  end
+
+  tc_sram_256x128 u_data_0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata (bank_wdata[0]),
+    .rdata (bank_rdata[0])
+  );
+
+  tc_sram_256x128 u_data_1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata (bank_wdata[1]),
+    .rdata (bank_rdata[1])
+  );
+
+  tc_sram_256x128 u_data_2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (bank_we[2]),
+    .addr  (bank_addr[2]),
+    .wdata (bank_wdata[2]),
+    .rdata (bank_rdata[2])
+  );
+
+  tc_sram_256x128 u_data_3 (
+    .clk   (clk),
+    .ce    (bank_ce[3]),
+    .we    (bank_we[3]),
+    .addr  (bank_addr[3]),
+    .wdata (bank_wdata[3]),
+    .rdata (bank_rdata[3])
+  );
+
+  // ==========================================================================
+  // S3 row select and forwarding
+  // ==========================================================================
+
+  logic                  forward_s4;
+  logic [QUEUE_ROWS-1:0] forward_queue;
+  logic [ROW_BITS-1:0]   queue_forward_data;
+  logic [ROW_BITS-1:0]   row_data;
+  logic [63:0]           half_data;
+
+  // An older update to the same row is still in S4 or in the queue
+  assign forward_s4 = s4_write && s4_bank == s3_bank && s4_row == s3_row;
+
+  for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_forward
+    assign forward_queue[row] = queue_valid[row]
+                             && queue_bank[row] == s3_bank
+                             && queue_row[row] == s3_row;
+  end
+
+  always_comb begin
+    queue_forward_data = '0;
+    for (int row = 0; row < QUEUE_ROWS; row++) begin
+      queue_forward_data |= {ROW_BITS{forward_queue[row]}} & queue_data[row];
+    end
+  end
+
+  always_comb begin
+    if (forward_s4) begin
+      row_data = s4_data;
+    end else if (|forward_queue) begin
+      row_data = queue_forward_data;
+    end else begin
+      row_data = bank_rdata[s3_bank];
+    end
+  end
+
+  assign half_data = s3_half ? row_data[127:64] : row_data[63:0];
+
+  // ==========================================================================
+  // S3 compare, victim and update
+  // ==========================================================================
+
+  logic [15:0]     entry       [WAYS];
+  logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_hit;
+  logic [WAYS-1:0] way_parity_ok;
+  logic [1:0]      hit_way;
+  logic [1:0]      victim_way;
+  logic [1:0]      chosen_way;
+  logic            hit;
+  logic [15:0]     new_entry   [WAYS];
+  logic [63:0]     new_half;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    assign entry[way]         = half_data[16*way +: 16];
+    assign way_valid[way]     = entry[way][11];
+    assign way_hit[way]       = entry[way][11] && entry[way][10:0] == s3_tag;
+    assign way_parity_ok[way] = !(^entry[way]);
+  end
+
+  assign hit = |way_hit;
+
+  always_comb begin
+    hit_way = 2'd0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (way_hit[way]) begin
+        hit_way = 2'(way);
+      end
+    end
+  end
+
+  // Lowest invalid way, else the oldest, ties to the lowest number
+  always_comb begin
+    logic [1:0] oldest_age;
+    victim_way = 2'd0;
+    oldest_age = entry[0][14:13];
+    for (int way = 1; way < WAYS; way++) begin
+      if (entry[way][14:13] > oldest_age) begin
+        victim_way = 2'(way);
+        oldest_age = entry[way][14:13];
+      end
+    end
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (!way_valid[way]) begin
+        victim_way = 2'(way);
+      end
+    end
+  end
+
+  assign chosen_way = hit ? hit_way : victim_way;
+
+  // New set contents of an update
+  for (genvar way = 0; way < WAYS; way++) begin : g_update
+    logic [1:0] older_age;
+
+    assign older_age = (entry[way][14:13] == 2'd3) ? 2'd3 : entry[way][14:13] + 2'd1;
+
+    always_comb begin
+      if (s3_way == 2'(way)) begin
+        new_entry[way] = make_entry(s3_tag, s3_entry_valid, s3_entry_dirty, 2'd0);
+      end else if (way_valid[way]) begin
+        new_entry[way] = make_entry(entry[way][10:0], 1'b1, entry[way][12], older_age);
+      end else begin
+        new_entry[way] = entry[way];
+      end
+    end
+  end
+
+  assign new_half = {new_entry[3], new_entry[2], new_entry[1], new_entry[0]};
+
+  // ==========================================================================
+  // S4 result register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_write <= 1'b0;
+    end else begin
+      s4_write <= s3_active && s3_update && (&way_parity_ok);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_bank             <= s3_bank;
+    s4_row              <= s3_row;
+    s4_data             <= s3_half ? {new_half, row_data[63:0]} : {row_data[127:64], new_half};
+    result_hit          <= hit;
+    result_way          <= chosen_way;
+    result_dirty        <= entry[chosen_way][12];
+    result_victim_valid <= !hit && entry[victim_way][11];
+    result_victim_tag   <= hit ? 11'd0 : entry[victim_way][10:0];
+    result_parity_error <= !(&way_parity_ok);
+  end
+
+  // ==========================================================================
+  // Drain register
+  // ==========================================================================
+
+  logic       drain_capture;
+  logic [1:0] drain_capture_bank;
+  logic       drain_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drain_capture <= 1'b0;
+    end else begin
+      drain_capture <= drain_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_capture_bank <= drain_bank;
+  end
+
+  tc_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_capture),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_data <= bank_rdata[drain_capture_bank];
+  end
+
+  // ==========================================================================
+  // Pending updates by location
+  // ==========================================================================
+
+  logic [1:0] hold_s3;
+  logic [1:0] hold_s4;
+  logic [1:0] hold_queue;
+  logic       check_queue;
+
+  for (genvar way = 0; way < 2; way++) begin : g_hold
+    logic [QUEUE_ROWS-1:0] row_match;
+
+    assign hold_s3[way] = s3_active && s3_update && s3_bank == hold_bank
+                       && s3_row == {hold_set, 1'(way)};
+    assign hold_s4[way] = s4_write && s4_bank == hold_bank && s4_row == {hold_set, 1'(way)};
+
+    for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_row
+      assign row_match[row] = queue_valid[row] && queue_bank[row] == hold_bank
+                           && queue_row[row] == {hold_set, 1'(way)};
+    end
+
+    assign hold_queue[way] = |row_match;
+  end
+
+  assign hold_way = hold_s3 | hold_s4 | hold_queue;
+
+  always_comb begin
+    check_queue = 1'b0;
+    for (int row = 0; row < QUEUE_ROWS; row++) begin
+      check_queue |= queue_valid[row] && queue_bank[row] == check_bank
+                  && queue_row[row] == check_row;
+    end
+  end
+
+  assign check_busy = check_queue
+                   || (s3_active && s3_update && s3_bank == check_bank && s3_row == check_row)
+                   || (s4_write && s4_bank == check_bank && s4_row == check_row);
+
+endmodule
