@@ -1,0 +1,186 @@
+// ============================================================================
+// tc_replay.sv
+// Replay queue of requests waiting on a fill
+// ============================================================================
+
+module tc_replay
+  import tc_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 16
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+
+  // Join from S2
+  input  logic                        join_valid,
+  input  logic [4:0]                  join_entry,
+  input  request_t                    join_request,
+
+  // Lists by entry and half
+  input  logic [2*TRACKER_DEPTH-1:0]  list_ready,
+  output logic [2*TRACKER_DEPTH-1:0]  list_waiting,
+
+  // Issue
+  output logic                        pending,
+  output request_t                    issue_request,
+  output logic [4:0]                  issue_entry,
+  input  logic                        take,
+
+  output logic [5:0]                  free_count,
+  output logic                        empty
+);
+
+  localparam int LISTS     = 2 * TRACKER_DEPTH;
+  localparam int LIST_BITS = $clog2(LISTS);
+  localparam int SLOTS = REPLAY_SLOTS;
+
+  // ==========================================================================
+  // Slots
+  // ==========================================================================
+
+  logic [SLOTS-1:0] slot_valid;
+  request_t         slot_request [SLOTS];
+  logic [4:0]       slot_next    [SLOTS];
+  logic [4:0]       new_slot;
+  logic [5:0]       used_count;
+
+  logic [LISTS-1:0] list_nonempty;
+  logic [4:0]       list_head [LISTS];
+  logic [4:0]       list_tail [LISTS];
+
+  logic [LIST_BITS-1:0] join_list;
+  logic [4:0]       candidate_slot;
+  logic [LIST_BITS-1:0] candidate_list;
+  logic             join_append;
+
+  assign join_list = {join_entry[LIST_BITS-2:0], join_request.address.bank[0]};
+
+  always_comb begin
+    new_slot = 5'd0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        new_slot = 5'(slot);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      used_count <= '0;
+    end else begin
+      if (take) begin
+        slot_valid[candidate_slot] <= 1'b0;
+      end
+      if (join_valid) begin
+        slot_valid[new_slot] <= 1'b1;
+      end
+      used_count <= used_count + 6'(join_valid) - 6'(take);
+    end
+  end
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    logic gated_clk;
+
+    tc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (join_valid && new_slot == 5'(slot)),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    request_t request_q;
+
+    always_ff @(posedge gated_clk) begin
+      request_q <= join_request;
+    end
+
+    assign slot_request[slot] = request_q;
+
+    always_ff @(posedge clk) begin
+      if (join_append && list_tail[join_list] == 5'(slot)) begin
+        slot_next[slot] <= new_slot;
+      end
+    end
+  end
+
+  assign free_count = 6'(SLOTS) - used_count;
+  assign empty      = used_count == 6'd0;
+
+  // ==========================================================================
+  // Lists
+  // ==========================================================================
+
+  // Each list is a chain of slots in arrival order. A request joins at the
+  // tail, and the head leaves when it is issued.
+  logic [LISTS-1:0] taking;
+  logic [LISTS-1:0] taking_last;
+
+  for (genvar list = 0; list < LISTS; list++) begin : g_take
+    assign taking[list]      = take && candidate_list == LIST_BITS'(list);
+    assign taking_last[list] = taking[list] && list_head[list] == list_tail[list];
+  end
+
+  assign join_append = join_valid && list_nonempty[join_list] && !taking_last[join_list];
+
+  for (genvar list = 0; list < LISTS; list++) begin : g_list
+    logic joining;
+
+    assign joining = join_valid && join_list == LIST_BITS'(list);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        list_nonempty[list] <= 1'b0;
+      end else begin
+        list_nonempty[list] <= joining || (list_nonempty[list] && !taking_last[list]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (joining) begin
+        list_tail[list] <= new_slot;
+      end
+      if (joining && (!list_nonempty[list] || taking_last[list])) begin
+        list_head[list] <= new_slot;
+      end else if (taking[list] && !taking_last[list]) begin
+        list_head[list] <= slot_next[list_head[list]];
+      end
+    end
+  end
+
+  assign list_waiting = list_nonempty;
+
+  // ==========================================================================
+  // Next issue
+  // ==========================================================================
+
+  // The request for the next slot is chosen a cycle ahead, leaving out the
+  // one issued in this cycle.
+  logic [LISTS-1:0] available;
+  logic [LIST_BITS-1:0] next_list;
+  logic [4:0]       next_slot;
+
+  assign available = list_nonempty & list_ready & ~taking_last;
+  assign pending   = |available;
+
+  always_comb begin
+    next_list = '0;
+    for (int list = LISTS - 1; list >= 0; list--) begin
+      if (available[list]) begin
+        next_list = LIST_BITS'(list);
+      end
+    end
+  end
+
+  assign next_slot = taking[next_list] ? slot_next[list_head[next_list]] : list_head[next_list];
+
+  always_ff @(posedge clk) begin
+    candidate_slot <= next_slot;
+    candidate_list <= next_list;
+  end
+
+  assign issue_request = slot_request[candidate_slot];
+  assign issue_entry   = 5'(candidate_list[LIST_BITS-1:1]);
+
+endmodule

@@ -1,0 +1,575 @@
+// ============================================================================
+// tc_tracker.sv
+// Outstanding pair fetches, fill link and fill install
+// ============================================================================
+
+module tc_tracker
+  import tc_pkg::*;
+#(
+  parameter int TRACKER_DEPTH = 16
+) (
+  input  logic                            clk,
+  input  logic                            reset,
+  input  logic                            link_up,
+  input  logic                            link_rising,
+  input  logic                            cfg_neighbor,
+
+  // S2 request
+  input  logic                            s2_live,
+  input  request_t                        s2_request,
+  output logic                            match_valid,
+  output logic [4:0]                      match_entry,
+  output logic                            match_busy,
+  output logic [4:0]                      free_entry,
+  input  logic                            s2_allocate,
+  input  logic [1:0]                      s2_absent,
+  input  logic                            s2_join,
+  input  logic [4:0]                      s2_join_entry,
+  input  logic                            s2_join_miss,
+
+  // Replays before S2
+  input  logic                            s1_replay,
+  input  logic [4:0]                      s1_entry,
+  input  logic                            s1_half,
+  input  logic                            s2_replay,
+  input  logic [4:0]                      s2_entry,
+
+  // Replay lists
+  input  logic [2*TRACKER_DEPTH-1:0]      list_waiting,
+  output logic [2*TRACKER_DEPTH-1:0]      list_ready,
+
+  // Fetch link
+  output logic                            fetch_valid,
+  output logic [17:0]                     fetch_addr,
+  output logic [4:0]                      fetch_tag,
+  input  logic                            fetch_credit,
+
+  // Fill link
+  input  logic                            fill_valid,
+  input  logic [4:0]                      fill_tag,
+  input  logic                            fill_half,
+  output logic                            fill_credit,
+  output logic                            buffer_write,
+
+  // Drain register
+  input  logic                            drain_pending,
+  input  logic [17:0]                     drain_pair,
+
+  // Block-tag access
+  input  logic                            s1_tag_busy,
+  input  logic                            s1_tag_group,
+  output logic                            tag_access,
+  output logic                            tag_write,
+  output logic [1:0]                      tag_bank,
+  output logic [6:0]                      tag_set,
+  output logic [24:0]                     tag_wdata,
+  input  logic [3:0][24:0]                tag_rows,
+
+  // Held ways of the install bank set
+  output logic [1:0]                      hold_bank,
+  output logic [6:0]                      hold_set,
+  input  logic [SLICES-1:0][1:0]          slice_hold,
+  input  logic [1:0]                      coalescer_hold,
+  output logic                            urgent_drain,
+
+  // Data write of the install
+  output logic                            install_valid,
+  output logic [1:0]                      install_bank,
+  output logic [7:0]                      install_row,
+  output logic [4:0]                      install_entry,
+  output logic                            install_half,
+
+  // Slot control
+  output logic                            bubble,
+  output logic                            starve_hold,
+
+  // Status, events and errors
+  output logic [5:0]                      free_count,
+  output logic                            empty,
+  output logic                            ev_fetch,
+  output logic                            ev_fill,
+  output logic                            fill_error,
+  output logic [18:0]                     fill_error_index
+);
+
+  localparam int DEPTH      = TRACKER_DEPTH;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  // absent:   half was not on chip when the entry was armed, so it may be installed
+  // returned: fill of the half taken for the current fetch
+  // buffered: fill data waits in the pair buffer for its install
+  // written:  half installed, its waiters may replay
+  logic [DEPTH-1:0]       entry_valid;
+  logic [17:0]            entry_pair     [DEPTH];
+  logic [DEPTH-1:0][1:0]  entry_absent;
+  logic [DEPTH-1:0]       entry_fetch;
+  logic [DEPTH-1:0][1:0]  entry_returned;
+  logic [DEPTH-1:0][1:0]  entry_buffered;
+  logic [DEPTH-1:0][1:0]  entry_written;
+  logic [DEPTH-1:0][1:0]  entry_way;
+
+  logic [DEPTH-1:0][1:0]  waiting;
+  logic [DEPTH-1:0][1:0]  in_flight;
+  logic [DEPTH-1:0]       free_now;
+  logic [DEPTH-1:0]       rearm_now;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_status
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign waiting[entry][half]   = list_waiting[2*entry+half];
+      assign in_flight[entry][half] = (s1_replay && s1_entry == 5'(entry) && s1_half == 1'(half))
+                                   || (s2_replay && s2_entry == 5'(entry)
+                                       && s2_request.address.bank[0] == 1'(half));
+      assign list_ready[2*entry+half] = entry_valid[entry] && entry_written[entry][half];
+    end
+  end
+
+  // ==========================================================================
+  // S2 match and allocation
+  // ==========================================================================
+
+  logic [17:0]      s2_pair;
+  logic [DEPTH-1:0] pair_match;
+
+  assign s2_pair = pair_index(s2_request.address);
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_match
+    assign pair_match[entry] = entry_valid[entry] && entry_pair[entry] == s2_pair;
+  end
+
+  // Entries are unique per pair, so at most one matches
+  always_comb begin
+    match_entry = 5'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (pair_match[entry]) begin
+        match_entry = 5'(entry);
+      end
+    end
+  end
+
+  assign match_valid = s2_live && |pair_match;
+  assign match_busy  = waiting[INDEX_BITS'(match_entry)][s2_request.address.bank[0]]
+                    || in_flight[INDEX_BITS'(match_entry)][s2_request.address.bank[0]];
+
+  always_comb begin
+    free_entry = 5'd0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        free_entry = 5'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    free_count = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      free_count += 6'(!entry_valid[entry]);
+    end
+  end
+
+  assign empty = !(|entry_valid);
+
+  // ==========================================================================
+  // Fetch link
+  // ==========================================================================
+
+  logic [4:0] fetch_credits;
+  logic [4:0] fetch_entry;
+  logic       fetch_any;
+  logic       fetch_send;
+
+  always_comb begin
+    fetch_entry = 5'd0;
+    fetch_any   = 1'b0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (entry_valid[entry] && entry_fetch[entry]) begin
+        fetch_entry = 5'(entry);
+        fetch_any   = 1'b1;
+      end
+    end
+  end
+
+  // A fetch of the pair in the drain register waits until that drain has left
+  assign fetch_send = link_up && fetch_any && fetch_credits != 5'd0
+                   && !(drain_pending && drain_pair == entry_pair[INDEX_BITS'(fetch_entry)]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_valid   <= 1'b0;
+      fetch_credits <= 5'd0;
+    end else begin
+      fetch_valid <= fetch_send;
+      if (link_up) begin
+        if (fetch_credit && !fetch_send && fetch_credits != 5'd31) begin
+          fetch_credits <= fetch_credits + 5'd1;
+        end else if (!fetch_credit && fetch_send) begin
+          fetch_credits <= fetch_credits - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_addr <= entry_pair[INDEX_BITS'(fetch_entry)];
+    fetch_tag  <= fetch_entry;
+  end
+
+  assign ev_fetch = fetch_valid;
+
+  // ==========================================================================
+  // Fill link
+  // ==========================================================================
+
+  logic [INDEX_BITS-1:0] fill_slot;
+  logic       fill_take;
+  logic       fill_known;
+  logic       fill_accept;
+  logic       fill_keep;
+  logic       initial_credit;
+
+  // Tags at or above the depth name idle entries
+  assign fill_slot  = INDEX_BITS'(fill_tag);
+  assign fill_take  = link_up && fill_valid;
+  assign fill_known = fill_tag < 5'(DEPTH) && entry_valid[fill_slot] && !entry_fetch[fill_slot]
+                   && !entry_returned[fill_slot][fill_half];
+
+  assign fill_accept = fill_take && fill_known;
+
+  // The neighbour half is kept without CTRL.NEIGHBOR only if a request waits on it
+  assign fill_keep    = entry_absent[fill_slot][fill_half]
+                     && (cfg_neighbor || waiting[fill_slot][fill_half]
+                         || (s2_join && s2_join_entry == fill_tag
+                             && s2_request.address.bank[0] == fill_half));
+  assign buffer_write = fill_accept && fill_keep;
+
+  // Two credits after the link comes up, then one back for every fill taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_credit     <= 1'b0;
+      initial_credit  <= 1'b0;
+      ev_fill         <= 1'b0;
+      fill_error      <= 1'b0;
+    end else begin
+      fill_credit     <= link_rising || initial_credit || fill_take;
+      initial_credit  <= link_rising;
+      ev_fill         <= fill_take;
+      fill_error      <= fill_take && !fill_known;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_error_index <= {13'd0, fill_half, fill_tag};
+  end
+
+  // ==========================================================================
+  // Install
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    INSTALL_IDLE,
+    INSTALL_READ,
+    INSTALL_CAPTURE,
+    INSTALL_DECIDE,
+    INSTALL_DATA
+  } install_state_t;
+
+  install_state_t install_state;
+  logic [4:0]     target_entry;
+  logic           target_half;
+  logic [1:0]     target_bank;
+  logic [6:0]     target_set;
+  logic [9:0]     target_block_tag;
+  logic [24:0]    target_row;
+  logic           target_way;
+  logic [4:0]     port_wait;
+  logic [4:0]     hold_wait;
+
+  logic [4:0]     pick_entry;
+  logic           pick_half;
+  logic           pick_any;
+
+  always_comb begin
+    pick_entry = 5'd0;
+    pick_half  = 1'b0;
+    pick_any   = 1'b0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      for (int half = 1; half >= 0; half--) begin
+        if (entry_valid[entry] && entry_buffered[entry][half]) begin
+          pick_entry = 5'(entry);
+          pick_half  = 1'(half);
+          pick_any   = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Tag port is free when no request in S1 reads this bank pair
+  logic port_free;
+
+  assign port_free = !(s1_tag_busy && s1_tag_group == target_bank[1]);
+
+  // Held ways: queued or draining blocks, updates in flight, waiters replaying
+  logic [1:0] protect_hold;
+  logic       s2_update_hold;
+  logic [1:0] held;
+
+  always_comb begin
+    protect_hold = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int half = 0; half < 2; half++) begin
+        if (entry_valid[entry] && entry_written[entry][half]
+            && (waiting[entry][half] || in_flight[entry][half])
+            && {entry_pair[entry][0], 1'(half)} == target_bank
+            && entry_pair[entry][7:1] == target_set) begin
+          protect_hold[entry_way[entry][half]] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // An update in S2 read the old tags and may still hit the victim
+  assign s2_update_hold = s2_live && s2_request.update
+                       && s2_request.address.bank == target_bank
+                       && s2_request.address.bank_set == target_set;
+
+  always_comb begin
+    held = protect_hold | coalescer_hold | {2{s2_update_hold}};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      held |= slice_hold[slice];
+    end
+  end
+
+  assign hold_bank = target_bank;
+  assign hold_set  = target_set;
+
+  // Way choice: an invalid way (lowest first), else the way that is not MRU,
+  // else the MRU way, skipping held ways
+  logic [1:0] row_valid;
+  logic       row_mru;
+  logic       choice_ok;
+  logic       choice_way;
+
+  assign row_valid = {target_row[22], target_row[10]};
+  assign row_mru   = target_row[24];
+
+  always_comb begin
+    choice_ok  = 1'b1;
+    choice_way = 1'b0;
+    if (!row_valid[0] && !held[0]) begin
+      choice_way = 1'b0;
+    end else if (!row_valid[1] && !held[1]) begin
+      choice_way = 1'b1;
+    end else if (!held[!row_mru]) begin
+      choice_way = !row_mru;
+    end else if (!held[row_mru]) begin
+      choice_way = row_mru;
+    end else begin
+      choice_ok = 1'b0;
+    end
+  end
+
+  logic [24:0] new_row;
+
+  always_comb begin
+    new_row     = target_row;
+    new_row[24] = choice_way;
+    if (choice_way) begin
+      new_row[23:12] = make_tag_way(target_block_tag, 1'b1);
+    end else begin
+      new_row[11:0] = make_tag_way(target_block_tag, 1'b1);
+    end
+  end
+
+  logic install_write;
+  logic install_drop;
+  logic decide_held;
+
+  assign decide_held   = install_state == INSTALL_DECIDE && !choice_ok;
+  assign install_write = install_state == INSTALL_DECIDE && choice_ok && port_free;
+
+  // A held half that no request waits for is dropped
+  assign install_drop = decide_held && !waiting[INDEX_BITS'(target_entry)][target_half];
+
+  assign tag_access = (install_state == INSTALL_READ && port_free) || install_write;
+  assign tag_write  = install_state == INSTALL_DECIDE;
+  assign tag_bank   = target_bank;
+  assign tag_set    = target_set;
+  assign tag_wdata  = new_row;
+
+  assign urgent_drain = decide_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      install_state <= INSTALL_IDLE;
+    end else begin
+      case (install_state)
+        INSTALL_IDLE: begin
+          if (pick_any) begin
+            install_state <= INSTALL_READ;
+          end
+        end
+        INSTALL_READ: begin
+          if (port_free) begin
+            install_state <= INSTALL_CAPTURE;
+          end
+        end
+        INSTALL_CAPTURE: begin
+          install_state <= INSTALL_DECIDE;
+        end
+        INSTALL_DECIDE: begin
+          if (install_write) begin
+            install_state <= INSTALL_DATA;
+          end else if (install_drop) begin
+            install_state <= INSTALL_IDLE;
+          end
+        end
+        INSTALL_DATA: begin
+          install_state <= INSTALL_IDLE;
+        end
+        default: begin
+          install_state <= INSTALL_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (install_state == INSTALL_IDLE) begin
+      target_entry     <= pick_entry;
+      target_half      <= pick_half;
+      target_bank      <= {entry_pair[INDEX_BITS'(pick_entry)][0], pick_half};
+      target_set       <= entry_pair[INDEX_BITS'(pick_entry)][7:1];
+      target_block_tag <= entry_pair[INDEX_BITS'(pick_entry)][17:8];
+    end
+    if (install_state == INSTALL_CAPTURE) begin
+      target_row <= tag_rows[target_bank];
+    end
+    if (install_write) begin
+      target_way <= choice_way;
+    end
+  end
+
+  assign install_valid = install_state == INSTALL_DATA;
+  assign install_bank  = target_bank;
+  assign install_row   = {target_set, target_way};
+  assign install_entry = target_entry;
+  assign install_half  = target_half;
+
+  // ==========================================================================
+  // Waits for SRAMs and for held ways
+  // ==========================================================================
+
+  // After 16 cycles without a tag port the next slot is left empty. After
+  // 16 cycles on held ways new requests stop until the install is done.
+  logic port_blocked;
+
+  assign port_blocked = (install_state == INSTALL_READ || (install_state == INSTALL_DECIDE
+                        && choice_ok)) && !port_free;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_wait   <= 5'd0;
+      hold_wait   <= 5'd0;
+      bubble      <= 1'b0;
+      starve_hold <= 1'b0;
+    end else begin
+      bubble <= 1'b0;
+      if (!port_blocked) begin
+        port_wait <= 5'd0;
+      end else if (port_wait == 5'(WAIT_LIMIT - 1)) begin
+        port_wait <= 5'd0;
+        bubble    <= 1'b1;
+      end else begin
+        port_wait <= port_wait + 5'd1;
+      end
+
+      if (install_state != INSTALL_DECIDE || install_write || install_drop) begin
+        hold_wait   <= 5'd0;
+        starve_hold <= 1'b0;
+      end else if (decide_held) begin
+        if (hold_wait == 5'(WAIT_LIMIT - 1)) begin
+          starve_hold <= 1'b1;
+        end else begin
+          hold_wait <= hold_wait + 5'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+
+  // An entry is freed once both halves are back and installed or dropped,
+  // and no request waits on it or is being replayed before S2. Waiters on a
+  // half that is not installed arm the same entry for a new fetch instead.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic settled;
+    logic joined;
+
+    assign settled = entry_valid[entry] && !entry_fetch[entry] && (&entry_returned[entry])
+                  && !(|entry_buffered[entry])
+                  && !(install_state != INSTALL_IDLE && target_entry == 5'(entry));
+    assign joined  = s2_join && s2_join_entry == 5'(entry);
+
+    assign free_now[entry]  = settled && !joined && !(|waiting[entry]) && !(|in_flight[entry]);
+    assign rearm_now[entry] = settled && |(waiting[entry] & ~entry_written[entry]);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_valid[entry] <= 1'b0;
+      end else if (s2_allocate && free_entry == 5'(entry)) begin
+        entry_valid[entry] <= 1'b1;
+      end else if (free_now[entry]) begin
+        entry_valid[entry] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (s2_allocate && free_entry == 5'(entry)) begin
+        entry_pair[entry]     <= s2_pair;
+        entry_absent[entry]   <= s2_absent;
+        entry_fetch[entry]    <= 1'b1;
+        entry_returned[entry] <= 2'b00;
+        entry_buffered[entry] <= 2'b00;
+        entry_written[entry]  <= 2'b00;
+      end else begin
+        if (rearm_now[entry]) begin
+          entry_absent[entry]   <= waiting[entry] & ~entry_written[entry];
+          entry_fetch[entry]    <= 1'b1;
+          entry_returned[entry] <= 2'b00;
+        end
+        if (fetch_send && fetch_entry == 5'(entry)) begin
+          entry_fetch[entry] <= 1'b0;
+        end
+
+        for (int half = 0; half < 2; half++) begin
+          if (fill_accept && fill_tag == 5'(entry) && fill_half == 1'(half)) begin
+            entry_returned[entry][half] <= 1'b1;
+            entry_buffered[entry][half] <= fill_keep;
+          end
+          if (target_entry == 5'(entry) && target_half == 1'(half)) begin
+            if (install_valid) begin
+              entry_buffered[entry][half] <= 1'b0;
+              entry_written[entry][half]  <= 1'b1;
+              entry_way[entry][half]      <= target_way;
+            end
+            if (install_drop) begin
+              entry_buffered[entry][half] <= 1'b0;
+            end
+          end
+
+          // A miss on a written half means it has been evicted since
+          if (s2_join_miss && s2_join_entry == 5'(entry)
+              && s2_request.address.bank[0] == 1'(half)) begin
+            entry_written[entry][half] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+endmodule
