@@ -113,7 +113,7 @@ same order. No signal pin is on the east edge.
 
 The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the M9
 straps of the block's grid, vertical and running the full height, 1.6 um
-wide and 19.2 um apart for each net. The top connects its grid to every
+wide and 21.6 um apart for each net. The top connects its grid to every
 strap. The grid inside the block is described in the Tag Cache
 Specification, section 9.6.
 
@@ -127,8 +127,9 @@ data and is an estimate.
 =========================
 
 The block uses M1 to M7 for signals and M8 and M9 for power only. A third
-of the M7 tracks is left free for the top, as vertical stripes of 6.4 um
-every 19.2 um, placed symmetrically about the centre of the outline. The
+of the M7 tracks is left free for the top, as one vertical stripe in each
+of about 20 equal columns of the die, a third of the column wide. The
+Tag Cache Specification, section 9.5, gives the exact rule. The
 chip's mesh links that cross the HBM column may use these stripes from the
 north edge to the south edge. The LEF abstract keeps the stripes free of
 M7 obstructions.

@@ -394,8 +394,12 @@ its bank set's queued blocks are drained at once. The installed way becomes
 MRU. Lookups and updates do not change MRU.
 
 A block is on chip from the write of its fill until another block replaces
-it, an invalidate or a core reset. A request to a dropped half waits, is
-replayed after the fetch is complete, and then causes a new fetch.
+it, an invalidate or a core reset. A request that misses on chip while its
+pair has a fetch outstanding waits for that fetch. If the fetch does not
+install the request's half (it was dropped, or it was on chip at the
+allocation and has been replaced since), the pair is fetched again once
+both fills of the first fetch have been taken, with the same ``fetch_tag``,
+and the request is replayed once, after that second fill.
 
 A testbench can rely on the following consequence. Since the last reset or
 invalidate, as long as no more than two different pairs with the same index
@@ -514,7 +518,7 @@ UPDATES   Request with ``req_op`` = 1 taken, whatever its response
 FETCHES   ``fetch_valid``
 FILLS     Fill taken, including dropped fills
 DRAINS    ``drain_valid``
-REPLAYS   Request issued again after waiting for a fill
+REPLAYS   Request issued again after waiting, once per request that waited
 ========  =====================================================================
 
 7. Clocks and resets

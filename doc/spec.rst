@@ -96,10 +96,10 @@ Unit                   Function
                        four-way compare, victim select, update modify and
                        parity, write queue with forwarding, fill and drain
                        data of its quarter
-``tc_tracker``         ``TRACKER_DEPTH`` entries with pair index, per-half
-                       absent, wanted and arrived flags, copies of the two
-                       block-tag rows, 2 x 512-bit pair buffer (bit-sliced by
-                       quarter), match, allocation, fetch link, fill link
+``tc_tracker``         ``TRACKER_DEPTH`` entries, at most one per pair, with
+                       pair index, per-half absent and arrived flags, 2 x
+                       512-bit pair buffer (bit-sliced by quarter), match,
+                       allocation, install, fetch link, fill link
 ``tc_replay``          32-entry replay queue linked per tracker entry and
                        half, reissued in arrival order
 ``tc_coalescer``       16-entry drain queue of indices with dedupe, drain timer,
@@ -135,12 +135,13 @@ Cycle  Stage  Work
 1      S1     Block-tag reads of banks *b* and *b*\ ^1 at row *k* issued, range
               and opcode checks
 2      S2     Block-tag compare in bank *b*, neighbour presence in *b*\ ^1,
-              tracker match and allocation, coalescer enqueue of an update,
-              data row {*k*, *w*} issued to SRAM (*s*\ [2:1], *b*)
+              tracker match and allocation, data row {*k*, *w*} issued to
+              SRAM (*s*\ [2:1], *b*)
 3      S3     Data read with forwarding, half select, four-way compare, victim
               select, slice result register
-4      S4     Slice result mux, response register. An update builds its new row
-              and enters the write queue of its slice
+4      S4     Slice result mux, response register. An update without error
+              builds its new row, enters the write queue of its slice and
+              queues its block in the coalescer
 5             ``rsp_valid`` high
 =====  =====  ====================================================================
 
@@ -156,15 +157,15 @@ S2 takes the first of the following outcomes that applies:
 
 #. Range or opcode error. The request goes on to an error response and
    touches nothing.
-#. Tracker match. The pair matches a busy entry, and the request's half was
-   absent when the entry was allocated. The request is placed in the replay
-   queue on that entry and half. It takes no data read and no response slot.
+#. Tracker match. The pair has a busy entry, and either the block-tag
+   compare misses or requests for the same half are waiting or being
+   replayed. The request is placed in the replay queue on that entry. It
+   takes no data read and no response slot.
 #. Block-tag parity failure in bank *b*. Error 3 response.
-#. Block-tag hit. The data row is read, and an update enqueues its block in
-   the coalescer unless it is there.
+#. Block-tag hit. The data row is read.
 #. Miss. A tracker entry is allocated, recording which halves were absent
-   in the reads of banks *b* and *b*\ ^1 and copies of both rows, and the
-   request is placed in the replay queue on it.
+   in the reads of banks *b* and *b*\ ^1, and the request is placed in the
+   replay queue on it.
 
 The absent flags decide which halves are installed at the fill. A half that
 was present is dropped on return, because the copy on chip can be newer
@@ -177,26 +178,33 @@ A replayed request enters the pipeline in a cycle in which ``req_ready`` was
 held low for it and runs through S1 to S4 like a new request, with the same
 response timing. Replays of a half start once the half is installed, in
 arrival order, without waiting for the other half. A replayed request never
-matches its own entry. Waiters on a half that is dropped are replayed after
-both fills of the entry have been taken, and then miss and allocate a new
-entry.
+matches its own entry.
+
+Each pair has at most one entry, because two entries for one pair could
+install a half twice. Waiters on a half that the entry does not install
+(dropped, or present at the allocation and replaced since) stay on the
+entry. Once both fills have been taken the entry is armed again and fetches
+the pair with the same fetch tag, installs that half and replays them, so
+each of them is replayed once.
 
 4.4 Fills
 ---------
 
 A fill is taken into the pair buffer of its entry at its edge, and its
-credit is returned within two cycles. An installed half is written in two
-steps. The block-tag row of bank *b* is written in a cycle in which no
-request in S1 reads that SRAM. The four data rows are written in the next
-cycle, in which no request in S2 reads those SRAMs, because the request that
-took the S1 cycle skipped bank *b*. A request therefore sees either the old
-tags and rows or the new ones.
+credit is returned within two cycles. CTRL.NEIGHBOR is applied at that
+edge. A half is then installed in three steps, each in a cycle that no
+request needs on the SRAMs involved:
 
-The way is chosen from the entry's copy of the row, without an SRAM read.
-Only fills and the block-tag clear write block-tag rows, so every fill
-updates the copies held by the other busy entries of the same bank set and
-bank pair, including an entry allocated in the same cycle. The choice
-follows the Tag Cache Interface specification, section 5.6.
+#. The block-tag row of bank *b* is read, and the way is chosen as the Tag
+   Cache Interface specification, section 5.6, states.
+#. The row is written with the new block tag, valid bit and MRU.
+#. The four data rows are written in the cycle after the tag write. No
+   request in S2 reads those SRAMs then, because the request that took the
+   S1 cycle of the tag write skipped bank *b*.
+
+A request therefore sees either the old tags and rows or the new ones.
+Installs are made one at a time, so no other install writes the row between
+its read and its write.
 
 4.5 Updates and drains
 ----------------------
@@ -204,7 +212,10 @@ follows the Tag Cache Interface specification, section 5.6.
 An update computes its new row in S4 from the slice result register: the
 written way, the aged ways and their parity bits, merged with the other half
 of the row. The row then waits in the write queue of its slice until its
-SRAM is free (section 6.3).
+SRAM is free (section 6.3). The block is queued in the coalescer in S4, after
+the entry parity check, so that an update answered with an error queues
+nothing. The watermark counts the updates in S3 and S4 as queued, which
+gives the drain times of an enqueue in S2.
 
 A drain reads the four rows of its block (bank *b*, row {*k*, *w*}, all four
 slices) in one cycle into the drain register and sends them on
@@ -222,18 +233,19 @@ the per-block acceptance order seen at the ports.
    were absent in the S1 reads of banks *b* and *b*\ ^1. A returned half that
    was present then is dropped.
 #. A request whose block matches a tracker entry waits in the replay queue.
-   Each half of the entry stays matchable until it is installed or dropped
-   and the last request waiting on it has left S2 after reentry. A new
-   request that matches in that window joins the half's list. No later
-   request to the block can then pass an earlier one, and no request that
-   read the old block tags allocates a second entry.
+   The entry stays matchable until its fills are installed or dropped and
+   the last request waiting on it has left S2 after reentry. A new request
+   that matches in that window joins the entry's list, even when its block
+   is now on chip. No later request to the block can then pass an earlier
+   one, and no request that read the old block tags allocates a second
+   entry.
 #. An update to a pending block waits with the lookups and is applied in
    order right after the fill is written, before the block can be read by a
    later request or drained. This is the merge on return.
-#. An update enqueues its block in the coalescer when it hits in S2, before
-   its write. A drain reads a block only when no update to that block is
-   between S2 and its row write. An update that follows the drain read
-   enqueues the block again.
+#. An update enqueues its block in the coalescer in S4, before its write.
+   A drain reads a block only when no update to that block is between S2
+   and its row write. An update that follows the drain read enqueues the
+   block again.
 #. A fill never evicts a block that is in the coalescer queue, has an update
    in flight, sits in the drain register before ``drain_valid`` has left with
    a credit, or whose waiters are still being replayed. A filled half stays
@@ -282,9 +294,9 @@ so the lower priorities are granted a cycle in advance.
 Priority  Block-tag SRAM                         Data SRAM
 ========  =====================================  =====================================
 1         Request in S1 (banks *b*, *b*\ ^1)     Request in S2 (slice, bank)
-2         Fill tag write                         Fill row write (cycle after its tags)
-3         Block-tag clear                        Write queue, oldest row first
-4                                                Drain read (all four slices at once)
+2         Install row read, then row write       Fill row write (cycle after its tags)
+3         Block-tag clear                        Drain read (all four slices at once)
+4                                                Write queue, oldest row only
 ========  =====================================  =====================================
 
 6.3 Write queue
@@ -292,8 +304,8 @@ Priority  Block-tag SRAM                         Data SRAM
 
 Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
 holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
-A row is written, oldest first among those whose SRAM is free, in a cycle
-in which the SRAM is neither read by S2 nor written by a fill. A read of a
+The queue retires in order. Its oldest row is written in a cycle in which
+its SRAM is neither read by S2, written by a fill nor read by a drain. A read of a
 row that an older update will write takes the newest data from the S4
 bypass or from the queue, so that back-to-back updates to one set see each
 other.
@@ -310,12 +322,13 @@ row for 6 cycles (acceptance to the write in cycle 5).
 
 Fills and drains use SRAM cycles that no request uses. With requests spread
 over the banks, each block-tag SRAM is free half the time and each data SRAM
-15 cycles in 16, so they wait a few cycles at most. A fill or drain that has
-waited 16 cycles for its SRAMs takes a one-cycle bubble: ``req_ready`` is
-low and no replay is issued in that cycle, so no request is in S1 in the
-next cycle and none is in S2 in the one after. The tag SRAMs are then free
-for the fill's tag write, and the data SRAMs for its row write or a drain
-read, in consecutive cycles.
+15 cycles in 16, so they wait a few cycles at most. A step of a fill or a
+drain that has waited 16 cycles for its SRAMs takes a one-cycle bubble:
+``req_ready`` is low and no replay is issued in that cycle, so no request
+is in S1 in the next cycle and none is in S2 in the one after. The tag
+SRAMs are then free for a tag read or write, and the data SRAMs for a row
+write or a drain read, in consecutive cycles. An install has two tag steps,
+so it can take two bubbles.
 
 7. Clocks and resets
 ====================
@@ -393,47 +406,51 @@ flop of each other. The SRAMs are not wrapped for test.
 -----------
 
 The outline is a rectangle of 2.2:1, the long side on the north and south
-edges, sized for 52% utilization (cells and macros over the core area). It
-is derived in the following table, first from the planned cell area and
-then with the scan flops and the 8-row write queues added.
+edges, sized for 52% utilization (cells and macros over the core area) and
+frozen at RTL freeze. The core area is the cell and macro area divided by
+0.52, the height is the square root of that area over 2.2, and both are
+rounded up to whole rows (0.27 um) and sites (0.054 um, 11 sites to a row
+so that the ratio stays exact). The following table gives the derivation
+from the planned cell area and from the first synthesis.
 
 =========================================  ================  ================
-Item                                       Planned           With scan flops
+Item                                       Planned           First synthesis
 =========================================  ================  ================
 Data SRAMs, 16 x 16.72 x 84.0 um           22,472 um2        22,472 um2
 Block-tag SRAMs, 4 x 16.72 x 21.6 um       1,445 um2         1,445 um2
-Cells                                      13,000 um2        15,800 um2
-Core area at 52%                           71,000 um2        76,300 um2
-Width, sqrt(2.2 x area)                    395 um            410 um
-Height, width / 2.2                        180 um            186 um
+Cells                                      13,000 um2        12,637 um2
+Core area at 52%                           71,000 um2        70,500 um2
+Core width                                 395 um            393.8 um
+Core height                                180 um            179.0 um
 =========================================  ================  ================
 
-The scan flop (0.365 um2) is 0.073 um2 larger than the plain flop, which
-adds about 1,800 um2 for 24,800 flops, and the 8-row write queues add 2,208
-flops. These figures are estimates. The first synthesis, with the scan
-flops counted, replaces them, and the outline is frozen at RTL freeze.
+The die adds 44 sites on each side and 4 rows at the top and the bottom,
+which keeps it at 2.2:1. The core must also be wide enough for the macro
+row with gaps of at least 3 um (section 9.3), which it is. The cell area is
+taken before the scan flops are swapped in. The scan flop (0.365 um2) is
+0.073 um2 larger than the plain flop, so the swap adds about 1,900 um2 for
+26,400 flops and raises the utilization of the placed design to about 55%.
 
 9.2 Bands
 ---------
 
 The core is divided into three horizontal bands, listed from north to
-south in the following table.
+south in the following table. The south band holds more than half of the
+cells, so it takes 56% of the height that the macro row leaves.
 
 ========  ========  ==============================================================
 Band      Height    Contents
 ========  ========  ==============================================================
-North     40 um     Front-end pins and the pipeline at the middle, the four
-                    block-tag SRAMs beside them, replay queue and coalescer,
-                    CSR and crossing at the west end
+North     42 um     Front-end pins and the pipeline in a 20 um middle, the four
+                    block-tag SRAMs two on each side of it on the macro row's
+                    edge with their pins toward the middle, replay queue and
+                    coalescer, CSR and crossing at the west end
 Middle    84 um     The 16 data SRAMs in one row, four slices of four
-South     50 um     Per slice its compare and modify logic, its write queue,
+South     53 um     Per slice its compare and modify logic, its write queue,
                     its quarter of the pair buffers and the drain register,
                     over its 256 fill and drain pins. Tracker control and
                     credit logic at the middle
 ========  ========  ==============================================================
-
-The bands add up to 174 um. The rest of the height is halo between the
-macro row and the bands.
 
 9.3 Macro row
 -------------
@@ -442,93 +459,105 @@ The data SRAMs are placed in slice order from west to east, and bank order
 within a slice, so that each slice sits above its own fill and drain pins.
 Within a slice the four macros form two pairs. Each pair is placed as
 [MY][channel][R0]: the west macro is mirrored so that both face a shared
-pin channel of 12 um, and the pairs meet back to back. The row measures
-16 x 16.72 + 8 x 12 = 363.5 um and is centred. The macro pins are on M4 at
-the channel edge, address and control at the north end and read data at the
-south end, so that addresses come from the north band and read data goes to
-the south band.
+pin channel of 12 um, and the pairs meet back to back. A slice is
+4 x 16.72 + 2 x 12 = 90.9 um wide, and the four slices are spread with
+equal gaps between them and at the ends, about 6 um on the first synthesis.
+The macro pins are on M4 at the channel edge, address and control at the
+north end and read data at the south end, so that addresses come from the
+north band and read data goes to the south band.
 
-The whole row, channels and end gaps included, is a hard placement
-blockage, because rows less than 14 um wide beside a macro get no tap
-cells. The channels carry routing only. Every SRAM input is driven from a
-band. The SRAM clock pins are tapped about 60 ps ahead of the register
-tree, which eases hold into the SRAMs and setup out of them.
+The whole row, channels and gaps included, is a hard placement blockage
+and holds no cell rows, because rows less than 14 um wide beside a macro
+get no tap cells. The channels carry routing only. Every SRAM input is
+driven from a band. The SRAM clock pins are tapped about 60 ps ahead of the
+register tree, which eases hold into the SRAMs and setup out of them.
 
 9.4 Pins
 --------
 
-The ports are placed on the edges of the following table.
+The ports are placed on the edges of the following table, on M5 along the
+north and south edges and on M4 along the west edge.
 
-=======  =====  =======================================================
+=======  =====  ==============================================================
 Edge     Pins   Ports
-=======  =====  =======================================================
-North    97     ``req_*``, ``rsp_*``, ``clk`` and ``rst_n`` at the middle
-South    1,079  ``fetch_*``, ``fill_*``, ``drain_*``, ``dram_link_up``
-West     116    APB3 and ``scan_*``
+=======  =====  ==============================================================
+North    97     ``clk`` and ``rst_n`` at the middle, ``req_*`` and ``rsp_*``
+                within 60 um of it
+South    1,079  Fill and drain data of slice *q* under slice *q*, link control
+                (``fetch_*``, ``fill_valid``, ``fill_tag``, ``fill_half``,
+                ``fill_credit``, ``drain_valid``, ``drain_addr``,
+                ``drain_credit``, ``dram_link_up``) within 40 um of the middle
+West     116    APB3 beside the CSR in the north part, ``scan_*`` below it
 East     0
-=======  =====  =======================================================
+=======  =====  ==============================================================
 
-The 512-bit fill and drain buses are split by quarter, and the 128 fill and
-128 drain bits of slice *q* are placed under slice *q*, so that no data bit
+The 512-bit fill and drain buses are split by quarter, so that no data bit
 runs along the outline.
 
 9.5 Routing layers
 ------------------
 
-Signals route on M1 to M7. A third of the M7 tracks is reserved for the
-top's mesh links crossing the HBM column, as vertical blockage stripes of
-6.4 um (100 tracks) every 19.2 um (300 tracks), placed symmetrically about
-the centre of the outline. M8 and M9 carry only the power grid.
+Signals route on M2 to M7, and M1 is left to cell pins and rails. A third of
+the M7 tracks is reserved for the top's mesh links crossing the HBM column.
+The die is divided into about 20 equal columns (die width over 19.2 um),
+and each column carries one vertical blockage stripe a third of its width,
+on whole M7 tracks (0.064 um), starting a third of the way into the column.
+M8 and M9 carry only the power grid.
 
 9.6 Power grid
 --------------
 
-The grid is built of the layers of the following table. The straps of
+The grid is built of the straps of the following table. The straps of
 ``VDD`` and ``VSS`` alternate.
 
-=====  ==========  ==========  ======================  ============================
-Layer  Direction   Width (um)  Pitch per net (um)      Role
-=====  ==========  ==========  ======================  ============================
-M1/M2  horizontal  0.018       row (0.27)              Cell rails
-M5     vertical    0.12        5.76                    Rails and macro M4 pins
-M8     horizontal  1.6         10.8                    Grid
-M9     vertical    1.6         19.2                    Grid and supply pins
-=====  ==========  ==========  ======================  ============================
+=========  ==========  ==========  ===========================  ============================
+Layer      Direction   Width (um)  Pitch per net (um)           Role
+=========  ==========  ==========  ===========================  ============================
+M1, M2     horizontal  0.018       row (0.27)                   Cell rails
+M5         vertical    0.12        one pair per M7 column,      Rails up to M8
+                                   2 um apart, mid-gap
+M5 (SRAM)  vertical    0.12        2.16                         SRAM M4 pins up to M8
+M8         horizontal  1.6         21.6                         Grid
+M9         vertical    1.6         21.6                         Grid and supply pins
+=========  ==========  ==========  ===========================  ============================
 
 The M9 straps are the block's supply pins, so the supply is taken to be
-present along their whole length. Via stacks from M5 to M8 stand outside the
-reserved M7 stripes.
+present along their whole length. Each pair of M5 straps stands midway
+between two reserved M7 stripes, so no via stack from M5 to M8 lands on a
+reserved track. Over the SRAMs the stacks that would land in a stripe are
+left out.
 
 The budget is 3% of the typical 0.7 V supply per rail, which is 21 mV. The
 macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
 54 mW in all, and the logic is estimated at 40 mW. The same figures serve
-both revisions because the grid is frozen for the ECO. The 94 mW draw
-134 mA. The highest density is over a data SRAM, 4.3 mA on 1,404 um2, or
-3.05 uA/um2. A strap segment of length *L* between feed points, fed from
-both ends and loaded evenly with *j* per um, drops *j r L*\ :sup:`2`/8,
-where *r* is its resistance per um. With the kit's layer resistances the
-drops in the worst spot are those of the following table.
+both revisions because the grid is frozen for the ECO. The logic draws
+57 mA over about 36,000 um2 of the bands, or 1.6 uA/um2, and a data SRAM
+4.3 mA over 1,404 um2, or 3.05 uA/um2. A strap segment of length *L*
+between feed points, fed from both ends and loaded evenly with *j* per um,
+drops *j r L*\ :sup:`2`/8, where *r* is its resistance per um. With the
+kit's layer and via resistances the worst spots in the logic and over an
+SRAM drop as given in the following table.
 
-===========================================  ==================  =========
-Part                                         Current             Drop (mV)
-===========================================  ==================  =========
-Rails between M5 straps, 5.76 um             0.5 uA/um           0.1
-Via stack M2 to M5                           3 uA                0.1
-M5 between M8 straps, 10.8 um                18 uA/um            1.0
-Via stack M5 to M8, 2 cuts, 2/3 present      190 uA              4.0
-M8 between M9 straps, 19.2 um                33 uA/um            0.3
-Via M8 to M9, 16 cuts                        630 uA              0.3
-Total                                                            5.8
-===========================================  ==================  =========
+=========================================  ==========  ===========  ===========
+Part                                       Length or   Logic (mV)   SRAM (mV)
+                                           cuts
+=========================================  ==========  ===========  ===========
+Rails between M5 straps                    19.2 um     0.6
+Via stack M2 to M5                         1 cut       0.4
+M5 between M8 straps                       21.6 um     6.9          1.5
+Via stack M5 to M8                         20 cuts     0.9          0.3
+M8 between M9 straps                       21.6 um     0.4          0.8
+Via M8 to M9                               196 cuts    0.1          0.1
+Total                                                  9.3          2.7
+=========================================  ==========  ===========  ===========
 
-The estimate of 5.8 mV (0.8%) leaves most of the budget as margin for the
-logic power estimate and for the top's share, which adds to it. The via
-stack from M5 to M8 dominates, so the M8 pitch is the one that matters. It
-is set at 40 rows, which crosses every data SRAM with about eight straps of
-each net. The M9 pitch equals the period of the M7 stripes, so that the via
-pattern repeats with them, and the drop alone would allow one several times
-larger. The drop is an estimate until the sign-off run measures it with the
-workload's power.
+The M5 segment between M8 straps dominates and grows with the square of
+the M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.3 mV
+(1.3%), which leaves more than half of the budget for the error in the
+logic estimate and for the top's share, which adds to it. The M9 pitch is
+the same, and the drop along M8 between M9 straps is small at that pitch.
+These figures rest on the typical-only SRAM power and are estimates until
+the sign-off run measures the drop with the workload's power.
 
 10. Budgets
 ===========
@@ -614,10 +643,15 @@ Total                                  27,000  53,900  15,800
 Each tracker entry adds about 1,060 flops, so the allowed depths of 12 to
 24 span about 12,000 to 20,500 um2 of cells.
 
+The first synthesis at depth 16 gives about 67,700 cells and 26,400 flops
+in 12,637 um2 before the scan swap. Its cells are smaller on average than
+planned, so the count is higher and the area lower. Its breakdown by unit
+will replace this table.
+
 10.5 IR drop
 ------------
 
-The static drop is estimated at 5.8 mV per rail against 21 mV (section
+The static drop is estimated at 9.3 mV per rail against 21 mV (section
 9.6).
 
 11. Protocol models
