@@ -16,7 +16,7 @@ The tag cache (top module ``tagcache``) keeps 1,024 recently used 64-byte tag
 blocks of one HBM3 channel on chip and answers the channel cache controller's
 tag lookups and tag updates from them. The chip carries 32 instances, one per
 channel. The block is flat, built in ASAP7 with 20 SRAM macros and about
-50,000 cells, and closed at 960 MHz (revision ``tagcache``). A timing ECO on
+50,000 cells planned, and closed at 960 MHz (revision ``tagcache``). A timing ECO on
 the routed database raises it to 1.0 GHz (revision ``tagcache_1g``).
 
 The on-chip store is organised as four banks. Each bank holds 256 tag blocks
@@ -100,8 +100,8 @@ Unit                   Function
                        pair index, per-half absent and arrived flags, 2 x
                        512-bit pair buffer (bit-sliced by quarter), match,
                        allocation, install, fetch link, fill link
-``tc_replay``          32-entry replay queue linked per tracker entry and
-                       half, reissued in arrival order
+``tc_replay``          32-entry replay queue linked per tracker entry,
+                       reissued in arrival order
 ``tc_coalescer``       16-entry drain queue of indices with dedupe, drain timer,
                        watermark, flush, drain register, drain link
 ``tc_init``            Block-tag clear, 128 rows in all four banks at once
@@ -305,10 +305,10 @@ Priority  Block-tag SRAM                         Data SRAM
 Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
 holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
 The queue retires in order. Its oldest row is written in a cycle in which
-its SRAM is neither read by S2, written by a fill nor read by a drain. A read of a
-row that an older update will write takes the newest data from the S4
-bypass or from the queue, so that back-to-back updates to one set see each
-other.
+its SRAM is neither read by S2, written by a fill nor read by a drain. A
+read of a row that an older update will write takes the newest data from
+the S4 bypass or from the queue, so that back-to-back updates to one set
+see each other.
 
 ``req_ready`` reserves a queue row in the addressed slice for every update
 from its acceptance until its SRAM write. Because ``req_ready`` is a
@@ -361,9 +361,8 @@ synchronizes ``presetn`` and ``rst_n`` into ``pclk`` itself, so that the APB
 side can answer at once while it sees the core in reset. Each side of the
 crossing clears only its own state on its own reset, and the other side
 then completes the handshake alone, so a reset of either domain in
-mid-transfer leaves the crossing idle.
-Datapath flops that need no reset (pair buffers, write queue data, pipeline
-data) have none.
+mid-transfer leaves the crossing idle. Datapath flops that need no reset
+(pair buffers, write queue data, pipeline data) have none.
 
 The behaviour of each reset alone and of both together, and the minimum
 length of 40 ns, are given in the Tag Cache Interface specification, section
@@ -397,7 +396,8 @@ the flops are swapped to ``SDFHx1_ASAP7_75t_R`` and the chains are stitched
 by location after the first global placement. The two stages of a
 synchronizer stay next to each other in one chain, and no chain ends on a
 synchronizer's first stage. The 15 ``clk`` chains are balanced within one
-flop of each other. The SRAMs are not wrapped for test.
+flop of each other. The scan flop has only an inverting output, so the
+shifted data inverts at every stage. The SRAMs are not wrapped for test.
 
 9. Floorplan and power grid
 ===========================
