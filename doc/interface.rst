@@ -718,14 +718,17 @@ APB reset during traffic   The core goes on. The APB access in flight is abandon
   of any slice might lack room for the requests taken and not yet past the
   stage that claims it, counting the one that the current ``req_ready`` may
   still admit
-* for one cycle when a fill or drain has waited 16 cycles for its SRAMs
+* for one cycle each time a step of a fill or drain has waited 16 cycles
+  for its SRAMs
 * while a drain or a held fill that has waited 16 cycles on pipeline
   updates or held ways completes (replays continue)
 
 A write queue row is claimed by every update from its acceptance until its
-SRAM write. The tracker, the replay queue and the drain queue are claimed
-in the second pipeline stage after acceptance, so at most three requests
-are in flight ahead of the claim, replays included.
+SRAM write. A tracker entry and a replay queue entry are claimed in the
+second pipeline stage after acceptance, and a drain queue entry in the
+fourth. ``req_ready`` counts every request taken and not yet past the
+claiming stage, and the one it may still admit, so it can fall while some
+room is left.
 
 10. Throughput
 ==============
