@@ -268,9 +268,16 @@ module tc_coalescer
     end
   end
 
+  logic [18:0] candidate_index;
+  logic        candidate_way;
+
+  // The candidate's block is registered with it, so that the checks in the
+  // slices start from flops
   always_ff @(posedge clk) begin
-    candidate_slot <= choice_slot[next_choice];
-    candidate_due  <= choice_due[next_choice];
+    candidate_slot  <= choice_slot[next_choice];
+    candidate_due   <= choice_due[next_choice];
+    candidate_index <= slot_index[choice_slot[next_choice]];
+    candidate_way   <= slot_way[choice_slot[next_choice]];
   end
 
   assign candidate_ready = candidate_valid && (candidate_due || watermark_hit);
@@ -279,8 +286,6 @@ module tc_coalescer
   // Drain read
   // ==========================================================================
 
-  logic [18:0] candidate_index;
-  logic        candidate_way;
   logic        register_valid;
   logic        register_flagged;
   logic [18:0] register_index;
@@ -289,9 +294,6 @@ module tc_coalescer
   logic        update_busy;
   logic        send;
   logic [4:0]  drain_credits;
-
-  assign candidate_index = slot_index[candidate_slot];
-  assign candidate_way   = slot_way[candidate_slot];
 
   assign check_bank = candidate_index[1:0];
   assign check_row  = {candidate_index[8:2], candidate_way};

@@ -67,6 +67,12 @@ module tc_frontend
 
   assign accept = req_valid && req_ready;
 
+  // Offset bits within the block are not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_offset;
+  assign unused_offset = ^req_addr[5:0];
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign port_request.address     = req_addr[38:6];
   assign port_request.id          = req_id;
   assign port_request.update      = req_op == 2'd1;
@@ -132,13 +138,14 @@ module tc_frontend
   // a coalescer slot in S4 and a row of its slice's write queue. Counted here
   // are the requests up to the claiming stage, the one entering S1 at this
   // edge, and the one that the next slot may admit, whose slice is not known.
+  // The request entering S1 is counted without its address checks and
+  // against every slice, which keeps the address pins off this path.
   logic       new_s2;
   logic       new_s1;
   logic       new_slot;
   logic       update_s2;
   logic       update_s1;
   logic       update_slot;
-  request_t   slot_request;
   logic [2:0] new_count;
   logic [3:0] update_count;
   logic       tracker_room;
@@ -146,15 +153,12 @@ module tc_frontend
   logic       coalescer_room;
   logic       queue_room;
 
-  assign slot_request = replay_take ? replay_request : port_request;
-
   assign new_s2      = s2_valid && !s2_replay && s2_error == ERROR_NONE;
   assign new_s1      = s1_valid && !s1_replay && s1_error == ERROR_NONE;
-  assign new_slot    = accept && port_error == ERROR_NONE;
+  assign new_slot    = slot_valid && !replay_take;
   assign update_s2   = s2_valid && s2_error == ERROR_NONE && s2_request.update;
   assign update_s1   = s1_valid && s1_error == ERROR_NONE && s1_request.update;
-  assign update_slot = slot_valid && (replay_take || port_error == ERROR_NONE)
-                    && slot_request.update;
+  assign update_slot = replay_take ? replay_request.update : (accept && port_request.update);
 
   assign new_count    = 3'(new_s2) + 3'(new_s1) + 3'(new_slot) + 3'd1;
   assign update_count = 4'(enqueue_pending) + 4'(update_s2) + 4'(update_s1) + 4'(update_slot)
@@ -171,7 +175,7 @@ module tc_frontend
       load = queue_load[slice] + 4'd1
            + 4'(update_s2 && s2_request.address.set[2:1] == 2'(slice))
            + 4'(update_s1 && s1_request.address.set[2:1] == 2'(slice))
-           + 4'(update_slot && slot_request.address.set[2:1] == 2'(slice));
+           + 4'(update_slot);
       if (load > 4'(QUEUE_ROWS)) begin
         queue_room = 1'b0;
       end

@@ -49,12 +49,28 @@ module tc_replay
   logic [4:0]       list_head [LISTS];
   logic [4:0]       list_tail [LISTS];
 
-  logic [LIST_BITS-1:0] join_list;
-  logic [4:0]       candidate_slot;
+  logic [4:0]           candidate_slot;
   logic [LIST_BITS-1:0] candidate_list;
-  logic             join_append;
+  logic                 join_append;
 
-  assign join_list = {join_entry[LIST_BITS-2:0], join_request.address.bank[0]};
+  // Joins are applied a cycle after S2, which keeps the late S2 decision off
+  // the list pointers and the slot clock gates
+  logic                 pending_valid;
+  logic [LIST_BITS-1:0] join_list;
+  request_t             pending_request;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= join_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    join_list       <= {join_entry[LIST_BITS-2:0], join_request.address.bank[0]};
+    pending_request <= join_request;
+  end
 
   always_comb begin
     new_slot = 5'd0;
@@ -73,10 +89,10 @@ module tc_replay
       if (take) begin
         slot_valid[candidate_slot] <= 1'b0;
       end
-      if (join_valid) begin
+      if (pending_valid) begin
         slot_valid[new_slot] <= 1'b1;
       end
-      used_count <= used_count + 6'(join_valid) - 6'(take);
+      used_count <= used_count + 6'(pending_valid) - 6'(take);
     end
   end
 
@@ -85,7 +101,7 @@ module tc_replay
 
     tc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (join_valid && new_slot == 5'(slot)),
+      .enable      (pending_valid && new_slot == 5'(slot)),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -93,7 +109,7 @@ module tc_replay
     request_t request_q;
 
     always_ff @(posedge gated_clk) begin
-      request_q <= join_request;
+      request_q <= pending_request;
     end
 
     assign slot_request[slot] = request_q;
@@ -105,8 +121,8 @@ module tc_replay
     end
   end
 
-  assign free_count = 6'(SLOTS) - used_count;
-  assign empty      = used_count == 6'd0;
+  assign free_count = 6'(SLOTS) - used_count - 6'(pending_valid);
+  assign empty      = used_count == 6'd0 && !pending_valid;
 
   // ==========================================================================
   // Lists
@@ -122,12 +138,17 @@ module tc_replay
     assign taking_last[list] = taking[list] && list_head[list] == list_tail[list];
   end
 
-  assign join_append = join_valid && list_nonempty[join_list] && !taking_last[join_list];
+  // The head being issued is the candidate slot, so one read of its link
+  // serves every list
+  logic [4:0] taken_next;
+
+  assign taken_next  = slot_next[candidate_slot];
+  assign join_append = pending_valid && list_nonempty[join_list] && !taking_last[join_list];
 
   for (genvar list = 0; list < LISTS; list++) begin : g_list
     logic joining;
 
-    assign joining = join_valid && join_list == LIST_BITS'(list);
+    assign joining = pending_valid && join_list == LIST_BITS'(list);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -144,12 +165,17 @@ module tc_replay
       if (joining && (!list_nonempty[list] || taking_last[list])) begin
         list_head[list] <= new_slot;
       end else if (taking[list] && !taking_last[list]) begin
-        list_head[list] <= slot_next[list_head[list]];
+        list_head[list] <= taken_next;
       end
     end
   end
 
-  assign list_waiting = list_nonempty;
+  always_comb begin
+    list_waiting = list_nonempty;
+    if (pending_valid) begin
+      list_waiting[join_list] = 1'b1;
+    end
+  end
 
   // ==========================================================================
   // Next issue
@@ -173,7 +199,7 @@ module tc_replay
     end
   end
 
-  assign next_slot = taking[next_list] ? slot_next[list_head[next_list]] : list_head[next_list];
+  assign next_slot = taking[next_list] ? taken_next : list_head[next_list];
 
   always_ff @(posedge clk) begin
     candidate_slot <= next_slot;

@@ -126,10 +126,11 @@ module tc_slice
 
   assign head_bank = queue_bank[queue_head];
 
-  // The head row leaves in a cycle in which no read, fill or drain uses its SRAM
+  // The head row leaves in a cycle in which no read or drain uses its SRAM
+  // and no fill writes any bank, so that all four banks share one write bus
   assign retire = queue_valid[queue_head]
                && !(read_valid && read_bank == head_bank)
-               && !(install_valid && install_bank == head_bank)
+               && !install_valid
                && !(drain_read && drain_bank == head_bank);
 
   // A second update to a queued row rewrites that row in place. The head row
@@ -199,6 +200,7 @@ module tc_slice
 
   logic [ROW_BITS-1:0] buffer [BUFFER_ROWS];
   logic [ROW_BITS-1:0] buffer_out;
+  logic [ROW_BITS-1:0] install_data;
 
   for (genvar row = 0; row < BUFFER_ROWS; row++) begin : g_buffer
     logic gated_clk;
@@ -221,6 +223,12 @@ module tc_slice
 
   assign buffer_out = buffer[BUFFER_BITS'({install_entry, install_half})];
 
+  // The install target is set at least three cycles before its data write,
+  // so the wide read mux ends in a register rather than at the SRAM pins
+  always_ff @(posedge clk) begin
+    install_data <= buffer_out;
+  end
+
   // ==========================================================================
   // Data SRAMs
   // ==========================================================================
@@ -229,7 +237,7 @@ module tc_slice
   logic [BANKS-1:0]    bank_ce;
   logic [BANKS-1:0]    bank_we;
   logic [7:0]          bank_addr  [BANKS];
-  logic [ROW_BITS-1:0] bank_wdata [BANKS];
+  logic [ROW_BITS-1:0] write_data;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic read_select;
@@ -258,15 +266,16 @@ module tc_slice
       end
     end
 
-    assign bank_wdata[bank] = install_select ? buffer_out : queue_data[queue_head];
   end
+
+  assign write_data = install_valid ? install_data : queue_data[queue_head];
 
   tc_sram_256x128 u_data_0 (
     .clk   (clk),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
-    .wdata (bank_wdata[0]),
+    .wdata (write_data),
     .rdata (bank_rdata[0])
   );
 
@@ -275,7 +284,7 @@ module tc_slice
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
-    .wdata (bank_wdata[1]),
+    .wdata (write_data),
     .rdata (bank_rdata[1])
   );
 
@@ -284,7 +293,7 @@ module tc_slice
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
-    .wdata (bank_wdata[2]),
+    .wdata (write_data),
     .rdata (bank_rdata[2])
   );
 
@@ -293,7 +302,7 @@ module tc_slice
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),
-    .wdata (bank_wdata[3]),
+    .wdata (write_data),
     .rdata (bank_rdata[3])
   );
 
@@ -368,19 +377,44 @@ module tc_slice
     end
   end
 
-  // Lowest invalid way, else the oldest, ties to the lowest number
-  always_comb begin
-    logic [1:0] oldest_age;
-    victim_way = 2'd0;
-    oldest_age = entry[0][14:13];
-    for (int way = 1; way < WAYS; way++) begin
-      if (entry[way][14:13] > oldest_age) begin
-        victim_way = 2'(way);
-        oldest_age = entry[way][14:13];
+  // Lowest invalid way, else the oldest, ties to the lowest number. Each way
+  // is compared with all others at once, which keeps the chain short.
+  logic [WAYS-1:0] oldest_way;
+  logic [WAYS-1:0] victim_onehot;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_oldest
+    logic [WAYS-1:0] beats;
+
+    for (genvar other = 0; other < WAYS; other++) begin : g_other
+      if (other < way) begin : g_lower
+        assign beats[other] = entry[way][14:13] > entry[other][14:13];
+      end else if (other > way) begin : g_higher
+        assign beats[other] = entry[way][14:13] >= entry[other][14:13];
+      end else begin : g_self
+        assign beats[other] = 1'b1;
       end
     end
-    for (int way = WAYS - 1; way >= 0; way--) begin
-      if (!way_valid[way]) begin
+
+    assign oldest_way[way] = &beats;
+  end
+
+  always_comb begin
+    victim_onehot = '0;
+    if (&way_valid) begin
+      victim_onehot = oldest_way;
+    end else begin
+      for (int way = WAYS - 1; way >= 0; way--) begin
+        if (!way_valid[way]) begin
+          victim_onehot = WAYS'(1) << way;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    victim_way = 2'd0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (victim_onehot[way]) begin
         victim_way = 2'(way);
       end
     end

@@ -240,10 +240,9 @@ module tc_tracker
 
   // The neighbour half is kept without CTRL.NEIGHBOR only if a request waits on it
   assign fill_keep    = entry_absent[fill_slot][fill_half]
-                     && (cfg_neighbor || waiting[fill_slot][fill_half]
-                         || (s2_join && s2_join_entry == fill_tag
-                             && s2_request.address.bank[0] == fill_half));
-  assign buffer_write = fill_accept && fill_keep;
+                     && (cfg_neighbor || waiting[fill_slot][fill_half]);
+  // A half that is dropped is written all the same, because no install reads it
+  assign buffer_write = fill_accept;
 
   // Two credits after the link comes up, then one back for every fill taken
   always_ff @(posedge clk) begin
@@ -335,12 +334,17 @@ module tc_tracker
                        && s2_request.address.bank == target_bank
                        && s2_request.address.bank_set == target_set;
 
-  always_comb begin
-    held = protect_hold | coalescer_hold | {2{s2_update_hold}};
-    for (int slice = 0; slice < SLICES; slice++) begin
-      held |= slice_hold[slice];
-    end
+  // The holds are registered, and a block can only become held in one cycle
+  // through an update that is in S2 in the cycle before, which the
+  // registered term covers. The update in S2 now is added directly.
+  logic [1:0] held_q;
+
+  always_ff @(posedge clk) begin
+    held_q <= protect_hold | coalescer_hold | {2{s2_update_hold}}
+            | slice_hold[0] | slice_hold[1] | slice_hold[2] | slice_hold[3];
   end
+
+  assign held = held_q | {2{s2_update_hold}};
 
   assign hold_bank = target_bank;
   assign hold_set  = target_set;
