@@ -56,6 +56,7 @@ module tc_replay
   // Joins are applied a cycle after S2, which keeps the late S2 decision off
   // the list pointers and the slot clock gates
   logic                 pending_valid;
+  logic [LIST_BITS-2:0] pending_entry;
   logic [LIST_BITS-1:0] join_list;
   request_t             pending_request;
 
@@ -68,9 +69,11 @@ module tc_replay
   end
 
   always_ff @(posedge clk) begin
-    join_list       <= {join_entry[LIST_BITS-2:0], join_request.address.bank[0]};
+    pending_entry   <= join_entry[LIST_BITS-2:0];
     pending_request <= join_request;
   end
+
+  assign join_list = {pending_entry, pending_request.address.bank[0]};
 
   always_comb begin
     new_slot = 5'd0;
@@ -129,20 +132,36 @@ module tc_replay
   // ==========================================================================
 
   // Each list is a chain of slots in arrival order. A request joins at the
-  // tail, and the head leaves when it is issued.
+  // tail, and the head leaves when it is issued. Each list also keeps the
+  // slot after its head and whether it holds a single request, so that the
+  // next issue needs no link read behind the current one.
+  logic [LISTS-1:0] list_single;
+  logic [4:0]       list_second [LISTS];
+  logic [LISTS-1:0] candidate_select;
+  logic [LISTS-1:0] grant;
   logic [LISTS-1:0] taking;
   logic [LISTS-1:0] taking_last;
 
-  for (genvar list = 0; list < LISTS; list++) begin : g_take
-    assign taking[list]      = take && candidate_list == LIST_BITS'(list);
-    assign taking_last[list] = taking[list] && list_head[list] == list_tail[list];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_select <= '0;
+    end else begin
+      candidate_select <= grant;
+    end
   end
 
-  // The head being issued is the candidate slot, so one read of its link
-  // serves every list
-  logic [4:0] taken_next;
+  assign taking      = take ? candidate_select : '0;
+  assign taking_last = taking & list_single;
 
-  assign taken_next  = slot_next[candidate_slot];
+  // Link of the request that becomes the second of the list it is taken from
+  logic [4:0] taken_second;
+  logic [4:0] taken_second_next;
+  logic       taken_second_last;
+
+  assign taken_second      = list_second[candidate_list];
+  assign taken_second_next = slot_next[taken_second];
+  assign taken_second_last = taken_second == list_tail[candidate_list];
+
   assign join_append = pending_valid && list_nonempty[join_list] && !taking_last[join_list];
 
   for (genvar list = 0; list < LISTS; list++) begin : g_list
@@ -162,10 +181,21 @@ module tc_replay
       if (joining) begin
         list_tail[list] <= new_slot;
       end
+
       if (joining && (!list_nonempty[list] || taking_last[list])) begin
-        list_head[list] <= new_slot;
-      end else if (taking[list] && !taking_last[list]) begin
-        list_head[list] <= taken_next;
+        list_head[list]   <= new_slot;
+        list_single[list] <= 1'b1;
+      end else if (taking[list]) begin
+        list_head[list] <= list_second[list];
+        if (taken_second_last) begin
+          list_single[list] <= !joining;
+          list_second[list] <= new_slot;
+        end else begin
+          list_second[list] <= taken_second_next;
+        end
+      end else if (joining && list_single[list]) begin
+        list_single[list] <= 1'b0;
+        list_second[list] <= new_slot;
       end
     end
   end
@@ -183,27 +213,29 @@ module tc_replay
 
   // The request for the next slot is chosen a cycle ahead, leaving out the
   // one issued in this cycle.
-  logic [LISTS-1:0] available;
-  logic [LIST_BITS-1:0] next_list;
-  logic [4:0]       next_slot;
+  logic [LISTS-1:0]     available;
+  logic [4:0]           next_slot;
 
   assign available = list_nonempty & list_ready & ~taking_last;
+  assign grant     = available & (~available + LISTS'(1));
   assign pending   = |available;
 
   always_comb begin
-    next_list = '0;
-    for (int list = LISTS - 1; list >= 0; list--) begin
-      if (available[list]) begin
-        next_list = LIST_BITS'(list);
-      end
+    next_slot = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      next_slot |= grant[list] ? (taking[list] ? list_second[list] : list_head[list]) : '0;
     end
   end
 
-  assign next_slot = taking[next_list] ? taken_next : list_head[next_list];
-
   always_ff @(posedge clk) begin
     candidate_slot <= next_slot;
-    candidate_list <= next_list;
+  end
+
+  always_comb begin
+    candidate_list = '0;
+    for (int list = 0; list < LISTS; list++) begin
+      candidate_list |= candidate_select[list] ? LIST_BITS'(list) : '0;
+    end
   end
 
   assign issue_request = slot_request[candidate_slot];

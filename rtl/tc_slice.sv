@@ -106,9 +106,11 @@ module tc_slice
   // Write queue
   // ==========================================================================
 
-  logic                s4_write;
+  logic                s4_active;
   logic [1:0]          s4_bank;
   logic [7:0]          s4_row;
+  logic                s4_update;
+  logic                s4_write;
   logic [ROW_BITS-1:0] s4_data;
 
   logic [QUEUE_ROWS-1:0] queue_valid;
@@ -191,8 +193,9 @@ module tc_slice
     assign queue_data[row] = data_q;
   end
 
-  assign queue_load  = queue_count + 4'(s3_active && s3_update) + 4'(s4_write);
-  assign queue_empty = queue_count == 4'd0 && !(s3_active && s3_update) && !s4_write;
+  assign queue_load  = queue_count + 4'(s3_active && s3_update) + 4'(s4_active && s4_update);
+  assign queue_empty = queue_count == 4'd0 && !(s3_active && s3_update)
+                    && !(s4_active && s4_update);
 
   // ==========================================================================
   // Pair buffer
@@ -307,17 +310,14 @@ module tc_slice
   );
 
   // ==========================================================================
-  // S3 row select and forwarding
+  // S3 row select
   // ==========================================================================
 
-  logic                  forward_s4;
+  // A row that an older update has queued is taken from the queue. The update
+  // one stage ahead is not queued yet and is forwarded in S4 instead.
   logic [QUEUE_ROWS-1:0] forward_queue;
   logic [ROW_BITS-1:0]   queue_forward_data;
-  logic [ROW_BITS-1:0]   row_data;
-  logic [63:0]           half_data;
-
-  // An older update to the same row is still in S4 or in the queue
-  assign forward_s4 = s4_write && s4_bank == s3_bank && s4_row == s3_row;
+  logic [ROW_BITS-1:0]   s3_data;
 
   for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_forward
     assign forward_queue[row] = queue_valid[row]
@@ -332,21 +332,55 @@ module tc_slice
     end
   end
 
-  always_comb begin
-    if (forward_s4) begin
-      row_data = s4_data;
-    end else if (|forward_queue) begin
-      row_data = queue_forward_data;
+  assign s3_data = (|forward_queue) ? queue_forward_data : bank_rdata[s3_bank];
+
+  // ==========================================================================
+  // S4 register
+  // ==========================================================================
+
+  logic                s4_half;
+  logic [10:0]         s4_tag;
+  logic [1:0]          s4_way;
+  logic                s4_entry_valid;
+  logic                s4_entry_dirty;
+  logic [ROW_BITS-1:0] s4_read_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_active <= 1'b0;
     end else begin
-      row_data = bank_rdata[s3_bank];
+      s4_active <= s3_active;
     end
   end
 
-  assign half_data = s3_half ? row_data[127:64] : row_data[63:0];
+  always_ff @(posedge clk) begin
+    s4_bank        <= s3_bank;
+    s4_row         <= s3_row;
+    s4_half        <= s3_half;
+    s4_tag         <= s3_tag;
+    s4_update      <= s3_update;
+    s4_way         <= s3_way;
+    s4_entry_valid <= s3_entry_valid;
+    s4_entry_dirty <= s3_entry_dirty;
+    s4_read_data   <= s3_data;
+  end
 
   // ==========================================================================
-  // S3 compare, victim and update
+  // S4 forwarding, compare, victim and update
   // ==========================================================================
+
+  logic                s5_valid;
+  logic [1:0]          s5_bank;
+  logic [7:0]          s5_row;
+  logic [ROW_BITS-1:0] s5_data;
+  logic                forward_s5;
+  logic [ROW_BITS-1:0] row_data;
+  logic [63:0]         half_data;
+
+  // The update that left S4 in the cycle before wrote this row
+  assign forward_s5 = s5_valid && s5_bank == s4_bank && s5_row == s4_row;
+  assign row_data   = forward_s5 ? s5_data : s4_read_data;
+  assign half_data  = s4_half ? row_data[127:64] : row_data[63:0];
 
   logic [15:0]     entry       [WAYS];
   logic [WAYS-1:0] way_valid;
@@ -362,7 +396,7 @@ module tc_slice
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     assign entry[way]         = half_data[16*way +: 16];
     assign way_valid[way]     = entry[way][11];
-    assign way_hit[way]       = entry[way][11] && entry[way][10:0] == s3_tag;
+    assign way_hit[way]       = entry[way][11] && entry[way][10:0] == s4_tag;
     assign way_parity_ok[way] = !(^entry[way]);
   end
 
@@ -429,8 +463,8 @@ module tc_slice
     assign older_age = (entry[way][14:13] == 2'd3) ? 2'd3 : entry[way][14:13] + 2'd1;
 
     always_comb begin
-      if (s3_way == 2'(way)) begin
-        new_entry[way] = make_entry(s3_tag, s3_entry_valid, s3_entry_dirty, 2'd0);
+      if (s4_way == 2'(way)) begin
+        new_entry[way] = make_entry(s4_tag, s4_entry_valid, s4_entry_dirty, 2'd0);
       end else if (way_valid[way]) begin
         new_entry[way] = make_entry(entry[way][10:0], 1'b1, entry[way][12], older_age);
       end else begin
@@ -440,29 +474,29 @@ module tc_slice
   end
 
   assign new_half = {new_entry[3], new_entry[2], new_entry[1], new_entry[0]};
+  assign s4_data  = s4_half ? {new_half, row_data[63:0]} : {row_data[127:64], new_half};
+  assign s4_write = s4_active && s4_update && (&way_parity_ok);
 
-  // ==========================================================================
-  // S4 result register
-  // ==========================================================================
+  // Results to the response mux
+  assign result_hit          = hit;
+  assign result_way          = chosen_way;
+  assign result_dirty        = entry[chosen_way][12];
+  assign result_victim_valid = !hit && entry[victim_way][11];
+  assign result_victim_tag   = hit ? 11'd0 : entry[victim_way][10:0];
+  assign result_parity_error = !(&way_parity_ok);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s4_write <= 1'b0;
+      s5_valid <= 1'b0;
     end else begin
-      s4_write <= s3_active && s3_update && (&way_parity_ok);
+      s5_valid <= s4_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_bank             <= s3_bank;
-    s4_row              <= s3_row;
-    s4_data             <= s3_half ? {new_half, row_data[63:0]} : {row_data[127:64], new_half};
-    result_hit          <= hit;
-    result_way          <= chosen_way;
-    result_dirty        <= entry[chosen_way][12];
-    result_victim_valid <= !hit && entry[victim_way][11];
-    result_victim_tag   <= hit ? 11'd0 : entry[victim_way][10:0];
-    result_parity_error <= !(&way_parity_ok);
+    s5_bank <= s4_bank;
+    s5_row  <= s4_row;
+    s5_data <= s4_data;
   end
 
   // ==========================================================================
@@ -510,7 +544,8 @@ module tc_slice
 
     assign hold_s3[way] = s3_active && s3_update && s3_bank == hold_bank
                        && s3_row == {hold_set, 1'(way)};
-    assign hold_s4[way] = s4_write && s4_bank == hold_bank && s4_row == {hold_set, 1'(way)};
+    assign hold_s4[way] = s4_active && s4_update && s4_bank == hold_bank
+                       && s4_row == {hold_set, 1'(way)};
 
     for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_row
       assign row_match[row] = queue_valid[row] && queue_bank[row] == hold_bank
@@ -532,6 +567,6 @@ module tc_slice
 
   assign check_busy = check_queue
                    || (s3_active && s3_update && s3_bank == check_bank && s3_row == check_row)
-                   || (s4_write && s4_bank == check_bank && s4_row == check_row);
+                   || (s4_active && s4_update && s4_bank == check_bank && s4_row == check_row);
 
 endmodule
