@@ -137,17 +137,20 @@ Cycle  Stage  Work
 2      S2     Block-tag compare in bank *b*, neighbour presence in *b*\ ^1,
               tracker match and allocation, data row {*k*, *w*} issued to
               SRAM (*s*\ [2:1], *b*)
-3      S3     Data read with forwarding, half select, four-way compare, victim
-              select, slice result register
-4      S4     Slice result mux, response register. An update without error
-              builds its new row, enters the write queue of its slice and
-              queues its block in the coalescer
+3      S3     Data read, row taken from the SRAM or the write queue, row
+              register
+4      S4     Forwarding of the update that left S4 a cycle before, half
+              select, four-way compare, victim select, parity check, slice
+              result mux, response register. An update without error builds
+              its new row, enters the write queue of its slice and queues its
+              block in the coalescer
 5             ``rsp_valid`` high
 =====  =====  ====================================================================
 
 The pipeline never stalls after acceptance, so the on-chip latency is fixed
-at 5 cycles. The requirement allows 6, and the spare cycle is kept for
-splitting S3 if placed timing needs it (section 10.3). Every slot decision
+at 5 cycles. S3 only registers the row, so that the SRAM clock to Q does
+not head the compare. The requirement allows 6 cycles, and the spare cycle
+is kept in reserve for placed timing (section 10.3). Every slot decision
 is made before acceptance, through ``req_ready``.
 
 4.2 Decision in S2
@@ -209,13 +212,13 @@ its read and its write.
 4.5 Updates and drains
 ----------------------
 
-An update computes its new row in S4 from the slice result register: the
-written way, the aged ways and their parity bits, merged with the other half
-of the row. The row then waits in the write queue of its slice until its
+An update computes its new row in S4 from the row register: the written
+way, the aged ways and their parity bits, merged with the other half of the
+row. The row then waits in the write queue of its slice until its
 SRAM is free (section 6.3). The block is queued in the coalescer in S4, after
 the entry parity check, so that an update answered with an error queues
-nothing. The watermark counts the updates in S3 and S4 as queued, which
-gives the drain times of an enqueue in S2.
+nothing. The watermark counts the updates between S2 and S4 as queued,
+which gives the drain times of an enqueue in S2.
 
 A drain reads the four rows of its block (bank *b*, row {*k*, *w*}, all four
 slices) in one cycle into the drain register and sends them on
@@ -305,10 +308,11 @@ Priority  Block-tag SRAM                         Data SRAM
 Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
 holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
 The queue retires in order. Its oldest row is written in a cycle in which
-its SRAM is neither read by S2, written by a fill nor read by a drain. A
-read of a row that an older update will write takes the newest data from
-the S4 bypass or from the queue, so that back-to-back updates to one set
-see each other.
+its SRAM is neither read by S2, written by a fill nor read by a drain. An
+update to a row that is queued already merges into that queue row. A read
+of a row that an older update will write takes the queued row in S3, or in
+S4 the row of the update that left S4 in the cycle before, so that
+back-to-back updates to one set see each other.
 
 ``req_ready`` reserves a queue row in the addressed slice for every update
 from its acceptance until its SRAM write. Because ``req_ready`` is a
@@ -406,30 +410,33 @@ shifted data inverts at every stage. The SRAMs are not wrapped for test.
 -----------
 
 The outline is a rectangle of 2.2:1, the long side on the north and south
-edges, sized for 52% utilization (cells and macros over the core area) and
-frozen at RTL freeze. The core area is the cell and macro area divided by
-0.52, the height is the square root of that area over 2.2, and both are
-rounded up to whole rows (0.27 um) and sites (0.054 um, 11 sites to a row
-so that the ratio stays exact). The following table gives the derivation
-from the planned cell area and from the first synthesis.
+edges, sized for 52% utilization at the start of placement (cells and
+macros over the core area) and frozen at RTL freeze. The cells are counted
+as they are after the scan swap, so every flop is counted at the area of
+the scan flop (0.365 um2, 0.073 um2 more than the plain flop). The core
+area is the cell and macro area divided by 0.52, the height is the square
+root of that area over 2.2, and both are rounded up to whole rows (0.27 um)
+and sites (0.054 um, 11 sites to a row so that the ratio stays exact). The
+following table gives the derivation from the planned figures and from the
+first synthesis.
 
 =========================================  ================  ================
 Item                                       Planned           First synthesis
 =========================================  ================  ================
 Data SRAMs, 16 x 16.72 x 84.0 um           22,472 um2        22,472 um2
 Block-tag SRAMs, 4 x 16.72 x 21.6 um       1,445 um2         1,445 um2
-Cells                                      13,000 um2        12,637 um2
-Core area at 52%                           71,000 um2        70,500 um2
-Core width                                 395 um            393.8 um
-Core height                                180 um            179.0 um
+Cells with plain flops                     13,000 um2        12,637 um2
+Scan swap, 0.073 um2 per flop              1,970 um2         1,920 um2
+Core area at 52%                           74,800 um2        74,000 um2
+Core width                                 406 um            404 um
+Core height                                184 um            184 um
 =========================================  ================  ================
 
-The die adds 44 sites on each side and 4 rows at the top and the bottom,
-which keeps it at 2.2:1. The core must also be wide enough for the macro
-row with gaps of at least 3 um (section 9.3), which it is. The cell area is
-taken before the scan flops are swapped in. The scan flop (0.365 um2) is
-0.073 um2 larger than the plain flop, so the swap adds about 1,900 um2 for
-26,400 flops and raises the utilization of the placed design to about 55%.
+The planned column counts the 27,000 flops of section 10.4. The die adds
+44 sites on each side and 4 rows at the top and the bottom, which keeps it
+at 2.2:1. The core must also be wide enough for the macro row with gaps of
+at least 3 um (section 9.3), which it is. The synthesis at RTL freeze sets
+the final figure.
 
 9.2 Bands
 ---------
@@ -441,12 +448,12 @@ cells, so it takes 56% of the height that the macro row leaves.
 ========  ========  ==============================================================
 Band      Height    Contents
 ========  ========  ==============================================================
-North     42 um     Front-end pins and the pipeline in a 20 um middle, the four
+North     44 um     Front-end pins and the pipeline in a 20 um middle, the four
                     block-tag SRAMs two on each side of it on the macro row's
                     edge with their pins toward the middle, replay queue and
                     coalescer, CSR and crossing at the west end
 Middle    84 um     The 16 data SRAMs in one row, four slices of four
-South     53 um     Per slice its compare and modify logic, its write queue,
+South     56 um     Per slice its compare and modify logic, its write queue,
                     its quarter of the pair buffers and the drain register,
                     over its 256 fill and drain pins. Tracker control and
                     credit logic at the middle
@@ -461,7 +468,7 @@ Within a slice the four macros form two pairs. Each pair is placed as
 [MY][channel][R0]: the west macro is mirrored so that both face a shared
 pin channel of 12 um, and the pairs meet back to back. A slice is
 4 x 16.72 + 2 x 12 = 90.9 um wide, and the four slices are spread with
-equal gaps between them and at the ends, about 6 um on the first synthesis.
+equal gaps between them and at the ends, about 8 um.
 The macro pins are on M4 at the channel edge, address and control at the
 north end and read data at the south end, so that addresses come from the
 north band and read data goes to the south band.
@@ -531,7 +538,7 @@ The budget is 3% of the typical 0.7 V supply per rail, which is 21 mV. The
 macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
 54 mW in all, and the logic is estimated at 40 mW. The same figures serve
 both revisions because the grid is frozen for the ECO. The logic draws
-57 mA over about 36,000 um2 of the bands, or 1.6 uA/um2, and a data SRAM
+57 mA over at least 36,000 um2 of the bands, or at most 1.6 uA/um2, and a data SRAM
 4.3 mA over 1,404 um2, or 3.05 uA/um2. A strap segment of length *L*
 between feed points, fed from both ends and loaded evenly with *j* per um,
 drops *j r L*\ :sup:`2`/8, where *r* is its resistance per um. With the
@@ -608,18 +615,21 @@ Path                                             Parts (ps)                     
 ===============================================  ==========================================  ======
 S2: block-tag SRAM, compare, arbiter, data SRAM  240 + 80 + 40 + 80 wire + 55 setup + 30     525
 address, both ends on the early SRAM clock
-S3: data SRAM, bypass, bank mux, half select,    240 + 60 + 25 + 70 + 60 + 30 setup + 30     455
-compare, victim, slice register                  - 60 early SRAM clock
+S3: data SRAM, queue select, bank mux, row       240 + 60 + 40 + 30 setup + 30               340
+register                                         - 60 early SRAM clock
+S4: row register, forward, half select,          50 + 40 + 25 + 70 + 60 + 60 + 30 setup      365
+compare, victim, result mux, response register   + 30
 S2: tracker match, allocation, entry write       320 tag miss + 80 + 120 + 30                550
 enable
 Tracker buffer read mux to SRAM data input       150 + 80 wire + 55 + 60 early clock + 30    375
 ===============================================  ==========================================  ======
 
 These figures assume about 20 ps a gate. Slow-corner RVT gates are closer to
-40 ps at light load, which puts S3 near 800 ps with the S4 bypass on it. The
-spare latency cycle is kept for splitting S3, and the ECO to 1.0 GHz relies
-on SLVT swaps on these paths within the 35% cap. The first synthesis
-decides whether S3 is split.
+40 ps at light load, which put the compare near 800 ps while it followed the
+SRAM read in S3. The first placement found that cone 334 ps short, and the
+compare was moved to S4 within the 5-cycle latency. The spare latency cycle stays in reserve,
+and the ECO to 1.0 GHz relies on SLVT swaps on these paths within the 35%
+cap.
 
 10.4 Area
 ---------
