@@ -162,6 +162,7 @@ module tagcache
   logic [SLICES-1:0]       result_parity_error;
   logic [SLICES-1:0][3:0]  queue_load;
   logic [SLICES-1:0]       queue_empty;
+  logic [SLICES-1:0][3:0]  retire_bank;
 
   // Block-tag port of the installer
   logic              tag_access;
@@ -442,6 +443,7 @@ module tagcache
     .result_parity_error (result_parity_error[0]),
     .queue_load          (queue_load[0]),
     .queue_empty         (queue_empty[0]),
+    .retire_bank         (retire_bank[0]),
     .buffer_write        (buffer_write),
     .buffer_entry        (fill_tag),
     .buffer_half         (fill_half),
@@ -487,6 +489,7 @@ module tagcache
     .result_parity_error (result_parity_error[1]),
     .queue_load          (queue_load[1]),
     .queue_empty         (queue_empty[1]),
+    .retire_bank         (retire_bank[1]),
     .buffer_write        (buffer_write),
     .buffer_entry        (fill_tag),
     .buffer_half         (fill_half),
@@ -532,6 +535,7 @@ module tagcache
     .result_parity_error (result_parity_error[2]),
     .queue_load          (queue_load[2]),
     .queue_empty         (queue_empty[2]),
+    .retire_bank         (retire_bank[2]),
     .buffer_write        (buffer_write),
     .buffer_entry        (fill_tag),
     .buffer_half         (fill_half),
@@ -577,6 +581,7 @@ module tagcache
     .result_parity_error (result_parity_error[3]),
     .queue_load          (queue_load[3]),
     .queue_empty         (queue_empty[3]),
+    .retire_bank         (retire_bank[3]),
     .buffer_write        (buffer_write),
     .buffer_entry        (fill_tag),
     .buffer_half         (fill_half),
@@ -714,6 +719,7 @@ module tagcache
     .s2_bank         (s2_request.address.bank),
     .install_valid   (install_valid),
     .install_bank    (install_bank),
+    .retire_bank     (retire_bank[0] | retire_bank[1] | retire_bank[2] | retire_bank[3]),
     .check_bank      (check_bank),
     .check_row       (check_row),
     .check_busy      (check_busy),

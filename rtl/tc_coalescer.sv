@@ -31,6 +31,7 @@ module tc_coalescer
   input  logic [1:0]              s2_bank,
   input  logic                    install_valid,
   input  logic [1:0]              install_bank,
+  input  logic [3:0]              retire_bank,
 
   // Drain read
   output logic [1:0]              check_bank,
@@ -162,10 +163,11 @@ module tc_coalescer
     end
   end
 
-  always_comb begin
-    used_count = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      used_count += 5'(slot_valid[slot]);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      used_count <= 5'd0;
+    end else begin
+      used_count <= used_count + 5'(enqueue_new) - 5'(remove);
     end
   end
 
@@ -298,11 +300,11 @@ module tc_coalescer
   assign check_bank = candidate_index[1:0];
   assign check_row  = {candidate_index[8:2], candidate_way};
 
-  // A drain needs the four data SRAMs of its bank, and no update to the block
-  // between S2 and its row write
+  // A drain needs the four data SRAMs of its bank, free of reads, fills and
+  // queued writes, and no update to the block between S2 and its row write
   assign bank_busy   = (s2_read && s2_bank == check_bank)
                     || (install_valid && install_bank == check_bank);
-  assign update_busy = |check_busy;
+  assign update_busy = |check_busy || retire_bank[check_bank];
 
   // The next read may go in the cycle the register is sent, because the
   // slices capture its data only at the following edge

@@ -212,20 +212,42 @@ module tc_replay
   // ==========================================================================
 
   // The request for the next slot is chosen a cycle ahead, leaving out the
-  // one issued in this cycle.
-  logic [LISTS-1:0]     available;
-  logic [4:0]           next_slot;
+  // one issued in this cycle. Two grants are formed from flops, one over all
+  // ready lists and one without the list being issued, and the issue in this
+  // cycle only picks between them.
+  logic [LISTS-1:0] ready_lists;
+  logic [LISTS-1:0] other_lists;
+  logic [LISTS-1:0] grant_all;
+  logic [LISTS-1:0] grant_other;
+  logic [4:0]       head_all;
+  logic [4:0]       second_all;
+  logic [4:0]       head_other;
+  logic             same_list;
+  logic             emptied;
+  logic [4:0]       next_slot;
 
-  assign available = list_nonempty & list_ready & ~taking_last;
-  assign grant     = available & (~available + LISTS'(1));
-  assign pending   = |available;
+  assign ready_lists = list_nonempty & list_ready;
+  assign other_lists = ready_lists & ~candidate_select;
+  assign grant_all   = ready_lists & (~ready_lists + LISTS'(1));
+  assign grant_other = other_lists & (~other_lists + LISTS'(1));
 
   always_comb begin
-    next_slot = '0;
+    head_all   = '0;
+    second_all = '0;
+    head_other = '0;
     for (int list = 0; list < LISTS; list++) begin
-      next_slot |= grant[list] ? (taking[list] ? list_second[list] : list_head[list]) : '0;
+      head_all   |= grant_all[list] ? list_head[list] : '0;
+      second_all |= grant_all[list] ? list_second[list] : '0;
+      head_other |= grant_other[list] ? list_head[list] : '0;
     end
   end
+
+  assign same_list = |(grant_all & candidate_select);
+  assign emptied   = take && |(candidate_select & list_single);
+
+  assign grant     = emptied ? grant_other : grant_all;
+  assign pending   = emptied ? |other_lists : |ready_lists;
+  assign next_slot = emptied ? head_other : ((take && same_list) ? second_all : head_all);
 
   always_ff @(posedge clk) begin
     candidate_slot <= next_slot;

@@ -35,6 +35,7 @@ module tc_slice
   // Write queue state
   output logic [3:0]               queue_load,
   output logic                     queue_empty,
+  output logic [BANKS-1:0]         retire_bank,
 
   // Pair buffer write
   input  logic                     buffer_write,
@@ -128,12 +129,14 @@ module tc_slice
 
   assign head_bank = queue_bank[queue_head];
 
-  // The head row leaves in a cycle in which no read or drain uses its SRAM
-  // and no fill writes any bank, so that all four banks share one write bus
+  // The head row leaves in a cycle in which no read uses its SRAM and no fill
+  // writes any bank, so that all four banks share one write bus. A drain
+  // waits for it.
   assign retire = queue_valid[queue_head]
                && !(read_valid && read_bank == head_bank)
-               && !install_valid
-               && !(drain_read && drain_bank == head_bank);
+               && !install_valid;
+
+  assign retire_bank = retire ? (BANKS'(1) << head_bank) : '0;
 
   // A second update to a queued row rewrites that row in place. The head row
   // that leaves in this cycle is not rewritten, so the update takes a new row.
@@ -145,6 +148,12 @@ module tc_slice
   end
 
   assign queue_append = s4_write && !(|queue_merge);
+
+  // Rows are loaded for every update in S4, before its parity is known. An
+  // update that fails parity loads its row unchanged and appends nothing.
+  logic s4_store;
+
+  assign s4_store = s4_active && s4_update;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -168,8 +177,8 @@ module tc_slice
   for (genvar row = 0; row < QUEUE_ROWS; row++) begin : g_queue
     logic gated_clk;
 
-    assign queue_load_row[row] = (s4_write && queue_merge[row])
-                              || (queue_append && queue_tail == 3'(row));
+    assign queue_load_row[row] = (s4_store && queue_merge[row])
+                              || (s4_store && !(|queue_merge) && queue_tail == 3'(row));
 
     tc_clock_gate u_gate (
       .clk         (clk),
@@ -344,6 +353,7 @@ module tc_slice
   logic                s4_entry_valid;
   logic                s4_entry_dirty;
   logic [ROW_BITS-1:0] s4_read_data;
+  logic                s4_follows;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -363,6 +373,7 @@ module tc_slice
     s4_entry_valid <= s3_entry_valid;
     s4_entry_dirty <= s3_entry_dirty;
     s4_read_data   <= s3_data;
+    s4_follows     <= s4_active && s4_update && s4_bank == s3_bank && s4_row == s3_row;
   end
 
   // ==========================================================================
@@ -370,15 +381,14 @@ module tc_slice
   // ==========================================================================
 
   logic                s5_valid;
-  logic [1:0]          s5_bank;
-  logic [7:0]          s5_row;
   logic [ROW_BITS-1:0] s5_data;
   logic                forward_s5;
   logic [ROW_BITS-1:0] row_data;
   logic [63:0]         half_data;
 
-  // The update that left S4 in the cycle before wrote this row
-  assign forward_s5 = s5_valid && s5_bank == s4_bank && s5_row == s4_row;
+  // The update that left S4 in the cycle before wrote this row. The address
+  // compare is made a stage early, while both are one stage behind.
+  assign forward_s5 = s5_valid && s4_follows;
   assign row_data   = forward_s5 ? s5_data : s4_read_data;
   assign half_data  = s4_half ? row_data[127:64] : row_data[63:0];
 
@@ -474,8 +484,17 @@ module tc_slice
   end
 
   assign new_half = {new_entry[3], new_entry[2], new_entry[1], new_entry[0]};
-  assign s4_data  = s4_half ? {new_half, row_data[63:0]} : {row_data[127:64], new_half};
   assign s4_write = s4_active && s4_update && (&way_parity_ok);
+
+  always_comb begin
+    if (!(&way_parity_ok)) begin
+      s4_data = row_data;
+    end else if (s4_half) begin
+      s4_data = {new_half, row_data[63:0]};
+    end else begin
+      s4_data = {row_data[127:64], new_half};
+    end
+  end
 
   // Results to the response mux
   assign result_hit          = hit;
@@ -494,8 +513,6 @@ module tc_slice
   end
 
   always_ff @(posedge clk) begin
-    s5_bank <= s4_bank;
-    s5_row  <= s4_row;
     s5_data <= s4_data;
   end
 
