@@ -31,7 +31,8 @@ LAYOUT          = laypnr -threads 8 -exit
 
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder with the inputs one level below. scan_en is held low and the
-# scan outputs are off both sides. The two clocks need control_rule off, so
+# scan outputs are off both sides. Both resets are held for 8 cycles, which
+# covers the two-flop synchronizers and the cross-domain copies. The two clocks need control_rule off, so
 # glitches and crossings are left to sign-off.
 define EQUIVALENCE_JOB
 input_paths:
@@ -46,6 +47,8 @@ coarse_cells: true
 clock: [clk, pclk]
 control_rule: off
 constants: {scan_en: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8
 hints: ['in/stages']
 threads: 8
 budget_wall_s: 1800
