@@ -19,6 +19,12 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 detailed_placement
+
+# Setup repair under ideal clocks, before the tree, so that the placed
+# database shows what the netlist can reach.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

@@ -11,10 +11,9 @@ foreach lef [concat $cell_lefs $sram_lefs] {
 }
 read_def $::env(FLOW_DEF)
 
-# Routing blockages and the grid would hide the cells.
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Blockages/*" visible true
-
-save_image -width 1600 $::env(FLOW_IMAGE)
+# The grid and the reserved M7 stripes would hide the cells.
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Blockages/Routing false} \
+  $::env(FLOW_IMAGE)
