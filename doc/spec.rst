@@ -298,8 +298,8 @@ Priority  Block-tag SRAM                         Data SRAM
 ========  =====================================  =====================================
 1         Request in S1 (banks *b*, *b*\ ^1)     Request in S2 (slice, bank)
 2         Install row read, then row write       Fill row write (cycle after its tags)
-3         Block-tag clear                        Drain read (all four slices at once)
-4                                                Write queue, oldest row only
+3         Block-tag clear                        Write queue, oldest row only
+4                                                Drain read (all four slices at once)
 ========  =====================================  =====================================
 
 6.3 Write queue
@@ -307,8 +307,11 @@ Priority  Block-tag SRAM                         Data SRAM
 
 Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
 holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
-The queue retires in order. Its oldest row is written in a cycle in which
-its SRAM is neither read by S2, written by a fill nor read by a drain. An
+The queue retires in order. Its oldest row is written in any cycle in
+which its SRAM is neither read by S2 nor written by a fill, and a drain
+waits for it, so that the queue never depends on the drain decision. Rows
+are loaded before the parity result, and a row whose update fails parity
+keeps its old data. An
 update to a row that is queued already merges into that queue row. A read
 of a row that an older update will write takes the queued row in S3, or in
 S4 the row of the update that left S4 in the cycle before, so that
