@@ -98,15 +98,15 @@ make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
 # =============================================================================
 
 # The south band holds the slices' compare and modify logic and the tracker's
-# pair buffers, more than half of the cells, so it takes 56% of the height
-# that the data SRAM row leaves.
+# pair buffers, two thirds of the placed cell area, so it takes 66% of the
+# height that the data SRAM row leaves. Both bands then fill to about 45%.
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$margin_x + $core_width}]
 set core_y1 [expr {$margin_y + $core_height}]
 set middle_x [expr {$die_width / 2}]
 
-set south_height [expr {0.56 * ($core_height - $data_height)}]
+set south_height [expr {0.66 * ($core_height - $data_height)}]
 set row_y0 [expr {$core_y0 + round($south_height / $row_height) * $row_height}]
 set row_y1 [expr {$row_y0 + $data_height}]
 
