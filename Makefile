@@ -20,7 +20,7 @@ PLATFORM     := flow/platform.tcl
 SLOW_LIBS    := $(shell tclsh $(PLATFORM) slow_libs)
 SRAM_LIBS    := $(shell tclsh $(PLATFORM) sram_libs)
 
-.PHONY: all synth floorplan pdn scan-swap global-place scan-stitch place image \
+.PHONY: all synth synth-units floorplan pdn scan-swap global-place scan-stitch place image \
         check-floorplan eqcheck early ci-flow versions clean-flow FORCE
 
 all: place
@@ -42,6 +42,16 @@ $(BUILD)/synth/tagcache.v: $(BUILD)/synth.stamp
 	$(SYNTHESIZE) $(BUILD)/synth $(FUNC_SDC) $(RTL) > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
 
 synth: $(BUILD)/synth/tagcache.v
+
+# Cell count by unit, from a second run that keeps the units apart.
+UNITS := tc_frontend tc_lookup tc_slice tc_tracker tc_replay tc_coalescer tc_init tc_csr
+
+synth-units: $(BUILD)/synth/tagcache.v
+	rm -rf $(BUILD)/synth_units
+	SYNTH_UNITS="$(UNITS)" $(SYNTHESIZE) $(BUILD)/synth_units $(FUNC_SDC) $(RTL) \
+	  > $(LOGS)/synth_units.log 2>&1 || (tail -20 $(LOGS)/synth_units.log; exit 1)
+	python3 flow/unit_cells.py $(BUILD)/synth_units/cell_usage.rpt $(BUILD)/synth_units/tagcache.v \
+	  $(BUILD)/synth/tagcache.v | tee $(REPORTS)/unit_cells.rst
 
 # =============================================================================
 # Layout stages

@@ -328,7 +328,7 @@ def check_chains(design, result):
     # the next link is searched through them.
     def next_links(net, out):
         found, reached, frontier, seen_nets = [], False, [net], {net}
-        for _ in range(8):
+        for _ in range(32):
             following = []
             for current in frontier:
                 found += si_readers.get(current, [])
