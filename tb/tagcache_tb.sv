@@ -17,7 +17,6 @@ module tagcache_tb;
   localparam real   RESET_MIN_NS  = 40.0;     // 4 pclk cycles, for both resets
   localparam int    INIT_CYCLES   = 128;
   localparam int    HIT_LATENCY   = 5;
-  localparam int    LATENCY_BOUND = 6;
   localparam int    SETTLE_CYCLES = 64;
 
   string   test_name = "random";
@@ -394,6 +393,13 @@ module tagcache_tb;
   // Scoreboard
   // ==========================================================================
 
+  // Trace of one bank set, for debugging a run
+  int trace_bank_set = -1;
+
+  function automatic bit traced(index_t index);
+    return trace_bank_set >= 0 && int'(bank_set_of(index)) == trace_bank_set;
+  endfunction
+
   function automatic void accept(request_t request);
     pending_t entry;
     index_t   index;
@@ -408,7 +414,7 @@ module tagcache_tb;
     entry.request = request;
     entry.accept_cycle = cycle;
     entry.exempt = request_error(request.op, request.address) != ERR_NONE;
-    entry.on_chip = !entry.exempt && known_on_chip(index) && earlier_on_chip(index);
+    entry.on_chip = !entry.exempt && known_on_chip(index);
     entry.must_fill = !entry.exempt && !filled_in_epoch(index);
     entry.fill_epoch = epoch_start;
     entry.expected = model.apply(request.op, request.address, request.way,
@@ -420,13 +426,15 @@ module tagcache_tb;
     pending[request.id] = entry;
     pending_valid[request.id] = 1'b1;
     outstanding++;
-    if (!entry.exempt) begin
+    if (!entry.exempt)
       block_queue[index].push_back(request.id);
-      if (unsettled(bank_key(index)))
-        settle_waits[bank_key(index)].push_back(request.seq);
-    end
     open_seqs[request.seq] = 1'b1;
     accept_cycle_of[request.seq] = cycle;
+    if (traced(index))
+      $display("[%0d] take %0d id %0d op %0d block %05h set %0d tag %03h way %0d v%0d d%0d on_chip %0d expect hit %0d way %0d",
+               cycle, request.seq, request.id, request.op, index, set_of(request.address),
+               tag_of(request.address), request.way, request.entry_valid, request.entry_dirty,
+               entry.on_chip, entry.expected.hit, entry.expected.way);
 
     if (request.op == OP_UPDATE) begin
       queued_updates[set_key(request.address)]--;
@@ -477,27 +485,40 @@ module tagcache_tb;
         block_queue[index].delete(position);
     end
 
+    if (traced(index))
+      $display("[%0d] answer %0d block %05h after %0d: hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d",
+               cycle, entry.request.seq, index, latency, seen.hit, seen.way, seen.dirty,
+               seen.victim_valid, seen.victim_tag, seen.error);
+
     // Fields
     if (seen !== entry.expected)
-      tb_error($sformatf({"request %0d (op %0d addr %013h way %0d v%0d d%0d): response ",
-                          "hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d, expected ",
-                          "hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d"},
+      tb_error($sformatf("request %0d (op %0d addr %013h way %0d v%0d d%0d) answered hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d, expected hit %0d way %0d dirty %0d vvalid %0d vtag %03h error %0d",
                          entry.request.seq, entry.request.op, entry.request.address,
                          entry.request.way, entry.request.entry_valid, entry.request.entry_dirty,
                          seen.hit, seen.way, seen.dirty, seen.victim_valid, seen.victim_tag,
                          seen.error, entry.expected.hit, entry.expected.way,
                          entry.expected.dirty, entry.expected.victim_valid,
                          entry.expected.victim_tag, entry.expected.error));
+    if (seen !== entry.expected && !entry.exempt)
+      $display("  block %05h: the response %s", index,
+               model.stale_by(entry.request.address, seen) < 0
+                 ? "matches no kept state of the block"
+                 : $sformatf("matches the block as it was %0d updates earlier",
+                             model.stale_by(entry.request.address, seen)));
+    if (seen !== entry.expected && !entry.exempt
+        && model.alias_of(entry.request.address, seen) != "")
+      $display("  and the current state of block(s)%s of its bank set",
+               model.alias_of(entry.request.address, seen));
 
     // Latency
     if (latency < HIT_LATENCY)
       tb_error($sformatf("request %0d answered %0d cycles after acceptance", entry.request.seq,
                          latency));
-    if (entry.exempt && latency > LATENCY_BOUND)
+    if (entry.exempt && latency != HIT_LATENCY)
       tb_error($sformatf("request %0d with error %0d answered after %0d cycles",
                          entry.request.seq, entry.expected.error, latency));
     if (entry.on_chip) begin
-      if (latency > LATENCY_BOUND)
+      if (latency != HIT_LATENCY)
         tb_error($sformatf("request %0d to on-chip block %05h answered after %0d cycles",
                            entry.request.seq, index, latency));
       if (latency > latency_max_on_chip)
@@ -553,14 +574,12 @@ module tagcache_tb;
   // Residency seen from the ports
   // ==========================================================================
 
-  // A block counts as on chip after one of its requests is answered while no
-  // fill into its bank set can still be installing. A fill that is held in the
-  // tracker installs before its waiters answer, so those waiters are tracked.
+  // A block that has answered once since the last reset or invalidate stays
+  // on chip while at most two pairs of its group (index bits [8:1]) have been
+  // fetched, so it then answers at n+5 unless an earlier request to it waits.
   longint fill_cycle [index_t];
-  bit     confirmed [index_t];
-  index_t confirmed_by_key [bit [8:0]][$];
-  longint unsettled_until [bit [8:0]];
-  longint settle_waits [bit [8:0]][$];
+  bit     answered [index_t];
+  bit     group_pairs [bit [7:0]][bit [17:0]];
   bit     open_seqs [longint];
   longint epoch_start = 0;
   bit     residency_open = 1'b1;
@@ -573,90 +592,51 @@ module tagcache_tb;
   longint    last_drain_cycle = 0;
   longint    last_fetch_cycle = 0;
 
-  function automatic bit [8:0] bank_key(index_t index);
-    return {bank_set_of(index), bank_of(index)};
-  endfunction
-
-  function automatic bit unsettled(bit [8:0] key);
-    longint waits [$];
-    longint open [$];
-    if (unsettled_until.exists(key) && unsettled_until[key] > cycle)
-      return 1'b1;
-    if (!settle_waits.exists(key))
-      return 1'b0;
-    waits = settle_waits[key];
-    foreach (waits[k])
-      if (open_seqs.exists(waits[k]))
-        open.push_back(waits[k]);
-    settle_waits[key] = open;
-    return open.size() > 0;
-  endfunction
-
-  // Every earlier request to the block answers at n+5 as well.
-  function automatic bit earlier_on_chip(index_t index);
-    bit [7:0] queue [$];
-    if (!block_queue.exists(index))
-      return 1'b1;
-    queue = block_queue[index];
-    foreach (queue[k])
-      if (!pending[queue[k]].on_chip)
-        return 1'b0;
-    return 1'b1;
+  function automatic bit known_on_chip(index_t index);
+    return residency_open && answered.exists(index)
+           && (!group_pairs.exists(index[8:1]) || group_pairs[index[8:1]].num() <= 2)
+           && !(block_queue.exists(index) && block_queue[index].size() > 0);
   endfunction
 
   function automatic void confirm(index_t index);
-    if (unsettled(bank_key(index)) || confirmed.exists(index))
-      return;
-    confirmed[index] = 1'b1;
-    confirmed_by_key[bank_key(index)].push_back(index);
-  endfunction
-
-  function automatic bit known_on_chip(index_t index);
-    return residency_open && confirmed.exists(index);
+    answered[index] = 1'b1;
   endfunction
 
   function automatic bit filled_in_epoch(index_t index);
     return fill_cycle.exists(index) && fill_cycle[index] >= epoch_start;
   endfunction
 
-  function automatic void forget_residency();
-    confirmed.delete();
-    confirmed_by_key.delete();
+  // Forget what is on chip; the pair counts restart only with an empty block.
+  function automatic void forget_residency(bit restart_pairs = 1'b1);
+    answered.delete();
+    if (restart_pairs)
+      group_pairs.delete();
   endfunction
 
   function automatic void note_fill(index_t index);
-    bit [8:0] key;
-    bit [7:0] queue [$];
-    index_t   blocks [$];
-
-    key = bank_key(index);
     fill_cycle[index] = cycle;
-    unsettled_until[key] = cycle + SETTLE_CYCLES;
-    if (block_queue.exists(index)) begin
-      queue = block_queue[index];
-      foreach (queue[k])
-        settle_waits[key].push_back(pending[queue[k]].request.seq);
-    end
-    if (confirmed_by_key.exists(key)) begin
-      blocks = confirmed_by_key[key];
-      foreach (blocks[k])
-        confirmed.delete(blocks[k]);
-      confirmed_by_key.delete(key);
-    end
   endfunction
 
   always @(posedge clk) begin
     if (dram_link_up === 1'b1) begin
       if (fetch_valid === 1'b1) begin
         tag_pair[fetch_tag] = fetch_addr;
+        group_pairs[fetch_addr[7:0]][fetch_addr] = 1'b1;
         if (!fetches_of_pair.exists(fetch_addr))
           fetches_of_pair[fetch_addr] = 0;
         fetches_of_pair[fetch_addr]++;
         fetch_cycle_of_pair[fetch_addr] = cycle;
         last_fetch_cycle = cycle;
       end
-      if (fill_valid === 1'b1)
+      if (fill_valid === 1'b1) begin
         note_fill({tag_pair[fill_tag], fill_half});
+        if (traced({tag_pair[fill_tag], fill_half}))
+          $display("[%0d] fill tag %0d block %05h", cycle, fill_tag, {tag_pair[fill_tag], fill_half});
+      end
+      if (fetch_valid === 1'b1 && traced({fetch_addr, 1'b0}))
+        $display("[%0d] fetch tag %0d pair %05h", cycle, fetch_tag, fetch_addr);
+      if (drain_valid === 1'b1 && traced(drain_addr))
+        $display("[%0d] drain block %05h", cycle, drain_addr);
       if (drain_valid === 1'b1) begin
         if (!drains_of.exists(drain_addr))
           drains_of[drain_addr] = 0;
@@ -827,11 +807,24 @@ module tagcache_tb;
     end
   endtask
 
+  // Wait states of an access with both sides out of reset
+  localparam int APB_WAIT_MIN = 3;
+  localparam int APB_WAIT_MAX = 5;
+
+  bit apb_timing_checked = 1'b1;
+
+  task automatic check_wait_states(bit [11:0] address);
+    if (apb_timing_checked && !u_apb.last_aborted
+        && (u_apb.wait_cycles < APB_WAIT_MIN || u_apb.wait_cycles > APB_WAIT_MAX))
+      tb_error($sformatf("APB access to %03h took %0d wait states", address, u_apb.wait_cycles));
+  endtask
+
   task automatic write_reg(bit [11:0] address, bit [31:0] data);
     bit error;
     apb_write(address, data, error);
     if (error)
       tb_error($sformatf("APB write of %03h got pslverr", address));
+    check_wait_states(address);
   endtask
 
   task automatic read_reg(bit [11:0] address, output bit [31:0] data);
@@ -839,6 +832,7 @@ module tagcache_tb;
     apb_read(address, data, error);
     if (error)
       tb_error($sformatf("APB read of %03h got pslverr", address));
+    check_wait_states(address);
   endtask
 
   task automatic expect_reg(bit [11:0] address, bit [31:0] expected, bit [31:0] mask,
@@ -1639,6 +1633,11 @@ module tagcache_tb;
   // Run: starve
   // ==========================================================================
 
+  // Bound on a fill that competes with a request stream for its SRAMs. The
+  // specification bounds only the whole wait (2,000 cycles), so this bound is
+  // loose against the 16-cycle bubble rule and still catches starvation.
+  localparam int STARVE_BOUND = 200;
+
   task automatic run_starve();
     index_t blocks [$];
     index_t x;
@@ -1670,7 +1669,7 @@ module tagcache_tb;
     if (!fill_cycle.exists(x))
       tb_error("block missed in a hit stream was never filled");
     else
-      expect_answered_before(seq, fill_cycle[x] + 64, "miss inside a hit stream on its bank");
+      expect_answered_before(seq, fill_cycle[x] + STARVE_BOUND, "miss inside a hit stream on its bank");
 
     // Held fill drains its bank set at once
     write_reg(REG_DRAIN_DELAY, 16'hffff);
@@ -2042,7 +2041,7 @@ module tagcache_tb;
     if (!status[ST_INVALIDATE])
       tb_error("STATUS.INVALIDATE_BUSY low right after INVALIDATE");
     wait_status(1 << ST_INVALIDATE, 0, 6000, "invalidate");
-    forget_residency();
+    forget_residency(1'b0);
     residency_open = 1'b1;
     void'(model.undrained(list));
     foreach (list[k])
@@ -2130,6 +2129,7 @@ module tagcache_tb;
     real       asserted;
     int unsigned accepted_before;
 
+    apb_timing_checked = 1'b0;
     build_pool(3, 3, 16);
     u_sched.fill_latency_min = 30;
     u_sched.fill_latency_max = 90;
@@ -2199,6 +2199,7 @@ module tagcache_tb;
     bit        error;
     int unsigned accepted_before;
 
+    apb_timing_checked = 1'b0;
     build_pool(3, 3, 16);
     value = 32'd300;
     write_reg(REG_DRAIN_DELAY, value);
@@ -2259,6 +2260,7 @@ module tagcache_tb;
     string     kind_name [3];
 
     kind_name = '{"core", "APB", "both"};
+    apb_timing_checked = 1'b0;
 
     // From random start states, in each order
     build_pool(3, 3, 16);
@@ -2379,6 +2381,10 @@ module tagcache_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0)
       period_ns = 1.0416;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("trace_bank_set=%d", trace_bank_set));
+    if ($test$plusargs("verbose"))
+      u_sched.verbose = 1'b1;
     seed_random(seed);
     model = new(32'(seed) * 32'h2545f491 + 32'h1234567);
     u_sched.model = model;

@@ -49,6 +49,7 @@ module tc_dram_sched
   int  half_order        = 2;     // 0 even first, 1 odd first, 2 random
   bit  snapshot_at_fetch = 1;     // read DRAM when the fetch arrives, not when served
   int  max_tag           = 16;    // fetch_tag must be below this
+  bit  verbose           = 0;
 
   // ==========================================================================
   // Counts seen by the bench
@@ -97,16 +98,22 @@ module tc_dram_sched
 
   spurious_t spurious [$];
 
-  function void release_second_halves();
-    foreach (serving[k])
-      serving[k].second_released = 1'b1;
+  // Queue elements are copied out and back, because some simulators lose a
+  // write to a field of a queued struct.
+  function automatic void release_second_halves();
+    fetch_t entry;
+    foreach (serving[k]) begin
+      entry = serving[k];
+      entry.second_released = 1'b1;
+      serving[k] = entry;
+    end
   endfunction
 
-  function bit idle();
+  function automatic bit idle();
     return serving.size() == 0 && spurious.size() == 0;
   endfunction
 
-  function void link_down();
+  function automatic void link_down();
     serving.delete();
     spurious.delete();
     foreach (tag_busy[k])
@@ -120,7 +127,7 @@ module tc_dram_sched
     drain_free.delete();
   endfunction
 
-  function int pick_fill();
+  function automatic int pick_fill();
     int candidates [$];
     foreach (serving[k]) begin
       if (serving[k].ready_cycle > cycle)
@@ -172,6 +179,11 @@ module tc_dram_sched
         link_rise_cycle = cycle;
         initial_credits = 0;
       end
+
+      if (verbose && (fetch_valid || drain_valid || fill_credit || fill_valid))
+        $display("[%0d] link: fetch %b %05h tag %0d | fill %b tag %0d half %b | credit %b held %0d | drain %b %05h",
+                 cycle, fetch_valid, fetch_addr, fetch_tag, fill_valid, fill_tag, fill_half,
+                 fill_credit, fill_credits, drain_valid, drain_addr);
 
       // Fill credits from the block
       if (fill_credit) begin
@@ -271,23 +283,25 @@ module tc_dram_sched
         end else if (!fill_hold) begin
           chosen = pick_fill();
           if (chosen >= 0) begin
-            half = (serving[chosen].halves_left == 2) ? serving[chosen].first_half
-                                                      : ~serving[chosen].first_half;
-            index = {serving[chosen].pair, half};
-            data = snapshot_at_fetch ? serving[chosen].data[half] : model.dram_read(index);
+            entry = serving[chosen];
+            half = (entry.halves_left == 2) ? entry.first_half : !entry.first_half;
+            index = {entry.pair, half};
+            data = snapshot_at_fetch ? entry.data[half] : model.dram_read(index);
             fill_valid <= 1'b1;
-            fill_tag   <= serving[chosen].tag;
+            fill_tag   <= entry.tag;
             fill_half  <= half;
             fill_data  <= data;
             fill_credits--;
             fill_count++;
             last_fill_cycle = cycle + 1;
             credit_due.push_back(cycle + 2);
-            serving[chosen].halves_left--;
-            if (serving[chosen].halves_left == 0) begin
-              tag_busy[serving[chosen].tag] = 1'b0;
-              pair_busy.delete(serving[chosen].pair);
+            entry.halves_left = entry.halves_left - 1;
+            if (entry.halves_left == 0) begin
+              tag_busy[entry.tag] = 1'b0;
+              pair_busy.delete(entry.pair);
               serving.delete(chosen);
+            end else begin
+              serving[chosen] = entry;
             end
           end
         end

@@ -275,6 +275,7 @@ package tc_ref_pkg;
     block_t    dram     [index_t];
     block_t    current  [index_t];
     block_t    versions [index_t][$];
+    block_t    history  [index_t][$];
 
     function new(bit [31:0] seed_value);
       seed = seed_value;
@@ -316,9 +317,14 @@ package tc_ref_pkg;
 
       if (!versions.exists(index))
         versions[index].push_back(block);
+      if (!history.exists(index))
+        history[index].push_back(block);
       block = update(block, set_of(address), way, tag_of(address), entry_valid, entry_dirty);
       current[index] = block;
       versions[index].push_back(block);
+      history[index].push_back(block);
+      if (history[index].size() > 64)
+        void'(history[index].pop_front());
       return result;
     endfunction
 
@@ -344,10 +350,42 @@ package tc_ref_pkg;
       return 1'b1;
     endfunction
 
+    // For a wrong response: how many updates back the block last gave it.
+    // The answer is -1 if no kept state of the block gives it.
+    function int stale_by(bit [51:0] address, result_t seen);
+      block_t states [$];
+      index_t index;
+
+      index = block_index(address);
+      if (history.exists(index))
+        states = history[index];
+      else
+        states.push_back(content(index));
+      for (int k = states.size() - 1; k >= 0; k--)
+        if (lookup(states[k], set_of(address), tag_of(address)) == seen)
+          return states.size() - 1 - k;
+      return -1;
+    endfunction
+
+    // For a wrong response: another block of the bank set that gives it.
+    function string alias_of(bit [51:0] address, result_t seen);
+      string  found;
+      index_t index;
+
+      index = block_index(address);
+      found = "";
+      foreach (dram[other])
+        if (other != index && other[8:0] == index[8:0]
+            && lookup(content(other), set_of(address), tag_of(address)) == seen)
+          found = {found, $sformatf(" %05h", other)};
+      return found;
+    endfunction
+
     // A core reset loses every update that has not drained.
     function void core_reset();
       current.delete();
       versions.delete();
+      history.delete();
     endfunction
 
     // Flip the parity bit of one entry in DRAM, for a block that is not on chip.
