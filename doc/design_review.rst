@@ -17,13 +17,15 @@ broken layout rule. Rule numbers refer to the Tag Cache Specification,
 section 5.
 
 The findings are listed in the following table. Bench runs are named as
-sign-off prints them, and the Murphi models run under ``make model``.
+sign-off prints them. The Murphi runs of ``make model`` are named in
+brackets, and their counterexamples are listed in the Tag Cache
+Specification, section 11.6.
 
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | Id     | Severity | Failing case                       | Fix                                | Covered by             |
 +========+==========+====================================+====================================+========================+
 | DR-1   | high     | 17 misses to new pairs in 17       | req_ready reserves tracker entries | test=pressure; make    |
-|        |          | cycles. The 17th reaches S2 with   | for every request taken and not    | model (pipeline)       |
+|        |          | cycles. The 17th reaches S2 with   | for every request taken and not    | model (pipeline_wide)  |
 |        |          | all 16 tracker entries busy and,   | yet past S2, counting the one it   |                        |
 |        |          | since the pipeline never stalls,   | may still admit.                   |                        |
 |        |          | has no entry to wait on.           |                                    |                        |
@@ -55,16 +57,16 @@ sign-off prints them, and the Murphi models run under ``make model``.
 |        |          | stale fill_tag writes the wrong    |                                    |                        |
 |        |          | pair.                              |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-6   | medium   | A hit stream to bank b with a fill | A fill writes the block tags in    | test=starve            |
-|        |          | waiting. One bubble frees the tag  | one cycle and the data rows in the |                        |
-|        |          | SRAM and the data SRAMs in         | next, so one bubble covers both.   |                        |
+| DR-6   | medium   | A hit stream to bank b with a fill | A fill writes the block tags in    | test=starve; make      |
+|        |          | waiting. One bubble frees the tag  | one cycle and the data rows in the | model (messages,       |
+|        |          | SRAM and the data SRAMs in         | next, so one bubble covers both.   | bounded wait)          |
 |        |          | different cycles, so the fill      |                                    |                        |
 |        |          | never finds both free.             |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-7   | medium   | Updates to blocks B and C of one   | After 16 cycles on rule 4 or 5,    | test=starve;           |
 |        |          | bank set every other cycle keep    | req_ready stays low until the      | test=random,seed=2;    |
-|        |          | both ways held. Drains and a fill  | drain and the fill are done (rule  | make model (pipeline)  |
-|        |          | into that set starve, and a flush  | 6).                                |                        |
+|        |          | both ways held. Drains and a fill  | drain and the fill are done (rule  | make model (messages,  |
+|        |          | into that set starve, and a flush  | 6).                                | bounded wait)          |
 |        |          | never ends.                        |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-8   | medium   | An APB write while rst_n is held.  | While the core is in reset every   | test=reset_core        |
@@ -83,15 +85,15 @@ sign-off prints them, and the Murphi models run under ``make model``.
 |        |          | placed there break the tap rule.   |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-11  | high     | A filled half is evicted by a fill | A filled half is unevictable until | test=collide;          |
-|        |          | into its bank set while its        | its last waiter has left S2.       | test=starve            |
-|        |          | waiters are still being replayed,  | Replays of a half start when it is |                        |
-|        |          | so they miss again. Replays that   | written, and rule 6 never stops    |                        |
+|        |          | into its bank set while its        | its last waiter has left S2.       | test=starve; make      |
+|        |          | waiters are still being replayed,  | Replays of a half start when it is | model (messages,       |
+|        |          | so they miss again. Replays that   | written, and rule 6 never stops    | pipeline)              |
 |        |          | wait for the other half, or that   | replays.                           |                        |
 |        |          | rule 6 stops, can deadlock with a  |                                    |                        |
 |        |          | held fill that needs them.         |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-12  | high     | Four write-queue rows per slice,   | Eight rows per slice, each         | test=pressure          |
-|        |          | with req_ready counting queued     | reserved from acceptance until the |                        |
+| DR-12  | high     | Four write-queue rows per slice,   | Eight rows per slice, each         | test=pressure; make    |
+|        |          | with req_ready counting queued     | reserved from acceptance until the | model (pipeline)       |
 |        |          | rows only. Updates already in S1   | SRAM write, counting the request   |                        |
 |        |          | to S4 and the one the registered   | the registered req_ready may       |                        |
 |        |          | req_ready admits find the queue    | admit.                             |                        |
@@ -117,6 +119,7 @@ sign-off prints them, and the Murphi models run under ``make model``.
 |        |          | for up to 65,535 cycles or for     |                                    |                        |
 |        |          | ever with the watermark off.       |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
+
 
 2. Coverage still planned
 =========================

@@ -446,17 +446,17 @@ the final figure.
 
 The core is divided into three horizontal bands, listed from north to
 south in the following table. The south band holds more than half of the
-cells, so it takes 56% of the height that the macro row leaves.
+cells, so it takes two thirds of the height that the macro row leaves.
 
 ========  ========  ==============================================================
 Band      Height    Contents
 ========  ========  ==============================================================
-North     44 um     Front-end pins and the pipeline in a 20 um middle, the four
+North     34 um     Front-end pins and the pipeline in a 20 um middle, the four
                     block-tag SRAMs two on each side of it on the macro row's
                     edge with their pins toward the middle, replay queue and
                     coalescer, CSR and crossing at the west end
 Middle    84 um     The 16 data SRAMs in one row, four slices of four
-South     56 um     Per slice its compare and modify logic, its write queue,
+South     66 um     Per slice its compare and modify logic, its write queue,
                     its quarter of the pair buffers and the drain register,
                     over its 256 fill and drain pins. Tracker control and
                     credit logic at the middle
@@ -670,15 +670,147 @@ The static drop is estimated at 9.3 mV per rail against 21 mV (section
 11. Protocol models
 ===================
 
-The ordering rules of section 5 are checked with two small Murphi models,
-written before the tracker, the replay queue and the coalescer, and run by
-``make model`` outside CI.
+The ordering rules of section 5 are checked with two Murphi models, written
+before the tracker, the replay queue and the coalescer, and run by ``make
+model`` outside CI. Each run is cut to finish within 5 minutes on 4 threads.
+Data is represented as a version per block, so that a stale copy is seen as
+an older version.
 
-The message model follows the links and the tracker at the smallest size at
-which requests collide: two pairs that map to the same bank set, one way per
-bank, two tracker entries and two coalescer entries. A message that a state
-does not expect is an error. The pipeline model steps S1 to S4, the tracker,
-the replay queue and the coalescer cycle by cycle, with only the stalls and
-bypasses of sections 4 to 6. Both check ownership (one copy of a block on
-chip), data (no update is lost and no stale half is installed), order (per
-block acceptance order) and deadlock.
+11.1 Message model
+------------------
+
+The message model follows the links, the tracker, the replay queue and the
+coalescer at one bank set, with every step free to interleave with every
+other. Two pairs map to the bank set and each bank has a single way, so
+every fill into an occupied bank needs a victim. The scheduler returns both
+halves of a fetch in either order and serves a fetch only after the drains
+to its pair sent before it. A fill for an idle entry, for a half already
+returned, or for an entry that now holds another pair is an error.
+
+11.2 Pipeline model
+-------------------
+
+The pipeline model advances one clock edge per step through acceptance and
+S1 to S4, with ``req_ready`` as a register, and holds the tracker, the
+replay queue, one slice with one data SRAM and one block-tag SRAM, the
+write queue, the coalescer and the drain register. It contains only the
+stalls and bypasses of sections 4 to 6: the reserved replay slot, the
+bubble, the rule 6 hold, the room reservations, the S4 bypass and the write
+queue forwarding, and the fill's tag write followed by its row write. The
+blocks belong to different pairs and share the single way, so every fill
+evicts. A wide run with three blocks checks safety only, because the
+liveness check does not finish at that size.
+
+11.3 Sizes and results
+----------------------
+
+The runs are sized and end as given in the following table. Fourteen rules
+were removed or changed one at a time, and each change made a property
+fail (section 11.6).
+
+=============  =========================================================  ==========  ======
+Run            Size                                                       States      Time
+=============  =========================================================  ==========  ======
+messages       2 pairs on one bank set, 1 way per bank, 2 tracker         15,164,501  162 s
+               entries, 2 replay slots, 2 coalescer entries, 2 fetches
+               and 1 drain in the scheduler
+pipeline       2 blocks on one way, 2 tracker entries, 2 replay slots,    412,381     20 s
+               2 write queue rows, 2 coalescer entries, with liveness
+pipeline_wide  3 blocks and 3 replay slots, safety only                   14,147,869  129 s
+=============  =========================================================  ==========  ======
+
+All three runs end without an error. The properties are listed in the
+following table.
+
+============================================================  ==========
+Property                                                      Models
+============================================================  ==========
+Requests to one block take effect in acceptance order         both
+At most one tracker entry per pair                            both
+A half that an entry will install is not on chip              messages
+The cached copy is the newest (no stale read or install)      both
+The newest version of every block is in DRAM, on the drain    messages
+link, in the drain register, or on chip and queued
+Tracker, replay queue, write queue and coalescer never        both
+overflow
+A fill row write never meets a request read                   pipeline
+A held fill or a blocked drain finishes within 6 steps        messages
+Something can always proceed until all is empty, and then     messages
+DRAM holds every update
+Every request taken is answered                               pipeline
+============================================================  ==========
+
+11.4 What the models leave out
+------------------------------
+
+The message model leaves out the invalidate and flush commands, errors and
+parity, the second way of each bank and further bank sets, CTRL.NEIGHBOR
+clear, the link going down and resets, and credit latency (a credit is a
+free slot in the receiver). The drain timer and watermark are replaced by a
+free choice of any queued block at any time, and the 16-cycle wait of rule 6
+by a guard that trips on the first request taken while a fill is held or a
+drain is blocked.
+
+The pipeline model leaves out the neighbour half and bank *b*\ ^1, further
+slices and banks, the fetch link and the scheduler's order (a fill arrives
+at any time after the allocation with the DRAM version), errors and
+invalidate. It scales the 16-cycle wait and the 8-row write queue down to 2.
+Both models queue an update's block in the coalescer in S2 and install a
+fill without a block-tag read, where the RTL does both in S4 and with a
+read (sections 4.4 and 4.5).
+
+11.5 Decisions taken with the models
+------------------------------------
+
+The models settled the following points, which sections 4 and 5 state:
+
+* The tracker matches on the pair, so a pair has one entry. A request to a
+  half that the entry does not install and that is not on chip waits on
+  the same entry, which is armed again once both fills are in and no other
+  waiter remains. A new entry for the pair, or marking the half wanted in
+  the running fetch, would allow two entries for one pair or install a half
+  older than a drain sent after the fetch.
+* An entry is freed only after both halves have returned, so that a late
+  fill of a dropped half never meets a reused entry.
+* A demanded half whose victim is held waits in the pair buffer, and asks
+  for the victim's drain at once. A held half that nobody waits for is
+  dropped.
+* Replays leave in order for each block and in any order across blocks.
+* The drain read yields to the write queue.
+
+11.6 Counterexamples
+--------------------
+
+Each rule was removed or changed in turn to see that a property fails. The
+failures are listed in the following table, and each is a directed case of
+the testbench. X, Y and Z are blocks of different pairs in one bank set, and
+A0, A1 and B0, B1 are the halves of two pairs in one bank set.
+
+==  =============  ============================================  =================================================
+#   Model          Rule removed or changed                       Failure
+==  =============  ============================================  =================================================
+1   messages       Fetch served before an earlier drain to its   Old A0 installed after A0 was drained and
+                   pair                                          evicted (DR-4)
+2   messages       Both halves wanted without reading bank       B1 cached twice (DR-2)
+                   *b*\ ^1
+3   messages       Drain reads while an update is between S2     The update is never drained
+                   and its row write (rule 4)
+4   messages       Filled half not held while its waiters        The second waiter of A1 misses after B1's fill
+                   replay                                        evicts A1 (DR-11)
+5   messages       Rule 6 also stops replays                     Deadlock between a held fill and the waiter it
+                                                                 needs (DR-11)
+6   messages       Entry freed before its dropped half returns   Fill for an idle entry
+7   messages       Neither the drain register hold nor the       Old A0 installed. With either rule alone the
+                   fetch wait on the drain register              model passes
+8   pipeline       Entry stops matching when its last waiter is  A new lookup to Y passes the replaying update
+                   reserved, not when it leaves S2               of Y (DR-3)
+9   pipeline       No S4 bypass                                  A lookup right after an update of X misses it
+10  pipeline       No write queue forwarding                     A lookup two cycles after an update of X reads
+                                                                 the old SRAM row
+11  pipeline       Write queue rows not reserved at acceptance   Write queue overflow (DR-12)
+12  pipeline       Filled block not held until its waiters       X evicted by Y's fill before X's waiter reaches
+                   leave S2                                      S2 (DR-11)
+13  pipeline_wide  Tracker room counts one request instead of    Tracker overflow with misses at edges 0, 2
+                   those in S1 and S2 and the next one           and 3 (DR-1)
+14  pipeline       A replay matches its own entry                A miss is never answered
+==  =============  ============================================  =================================================
