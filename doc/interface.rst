@@ -349,10 +349,10 @@ carry ever later states. Once STATUS.IDLE is set, the last drain of every
 updated block carries its current state, so the DRAM holds every block as
 the responses describe it.
 
-A block enters the drain queue when an update to it finds it on chip in the
-second pipeline stage, unless it is queued already. Updates with an error
-queue nothing. The queue holds 16 blocks. A queued block drains when any of the following holds, the
-oldest first:
+A block enters the drain queue when an update to it is applied on chip,
+unless it is queued already. Updates with an error queue nothing. The
+queue holds 16 blocks. A queued block drains when any of the following
+holds, the oldest first:
 
 * it has waited DRAIN_DELAY cycles since it was queued
 * the queue holds DRAIN_WATERMARK blocks or more (0 disables this)
