@@ -538,14 +538,14 @@ two-flop synchronizer of its own domain.
 ``rst_n`` and ``presetn`` are active low and asynchronous to both clocks.
 Either can be asserted alone, or both together in any order and overlap.
 Each must be held low for at least 40 ns (4 ``pclk`` cycles). This covers
-the synchronizer of its own domain and the copy in the other domain, which
-clears that side of the crossing.
+the synchronizers that carry ``rst_n`` into both domains and ``presetn``
+into ``pclk``, which need at most three edges of the slower clock.
 
 A reset takes effect at the third or fourth rising edge of the clock of
-the logic after the reset input falls. Until then the logic runs on. Requests taken
-and fills taken in those cycles are lost without response, and the block
-may still drive ``rsp_valid``, ``fetch_valid``, ``drain_valid`` and
-``fill_credit`` in them.
+the logic after the reset input falls. Until then the logic runs on.
+Requests taken and fills taken in those cycles are lost without response,
+and the block may still drive ``rsp_valid``, ``fetch_valid``,
+``drain_valid`` and ``fill_credit`` in them.
 
 7.3 Core reset
 --------------
@@ -628,9 +628,9 @@ written. It runs as follows:
 #. FLUSH_BUSY falls when the last of them has been sent on ``drain_valid``.
 
 Requests are accepted during a flush. Blocks queued after the write drain
-under the usual rules. To write every changed block back, software stops
-the requests, waits for STATUS.IDLE and then flushes, or simply waits for
-STATUS.IDLE, which implies an empty drain queue.
+under the usual rules. To write every changed block back, software clears
+CTRL.ENABLE, writes FLUSH and waits for STATUS.IDLE, which implies an empty
+drain queue.
 
 8.2 Invalidate
 --------------
