@@ -576,16 +576,17 @@ the sign-off run measures the drop with the workload's power.
 ------------
 
 The latencies of the block are given in the following table, in ``clk``
-cycles.
+cycles. Only the first row is a fixed property of the design, and the
+others are estimates from the pipeline structure.
 
 =================================================  ==========================
 Case                                               Latency
 =================================================  ==========================
 Hit, miss in the set, or error                     5 (bound 6)
-Miss on chip, from acceptance to ``fetch_valid``   3 with a fetch credit held
-Fill taken to tag write, SRAMs free                1
+Miss on chip, from acceptance to ``fetch_valid``   about 3 with a credit held
+Fill taken to tag write, SRAMs free                about 2 (row read first)
 Tag write to first replay response                 about 6
-Miss on chip, total                                about 10 + scheduler time
+Miss on chip, total                                about 11 + scheduler time
 =================================================  ==========================
 
 10.2 Throughput
