@@ -74,14 +74,14 @@ Specification, section 11.6.
 |        |          | reset and pready stays low for the | pslverr and reads zero.            |                        |
 |        |          | whole reset, hanging the APB.      |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-9   | high     | Per-SRAM write queues (16 x 4 x    | One write queue per slice, shared  | first synthesis run    |
-|        |          | 137 bits) add 8,768 flops that the | by its four SRAMs, and the budget  | record (planned)       |
+| DR-9   | high     | Per-SRAM write queues (16 x 4 x    | One write queue per slice, shared  | R01 Cell Count by Unit |
+|        |          | 137 bits) add 8,768 flops that the | by its four SRAMs, and the budget  | at Synthesis           |
 |        |          | size budget left out, about 57,000 | redone.                            |                        |
 |        |          | cells in all.                      |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-10  | medium   | The macro row leaves 12 um         | The whole macro row is a hard      | floorplan check in CI; |
-|        |          | channels and end gaps where rows   | placement blockage and every SRAM  | signoff --early        |
-|        |          | get no tap cells. Hold buffers     | input is driven from a band.       | (planned)              |
+| DR-10  | medium   | The macro row leaves 12 um         | The whole macro row is a hard      | floorplan and scan     |
+|        |          | channels and end gaps where rows   | placement blockage and every SRAM  | check in CI; R05 Early |
+|        |          | get no tap cells. Hold buffers     | input is driven from a band.       | Sign-off (tap rule)    |
 |        |          | placed there break the tap rule.   |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-11  | high     | A filled half is evicted by a fill | A filled half is unevictable until | test=collide;          |
@@ -121,10 +121,13 @@ Specification, section 11.6.
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 
 
-2. Coverage still planned
-=========================
+2. Results of the runs
+======================
 
-DR-9 is closed by the cell count by unit of the first synthesis, and DR-10
-by the floorplan check that CI runs on the placed design together with the
-tap rule of the early sign-off run. Neither run exists yet, so both rows
-stay open until their run records do.
+The run record R01 Cell Count by Unit at Synthesis shows one write queue
+per slice, as the fix of DR-9 requires. The slices still exceed their cell
+budget, because each queue has 8 rows (DR-12) and the slice result is
+registered twice, and the block has 64,807 cells against 51,000 planned,
+under its ceiling of 100,000. The run record R05 Early Sign-off shows the
+tap rule passing on the placed design, which closes DR-10 together with the
+floorplan check in CI.

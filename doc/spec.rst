@@ -657,10 +657,29 @@ Total                                  27,000  53,900  15,800
 Each tracker entry adds about 1,060 flops, so the allowed depths of 12 to
 24 span about 12,000 to 20,500 um2 of cells.
 
-The first synthesis at depth 16 gives about 67,700 cells and 26,400 flops
-in 12,637 um2 before the scan swap. Its cells are smaller on average than
-planned, so the count is higher and the area lower. Its breakdown by unit
-will replace this table.
+The count by unit of the first synthesis at depth 16 is given in the
+following table, from the run record R01 Cell Count by Unit at Synthesis.
+The pair buffers are bit-sliced into the slices, so 16,384 of the slices'
+flops belong to the tracker.
+
+=====================================  ======  ======
+Unit                                   Flops   Cells
+=====================================  ======  ======
+Tracker                                600     4,463
+Replay queue                           2,302   6,244
+Coalescer and drain register           966     5,323
+Front end and lookup                   251     1,235
+Slices (4), with the pair buffers      23,200  45,416
+CSR and crossing                       437     2,126
+Total                                  27,756  64,807
+=====================================  ======  ======
+
+The flops match the plan once the pair buffers are counted with the
+tracker. The cells exceed it by 27%, mostly in the slices' own logic and in
+the search and select logic of the replay queue and the coalescer. The
+cells are smaller on average than planned, so the area (about 11,900 um2
+before the scan swap) is below the plan. The block stays under its ceiling
+of 100,000 cells.
 
 10.5 IR drop
 ------------
