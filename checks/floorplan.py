@@ -21,7 +21,7 @@ import sys
 
 ASPECT           = 2.2      # die width over height
 ASPECT_TOLERANCE = 0.005
-UTILIZATION      = 0.52     # synthesized cells and SRAMs over the core
+UTILIZATION      = 0.52     # synthesized cells at scan size and SRAMs over the core
 UTIL_TOLERANCE   = 0.005
 UTIL_PLACED_MAX  = 0.70     # after scan, repair and taps
 CHANNEL_UM       = 12.0
@@ -147,7 +147,8 @@ def check_outline(design, figures, sizes, result):
                   f"die {width:.2f} x {height:.2f} um, {aspect:.3f} (target {ASPECT})")
 
     core = figures["core_width_um"] * figures["core_height_um"]
-    start = (figures["cell_area_um2"] + figures["macro_area_um2"]) / core
+    # Flops count at their scan size, as the outline is sized before the swap.
+    start = (figures["cell_area_um2"] + figures["scan_area_um2"] + figures["macro_area_um2"]) / core
     # The SRAM row sets a least width; the core may then come out emptier.
     row_bound = figures["core_width_um"] <= 4 * (4 * 16.72 + 2 * CHANNEL_UM) + 5 * 3.0 + 0.6
     passed = abs(start - UTILIZATION) <= UTIL_TOLERANCE or (row_bound and start < UTILIZATION)

@@ -23,7 +23,8 @@ proc um {value} { expr {round($value * $::dbu)} }
 # Outline
 # =============================================================================
 
-# The core holds the synthesized cells and the SRAMs at 52% and is 2.2 times
+# The core holds the synthesized cells, with every flop at its scan size,
+# and the SRAMs at 52% and is 2.2 times
 # as wide as it is high. With 11 sites (0.054 um) for each row (0.27 um) the
 # ratio is exact.
 set utilization  0.52
@@ -31,15 +32,26 @@ set aspect       2.2
 set row_height   0.27
 set site_width   0.054
 
+proc master_area {master} {
+  expr {double([$master getWidth]) * [$master getHeight] / $::dbu / $::dbu}
+}
+
+# Every flop is counted at the size of its SDFH scan twin, which replaces it
+# before placement.
 set cell_area  0.0
+set scan_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [master_area $master]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive flavor]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavor]
+    set scan_area [expr {$scan_area + [master_area $twin] - $area}]
   }
 }
 
@@ -51,7 +63,7 @@ set channel      12.0
 set slice_width  [expr {4 * $data_width + 2 * $channel}]
 set least_gap    3.0
 
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 set least_width [expr {4 * $slice_width + 5 * $least_gap}]
 set core_height [expr {max($core_height, $least_width / $aspect)}]
@@ -71,7 +83,7 @@ initialize_floorplan -site $site_name \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
 set figures [open [stage_report floorplan.rpt] w]
-foreach {name value} [list cell_area_um2 $cell_area macro_area_um2 $macro_area \
+foreach {name value} [list cell_area_um2 $cell_area scan_area_um2 $scan_area macro_area_um2 $macro_area \
     core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height] {
   puts $figures [format "%-16s %.3f" $name $value]
 }
@@ -159,8 +171,11 @@ set blockage [odb::dbBlockage_create $block [um $core_x0] [um $row_y0] [um $core
 # Block-tag SRAMs
 # =============================================================================
 
-# They sit on the data row's north edge, two on each side of a 20 um middle
-# that keeps the front-end pipeline, with their pins toward the middle.
+# They sit just above the data row, two on each side of a 20 um middle that
+# keeps the front-end pipeline, with their pins toward the middle. Eight rows
+# (2.16 um) stay between them and the data row, because their lowest pin
+# (rd_out[0]) lies at the bottom corner, where the data SRAM below left the
+# router no way in.
 set btag_srams [find_macros fakeram7_128x64 {^u_lookup[./]u_btag_[0-3][./]u_ram$}]
 if {[llength $btag_srams] != 4} {
   error "floorplan: found [llength $btag_srams] block-tag SRAMs, expected 4"
@@ -178,7 +193,7 @@ set btag_orient {MY MY R0 R0}
 foreach inst $btag_srams {
   regexp {u_btag_([0-3])} [$inst getName] -> bank
   place_macro -macro_name [$inst getName] \
-    -location [list [lindex $btag_x $bank] $row_y1] \
+    -location [list [lindex $btag_x $bank] [expr {$row_y1 + 8 * $row_height}]] \
     -orientation [lindex $btag_orient $bank]
 }
 
