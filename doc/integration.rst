@@ -30,12 +30,12 @@ every case.
 =====================  ==========================================================
 Neighbour              Obligation
 =====================  ==========================================================
-Cache controller       Accepts ``rsp_valid`` in every cycle, because the response
+Cache controller       Accepts ``rsp_valid`` in any cycle, because the response
                        has no ready. Matches responses to requests by
                        ``rsp_id`` where it needs to.
 Channel scheduler      Grants credits only while ``dram_link_up`` is high, and
                        clears its side of all three links when it falls.
-Channel scheduler      Returns both halves of every fetch with its
+Channel scheduler      Returns both halves of each fetch with its
                        ``fetch_tag``, and sends a fill only holding a credit.
 Channel scheduler      Serves a fetch only after writing every earlier drain to
                        either block of its pair.
@@ -83,7 +83,7 @@ clear CTRL.ENABLE, wait for STATUS.IDLE, and then assert ``rst_n``.
 5. Port budgets
 ===============
 
-Every port is registered inside the block. The chip gets the share of the
+All ports are registered inside the block. The chip gets the share of the
 period given in the following table, counted from the mean clock arrival.
 Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver and outputs
 with a 10 fF load.
@@ -113,8 +113,8 @@ same order. No signal pin is on the east edge.
 
 The block has two supply nets, ``VDD`` and ``VSS``. Their pins are the M9
 straps of the block's grid, vertical and running the full height, 1.6 um
-wide and 21.6 um apart for each net. The top connects its grid to every
-strap. The grid inside the block is described in the Tag Cache
+wide and 21.6 um apart for each net. The top connects its grid to all
+straps. The grid inside the block is described in the Tag Cache
 Specification, section 9.6.
 
 The block's share of the static drop is 3% of the supply on each rail. The
@@ -138,8 +138,8 @@ M7 obstructions.
 =======
 
 The block has full scan in 16 chains, with the modes of the following
-table. Every flop is a scan flop, and every clock gate takes ``scan_en`` on
-its test enable.
+table. All flops are scan flops, and the clock gates take ``scan_en`` on
+their test enable.
 
 ======  ===========  ==========================================================
 Mode    ``scan_en``  Use

@@ -17,13 +17,13 @@ that an update has changed is written back to the scheduler later.
 
 Seen from its ports the design is a memory of 2\ :sup:`19` tag blocks whose
 contents start as those of the DRAM. Requests to one tag block take effect
-and answer in acceptance order, each seeing the effect of every earlier
-update to that block. Requests to different blocks are independent and their
+and answer in acceptance order, each seeing the effect of all earlier
+updates to that block. Requests to different blocks are independent and their
 responses may leave in any order. The on-chip copy changes only the latency
 of a response and the traffic on the DRAM links, never its contents.
 
-Every input is sampled and every output is launched at the rising edge of
-its clock. Every output is driven from a flop. In this document edge *n*
+Inputs are sampled and outputs launched at the rising edge of their
+clock, and all outputs are driven from flops. In this document edge *n*
 means a rising edge of ``clk``, and a signal "at edge *n*" is the value
 sampled there.
 
@@ -146,7 +146,7 @@ Bits     Field   Meaning
 [11]     valid   Way holds a line
 [12]     dirty   Line is dirty
 [14:13]  age     Replacement age, 0 newest, saturates at 3
-[15]     parity  ^entry[14:0], so every entry has even parity
+[15]     parity  ^entry[14:0], so each entry has even parity
 =======  ======  ==============================================
 
 3.3 Block-tag row
@@ -178,7 +178,7 @@ high there. ``req_op``, ``req_addr``, ``req_id``, ``req_way``,
 ``req_entry_valid`` and ``req_entry_dirty`` are sampled at the same edge.
 The last three are used by updates only. ``req_ready`` does not depend on
 ``req_valid``, and a request that has not been taken can be changed or
-withdrawn. Every request taken gets exactly one response. The response has
+withdrawn. Each request taken gets one response. The response has
 no ready signal and must be accepted by the requester in the cycle it is
 valid. At most one response leaves per cycle.
 
@@ -204,8 +204,8 @@ The requirement allows a latency of up to 6 cycles. The design uses 5 and
 keeps the sixth cycle in reserve for timing. Should it be used, every
 latency of 5 in this document becomes 6.
 
-With the scheduler answering every fetch within 100 cycles and returning
-every drain credit within 100 cycles of a drain, every request is answered
+With the scheduler answering each fetch within 100 cycles and returning
+each drain credit within 100 cycles of a drain, all requests are answered
 within 2,000 cycles of its acceptance.
 
 4.3 Response fields
@@ -321,7 +321,7 @@ Both halves are always fetched and returned, whatever CTRL.NEIGHBOR holds.
 5.3 Fill
 --------
 
-The scheduler answers every fetch with two fills, one per half, in either
+The scheduler answers each fetch with two fills, one per half, in either
 order and interleaved freely with the fills of other fetches. A fill is
 taken at an edge with ``fill_valid`` high while ``dram_link_up`` is high.
 ``fill_tag`` is the ``fetch_tag`` of the fetch answered and ``fill_half``
@@ -345,9 +345,9 @@ unused drain credits.
 
 The data of a drain is the block after every update to it that was taken
 up to some point and after none taken later. Successive drains of one block
-carry ever later states. Once STATUS.IDLE is set, the last drain of every
-updated block carries its current state, so the DRAM holds every block as
-the responses describe it.
+carry ever later states. Once STATUS.IDLE is set, the last drain of each
+updated block carries its current state, so the DRAM holds all blocks as
+the responses describe them.
 
 A block enters the drain queue when an update to it is applied on chip,
 unless it is queued already. Updates with an error queue nothing. The
@@ -459,7 +459,7 @@ The reset value of PARAMETERS is given for ``TRACKER_DEPTH`` = 16.
 6.3 Fields
 ----------
 
-The fields of every register are given in the following table.
+The fields of the registers are given in the following table.
 
 ===============  =======  ===================  =====  ===================================================
 Register         Bits     Field                Reset  Meaning
@@ -529,7 +529,7 @@ REPLAYS   Request issued again after waiting, once per request that waited
 
 ``clk`` runs at 960 MHz (1.0416 ns), and at 1.0 GHz in the later revision.
 ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both clocks must
-run during every reset, because every flop resets synchronously behind a
+run during a reset, because all flops reset synchronously behind a
 two-flop synchronizer of its own domain.
 
 7.2 Reset lengths
@@ -550,10 +550,10 @@ and the block may still drive ``rsp_valid``, ``fetch_valid``,
 7.3 Core reset
 --------------
 
-A core reset (``rst_n`` low) drops every request in flight without
+A core reset (``rst_n`` low) drops all requests in flight without
 response. It empties the tracker, the replay queue, the drain queue and the
-write queues, lowers ``dram_link_up``, and returns every register to its
-reset value. Blocks in the drain queue are lost. After ``rst_n`` rises the
+write queues, lowers ``dram_link_up``, and returns all registers to their
+reset values. Blocks in the drain queue are lost. After ``rst_n`` rises the
 block tags are cleared in 128 cycles with ``req_ready`` low, and the
 sequence of section 7.6 follows. During a core reset the block ignores
 ``req_valid``, ``fill_valid`` and the credit inputs.
@@ -635,21 +635,21 @@ drain queue.
 8.2 Invalidate
 --------------
 
-Invalidate removes every block from the chip, after writing back every
-changed one. It runs as follows:
+Invalidate removes all blocks from the chip, after writing back the
+changed ones. It runs as follows:
 
 #. INVALIDATE_BUSY rises and ``req_ready`` falls in the ``clk`` cycle after
    the write reaches the core.
-#. Requests in the pipeline and every request waiting for a fill are
-   answered. Every outstanding fetch receives both fills, and every queued
-   update is written.
+#. Requests in the pipeline and those waiting for a fill are answered.
+   Outstanding fetches receive both fills, and queued updates are
+   written.
 #. The drain queue drains completely without waiting for DRAIN_DELAY.
 #. The block tags are cleared in 128 cycles.
 #. INVALIDATE_BUSY falls and ``req_ready`` rises again if CTRL.ENABLE is
    set.
 
 ``dram_link_up`` stays high and the link credits are kept. After an
-invalidate every request misses on chip and is fetched again.
+invalidate all requests miss on chip and is fetched again.
 
 9. Contention
 =============
@@ -664,7 +664,7 @@ specified and a testbench must accept either.
 =========================  ==========================================================
 Case                       Outcome at the ports
 =========================  ==========================================================
-Same block                 Acceptance order. Each request sees every earlier update,
+Same block                 Acceptance order. Each request sees all earlier updates,
                            whatever the spacing, even back to back.
 Same set                   As for the same block. Two updates to one set in
                            successive cycles age each other as if applied one by one.
@@ -726,7 +726,7 @@ APB reset during traffic   The core goes on. The APB access in flight is abandon
 A write queue row is claimed by every update from its acceptance until its
 SRAM write. A tracker entry and a replay queue entry are claimed in the
 second pipeline stage after acceptance, and a drain queue entry in the
-fourth. ``req_ready`` counts every request taken and not yet past the
+fourth. ``req_ready`` counts the requests taken and not yet past the
 claiming stage, and the one it may still admit, so it can fall while some
 room is left.
 

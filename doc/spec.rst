@@ -23,7 +23,7 @@ The on-chip store is organised as four banks. Each bank holds 256 tag blocks
 as a two-way set-associative array of 128 bank sets. A block's index picks
 its bank and bank set, and its block tag is compared with the two ways of
 that bank set. The block data is cut into four 128-bit quarters, each held
-by one slice, so every bank is four 256x128 data SRAMs (one per slice) and
+by one slice, so each bank is four 256x128 data SRAMs (one per slice) and
 one 128x64 block-tag SRAM.
 
 Lookups that find their block on chip answer in 5 cycles. A block that is
@@ -81,8 +81,8 @@ address in the four data SRAMs of bank *b*, one per slice.
 ========
 
 The RTL is divided into the units of the following table, one module per
-file. Every SRAM, clock gate and synchronizer is reached through its
-wrapper.
+file. SRAMs, clock gates and synchronizers are reached through their
+wrappers.
 
 =====================  ========================================================
 Unit                   Function
@@ -150,8 +150,8 @@ Cycle  Stage  Work
 The pipeline never stalls after acceptance, so the on-chip latency is fixed
 at 5 cycles. S3 only registers the row, so that the SRAM clock to Q does
 not head the compare. The requirement allows 6 cycles, and the spare cycle
-is kept in reserve for placed timing (section 10.3). Every slot decision
-is made before acceptance, through ``req_ready``.
+is kept in reserve for placed timing (section 10.3). All slot decisions
+are made before acceptance, through ``req_ready``.
 
 4.2 Decision in S2
 ------------------
@@ -228,7 +228,7 @@ the block is between S2 and its row write.
 5. Ordering rules
 =================
 
-The rules of this section hold for every interleaving. Together they give
+The rules of this section hold for any interleaving. Together they give
 the per-block acceptance order seen at the ports.
 
 #. A miss with no matching entry allocates a tracker entry in S2, and the
@@ -270,8 +270,8 @@ the per-block acceptance order seen at the ports.
 ------------
 
 The design uses the macros of the following table. The kit's Liberty for
-both is typical only, so sign-off derates them by 10% and every figure that
-rests on them is an estimate.
+both is typical only, so sign-off derates them by 10% and the figures that
+rest on them are estimates.
 
 ===================  =====  ==============  ========================  ==============
 Macro                Count  Size (um)       Clock to Q, setup, hold   Use
@@ -281,7 +281,7 @@ Macro                Count  Size (um)       Clock to Q, setup, hold   Use
 ``fakeram7_128x64``  4      16.72 x 21.6    0.218, 0.050, 0.050       Block tags
 ===================  =====  ==============  ========================  ==============
 
-Every macro has one port. ``ce_in`` must be high for a read or a write, and
+Each macro has one port. ``ce_in`` must be high for a read or a write, and
 a write replaces the row. Read data is valid only in the cycle after the
 read edge and is captured there. The kit's model of ``fakeram7_128x64`` is
 an empty stub, so the project has its own models of both macros.
@@ -353,17 +353,17 @@ Clock      ``func``          ``tagcache_1g``  ``shift``
 ``pclk``   10 ns             10 ns            10 ns
 =========  ================  ===============  =========================
 
-The setup uncertainty is 30 ps and the hold uncertainty 8 ps in every mode.
+The setup uncertainty is 30 ps and the hold uncertainty 8 ps in both modes.
 Port budgets count from the mean clock arrival. Front-end ports get 40% of
-the period, DRAM-side ports 45%, APB ports 50% of ``pclk``, and every port
+the period, DRAM-side ports 45%, APB ports 50% of ``pclk``, and all ports
 40% of the shift clock in ``shift``.
 
 7.2 Resets
 ----------
 
-ASAP7 has no scan flop with an asynchronous reset, so every flop resets
+ASAP7 has no scan flop with an asynchronous reset, so all flops reset
 synchronously. The top synchronizes ``rst_n`` into ``clk`` with
-``tc_sync`` and owns every reset synchronizer of the core. ``tc_csr``
+``tc_sync`` and owns the other reset synchronizers of the core. ``tc_csr``
 synchronizes ``presetn`` and ``rst_n`` into ``pclk`` itself, so that the APB
 side can answer at once while it sees the core in reset. Each side of the
 crossing clears only its own state on its own reset, and the other side
@@ -391,12 +391,12 @@ acknowledge and of its return to idle.
 
 Wide registers that load rarely (pair buffers, drain register, write queue
 rows, replay queue entries) are clocked through ``tc_clock_gate``. Each gate
-takes ``scan_en`` on its test enable, so every flop shifts in ``shift``.
+takes ``scan_en`` on its test enable, so all flops shift in ``shift``.
 
 8. Test
 =======
 
-Every flop is on one of 16 scan chains, 15 on ``clk`` (chains 0 to 14) and
+Each flop is on one of 16 scan chains, 15 on ``clk`` (chains 0 to 14) and
 one on ``pclk`` (chain 15), using ``scan_in[q]`` and ``scan_out[q]``. The
 RTL declares the scan ports and ties ``scan_out`` low. After the floorplan
 the flops are swapped to ``SDFHx1_ASAP7_75t_R`` and the chains are stitched
@@ -415,7 +415,7 @@ shifted data inverts at every stage. The SRAMs are not wrapped for test.
 The outline is a rectangle of 2.2:1, the long side on the north and south
 edges, sized for 52% utilization at the start of placement (cells and
 macros over the core area) and frozen at RTL freeze. The cells are counted
-as they are after the scan swap, so every flop is counted at the area of
+as they are after the scan swap, so each flop is counted at the area of
 the scan flop (0.365 um2, 0.073 um2 more than the plain flop). The core
 area is the cell and macro area divided by 0.52, the height is the square
 root of that area over 2.2, and both are rounded up to whole rows (0.27 um)
@@ -478,7 +478,7 @@ north band and read data goes to the south band.
 
 The whole row, channels and gaps included, is a hard placement blockage
 and holds no cell rows, because rows less than 14 um wide beside a macro
-get no tap cells. The channels carry routing only. Every SRAM input is
+get no tap cells. The channels carry routing only. Each SRAM input is
 driven from a band. The SRAM clock pins are tapped about 60 ps ahead of the
 register tree, which eases hold into the SRAMs and setup out of them.
 
@@ -674,12 +674,12 @@ CSR and crossing                       437     2,126
 Total                                  27,756  64,807
 =====================================  ======  ======
 
-The flops match the plan once the pair buffers are counted with the
-tracker. The cells exceed it by 27%, mostly in the slices' own logic and in
-the search and select logic of the replay queue and the coalescer. The
-cells are smaller on average than planned, so the area (about 11,900 um2
-before the scan swap) is below the plan. The block stays under its ceiling
-of 100,000 cells.
+The flops match the planned size once the pair buffers are counted with
+the tracker. The cells exceed it by 27%, mostly in the slices' own logic
+and in the search and select logic of the replay queue and the coalescer.
+The cells are smaller on average than planned, so the area (about 11,900
+um2 before the scan swap) is below the planned area. The block stays under
+its ceiling of 100,000 cells.
 
 10.5 IR drop
 ------------
@@ -700,8 +700,7 @@ an older version.
 ------------------
 
 The message model follows the links, the tracker, the replay queue and the
-coalescer at one bank set, with every step free to interleave with every
-other. Two pairs map to the bank set and each bank has a single way, so
+coalescer at one bank set, with all steps free to interleave. Two pairs map to the bank set and each bank has a single way, so
 every fill into an occupied bank needs a victim. The scheduler returns both
 halves of a fetch in either order and serves a fetch only after the drains
 to its pair sent before it. A fill for an idle entry, for a half already
@@ -717,7 +716,7 @@ write queue, the coalescer and the drain register. It contains only the
 stalls and bypasses of sections 4 to 6: the reserved replay slot, the
 bubble, the rule 6 hold, the room reservations, the S4 bypass and the write
 queue forwarding, and the fill's tag write followed by its row write. The
-blocks belong to different pairs and share the single way, so every fill
+blocks belong to different pairs and share the single way, so each fill
 evicts. A wide run with three blocks checks safety only, because the
 liveness check does not finish at that size.
 
