@@ -21,7 +21,7 @@ type
   entry_t        : 0..ENTRIES-1;
   ver_t          : 0..VERSIONS-1;
   op_t           : enum { LOOKUP, UPDATE };
-  phase_t        : enum { FETCHING, ARRIVED, TAGGED, WRITTEN };
+  phase_t        : enum { FETCHING, ARRIVED, TAGREAD, TAGGED, WRITTEN };
   rslot_t        : 0..REPLAY_SLOTS-1;
   rcount_t       : 0..REPLAY_SLOTS;
   wslot_t        : 0..WQ_ROWS-1;
@@ -258,6 +258,7 @@ ruleset request : input_t; fill : 0..ENTRIES; drain_event : boolean do
       data_busy    : boolean;
       proceed      : boolean;
       installing   : 0..ENTRIES;
+      tag_busy     : boolean;
       waiting_fill : boolean;
       drain_blocked: boolean;
       next_bubble  : boolean;
@@ -280,8 +281,9 @@ ruleset request : input_t; fill : 0..ENTRIES; drain_event : boolean do
       next4.data := v;
     end;
 
-    -- S4: update row into the write queue
+    -- S4: update row into the write queue, block into the coalescer
     if s4.valid & s4.op = UPDATE then
+      enqueue(s4.block);
       assert wq_count < WQ_ROWS "write queue overflow";
       wq[wq_count].block := s4.block;
       wq[wq_count].data := next_ver(s4.data);
@@ -300,7 +302,6 @@ ruleset request : input_t; fill : 0..ENTRIES; drain_event : boolean do
         next3 := s2;
         next3.data := row;
         undefine next3.hit;
-        if s2.op = UPDATE then enqueue(s2.block); end;
       else
         assert !s2.replay "replayed request misses";
         assert match(s2.block) = ENTRIES "second tracker entry for a block";
@@ -380,17 +381,29 @@ ruleset request : input_t; fill : 0..ENTRIES; drain_event : boolean do
       end;
     end;
 
-    -- Block-tag SRAM: fill tag write when S1 leaves the port free
+    -- Block-tag SRAM: an install reads the row, then writes it, each in a
+    -- cycle that S1 leaves free. The holds are checked again at the write
+    -- because an update can hit the victim between the two.
     installing := ENTRIES;
+    tag_busy := false;
     waiting_fill := false;
     for f : entry_t do
-      if tracker[f].active & tracker[f].phase = ARRIVED & fill != f & installing = ENTRIES then
-        if victim_held() then
-          waiting_fill := true;
-        elsif s1.valid then
+      if tracker[f].active & tracker[f].phase = TAGREAD & !tag_busy then
+        if victim_held() | s1.valid then
           waiting_fill := true;
         else
           installing := f;
+          tag_busy := true;
+        end;
+      end;
+    end;
+    for f : entry_t do
+      if tracker[f].active & tracker[f].phase = ARRIVED & fill != f & !tag_busy then
+        if victim_held() | s1.valid then
+          waiting_fill := true;
+        else
+          tracker[f].phase := TAGREAD;
+          tag_busy := true;
         end;
       end;
     end;
@@ -417,7 +430,7 @@ ruleset request : input_t; fill : 0..ENTRIES; drain_event : boolean do
 
     -- A held fill asks for the drain of its victim at once.
     if victim_held() & !pick_valid & queued(tag_block)
-       & exists f : entry_t do tracker[f].active & tracker[f].phase = ARRIVED endexists then
+       & exists f : entry_t do tracker[f].active & (tracker[f].phase = ARRIVED | tracker[f].phase = TAGREAD) endexists then
       pick_valid := true;
       pick := tag_block;
     end;
