@@ -38,7 +38,7 @@ The top module ``tagcache`` has one parameter, given in the following table.
 =================  ====  =======  =====  ===========================================
 Parameter          Type  Default  Range  Meaning
 =================  ====  =======  =====  ===========================================
-``TRACKER_DEPTH``  int   16       12-24  Tracker entries, fetches in flight at most
+``TRACKER_DEPTH``  int   12       12-24  Tracker entries, fetches in flight at most
 =================  ====  =======  =====  ===========================================
 
 2.2 Port list
@@ -451,10 +451,11 @@ Offset         Name                 Access  Reset        Contents
 0x034          FILLS                RW      0x0000_0000  Event counter
 0x038          DRAINS               RW      0x0000_0000  Event counter
 0x03C          REPLAYS              RW      0x0000_0000  Event counter
-0x040          PARAMETERS           RO      0x0000_0110  Build parameters
+0x040          PARAMETERS           RO      0x0000_010C  Build parameters
 =============  ===================  ======  ===========  ==========================
 
-The reset value of PARAMETERS is given for ``TRACKER_DEPTH`` = 16.
+The reset value of PARAMETERS is given for the default ``TRACKER_DEPTH``
+of 12.
 
 6.3 Fields
 ----------
@@ -487,7 +488,7 @@ ERROR            [4]      FILL_TAG             0      Fill dropped (section 5.3)
 ERROR_INDEX      [18:0]   INDEX                0      Index of the first error since ERROR was zero
 ERROR_INDEX      [31]     VALID                0      INDEX holds an error
 counters         [31:0]   COUNT                0      Events since the last write, wrapping
-PARAMETERS       [4:0]    TRACKER_DEPTH        16     Value of the parameter
+PARAMETERS       [4:0]    TRACKER_DEPTH        12     Value of the parameter
 PARAMETERS       [15:8]   REVISION             0x01   Register map revision
 ===============  =======  ===================  =====  ===================================================
 

@@ -2,8 +2,8 @@
 .. spec.rst: design specification of the tag cache
 .. =====================================================================
 
-.. |depth| replace:: 16
-.. |depth_status| replace:: planned, to be fixed by the first synthesis
+.. |depth| replace:: 12
+.. |depth_status| replace:: set by the first synthesis's count by unit
 
 ===========================
 Tag Cache Specification
@@ -48,7 +48,12 @@ Parameter          Value      Range       Status
 =================  =========  ==========  ====================================
 
 The tracker depth sets the number of fetches in flight and moves the area
-more than any other choice (section 10.4).
+more than any other choice. The planned depth of 16 gave 64,807 cells at
+the first synthesis against the 50,000 planned (section 10.4). Fewer
+entries is the only change within the allowed range that brings the count
+toward the planned size, so the depth is set at |depth|, the nearest to
+50,000 cells within 12 to 24. Each entry is about 1,060 flops, so the change removes about 4,200
+flops.
 
 2. Formats
 ==========
@@ -435,7 +440,9 @@ Core width                                 406 um            404 um
 Core height                                184 um            184 um
 =========================================  ================  ================
 
-The planned column counts the 27,000 flops of section 10.4. The die adds
+The planned column counts the 27,000 flops of section 10.4, and both
+columns are at a depth of 16. The outline is derived again from the
+synthesis at depth |depth|. The die adds
 44 sites on each side and 4 rows at the top and the bottom, which keeps it
 at 2.2:1. The core must also be wide enough for the macro row with gaps of
 at least 3 um (section 9.3), which it is. The synthesis at RTL freeze sets
@@ -638,7 +645,7 @@ cap.
 10.4 Area
 ---------
 
-The planned size at ``TRACKER_DEPTH`` = |depth| is given in the following
+The planned size at ``TRACKER_DEPTH`` = 16 is given in the following
 table. Flops are counted as scan flops. The first synthesis replaces these
 figures.
 
