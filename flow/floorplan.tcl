@@ -158,14 +158,28 @@ foreach inst $data_srams {
 }
 
 # Rows under 14 um beside a macro get no tap, so the row band, channels and
-# end gaps included, holds no rows and is blocked for placement.
+# end gaps included, holds no rows and is blocked for placement. The band is
+# taken from where the SRAMs landed, since place_macro puts them on the M4
+# track grid, a few nanometres off the row grid.
+set band_y0 [um $core_y1]
+set band_y1 [um $core_y0]
+foreach inst $data_srams {
+  set box [$inst getBBox]
+  set band_y0 [expr {min($band_y0, [$box yMin])}]
+  set band_y1 [expr {max($band_y1, [$box yMax])}]
+}
+set cut_y0 $band_y1
+set cut_y1 $band_y0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < [um $row_y1] && [$box yMax] > [um $row_y0]} {
+  if {[$box yMin] < $band_y1 && [$box yMax] > $band_y0} {
+    set cut_y0 [expr {min($cut_y0, [$box yMin])}]
+    set cut_y1 [expr {max($cut_y1, [$box yMax])}]
     odb::dbRow_destroy $row
   }
 }
-set blockage [odb::dbBlockage_create $block [um $core_x0] [um $row_y0] [um $core_x1] [um $row_y1]]
+set blockage [odb::dbBlockage_create $block [um $core_x0] $cut_y0 [um $core_x1] $cut_y1]
+set row_y1 [expr {double($cut_y1) / $dbu}]
 
 # =============================================================================
 # Block-tag SRAMs
