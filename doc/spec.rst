@@ -459,8 +459,8 @@ cells, so it takes two thirds of the height that the macro row leaves.
 Band      Height    Contents
 ========  ========  ==============================================================
 North     34 um     Front-end pins and the pipeline in a 20 um middle, the four
-                    block-tag SRAMs two on each side of it on the macro row's
-                    edge with their pins toward the middle, replay queue and
+                    block-tag SRAMs two on each side of it just north of the
+                    macro row with their pins toward the middle, replay queue and
                     coalescer, CSR and crossing at the west end
 Middle    84 um     The 16 data SRAMs in one row, four slices of four
 South     66 um     Per slice its compare and modify logic, its write queue,
@@ -485,7 +485,9 @@ north band and read data goes to the south band.
 
 The whole row, channels and gaps included, is a hard placement blockage
 and holds no cell rows, because rows less than 14 um wide beside a macro
-get no tap cells. The channels carry routing only. Each SRAM input is
+get no tap cells. The block-tag SRAMs stand a few rows clear of the
+data SRAMs, because the lowest read data pin of a block-tag SRAM cannot be
+reached when the two macros abut. The channels carry routing only. Each SRAM input is
 driven from a band. The SRAM clock pins are tapped about 60 ps ahead of the
 register tree, which eases hold into the SRAMs and setup out of them.
 
