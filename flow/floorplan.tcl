@@ -280,9 +280,10 @@ for {set slice 0} {$slice < 4} {incr slice} {
 set link_ports [ports_like {fetch_* fill_valid fill_tag* fill_half fill_credit drain_valid drain_addr* drain_credit dram_*}]
 set_io_pin_constraint -pin_names $link_ports -region bottom:[expr {$middle_x - 40}]-[expr {$middle_x + 40}]
 
-# West: APB beside the CSR at the north-west, scan below it.
+# West: APB along the north band, which draws the CSR to the north-west,
+# and scan along the south band.
 set apb_ports [ports_like {pclk presetn paddr* psel penable pwrite pwdata* prdata* pready pslverr}]
-set_io_pin_constraint -pin_names $apb_ports -region left:[expr {$row_y0}]-[expr {$core_y1}]
+set_io_pin_constraint -pin_names $apb_ports -region left:[expr {$row_y1}]-[expr {$core_y1}]
 set_io_pin_constraint -pin_names [ports_like {scan_*}] -region left:[expr {$core_y0}]-[expr {$row_y0}]
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 5 -min_distance 2 -min_distance_in_tracks
