@@ -1,0 +1,29 @@
+.. =====================================================================
+.. runs.rst: table of the decisive runs
+.. =====================================================================
+
+====
+Runs
+====
+
+Each run that decided something has a record beside this file. The runs are
+listed in the following table. Timing is at the slow corner in the
+functional mode with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, under
+ideal clocks with wires estimated from the placement. Overflow is the global
+placer's density overflow, since no run has reached global routing yet.
+Area is the cell area with the SRAMs.
+
+=====  =========================  ==========  =========  =========  ========  ========  =====  ==========
+Run    Record                     Stage       WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Area (um2)
+=====  =========================  ==========  =========  =========  ========  ========  =====  ==========
+R01    r01_synthesis_cells.rst    synthesis   n/a        n/a        n/a       n/a       n/a    35,802
+R02    r02_first_placement.rst    placement   -374.8     -134.3     +1.8      0.098     n/a    39,649
+R03    r02_first_placement.rst    placement   -68.7      -1.55      -6.7      0.099     n/a    39,335
+R04    r03_equivalence.rst        eqcheck     n/a        n/a        n/a       n/a       n/a    n/a
+R05    r04_early_signoff.rst      placement   n/a        n/a        n/a       n/a       n/a    39,335
+R06    r05_band_split.rst         placement   +19.9      0          -7.0      0.100     n/a    39,252
+R07    r06_outline.rst            placement   +5.5       0          -3.5      0.100     n/a    39,115
+=====  =========================  ==========  =========  =========  ========  ========  =====  ==========
+
+Hold under ideal clocks is not repaired before the clock tree and is given
+for reference only.
