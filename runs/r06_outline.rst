@@ -2,9 +2,9 @@
 .. r06_outline.rst: outline sized with flops at scan size
 .. =====================================================================
 
-======================
+========================
 R07 Outline at Scan Size
-======================
+========================
 
 1. Cause
 ========
