@@ -58,15 +58,15 @@ Specification, section 11.6.
 |        |          | pair.                              |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-6   | medium   | A hit stream to bank b with a fill | A fill writes the block tags in    | test=starve; make      |
-|        |          | waiting. One bubble frees the tag  | one cycle and the data rows in the | model (messages,       |
-|        |          | SRAM and the data SRAMs in         | next, so one bubble covers both.   | bounded wait)          |
+|        |          | waiting. One bubble frees the tag  | one cycle and the data rows in the | model (pipeline,       |
+|        |          | SRAM and the data SRAMs in         | next, so one bubble covers both.   | without the bound)     |
 |        |          | different cycles, so the fill      |                                    |                        |
 |        |          | never finds both free.             |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-7   | medium   | Updates to blocks B and C of one   | After 16 cycles on rule 4 or 5,    | test=starve;           |
 |        |          | bank set every other cycle keep    | req_ready stays low until the      | test=random,seed=2;    |
-|        |          | both ways held. Drains and a fill  | drain and the fill are done (rule  | make model (messages,  |
-|        |          | into that set starve, and a flush  | 6).                                | bounded wait)          |
+|        |          | both ways held. Drains and a fill  | drain and the fill are done (rule  | make model (messages)  |
+|        |          | into that set starve, and a flush  | 6).                                |                        |
 |        |          | never ends.                        |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-8   | medium   | An APB write while rst_n is held.  | While the core is in reset every   | test=reset_core        |
@@ -112,8 +112,8 @@ Specification, section 11.6.
 |        |          | eviction and hold rules go         | coalescer entries.                 |                        |
 |        |          | unchecked.                         |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-15  | medium   | A fill held by rule 5 waits for    | A held fill asks for an immediate  | test=starve            |
-|        |          | the drains of its bank set, which  | drain of the queued blocks of its  |                        |
+| DR-15  | medium   | A fill held by rule 5 waits for    | A held fill asks for an immediate  | test=starve; make      |
+|        |          | the drains of its bank set, which  | drain of the queued blocks of its  | model (messages)       |
 |        |          | wait for DRAIN_DELAY or the        | bank set, whatever the timer,      |                        |
 |        |          | watermark, so its requests stall   | watermark and queue position.      |                        |
 |        |          | for up to 65,535 cycles or for     |                                    |                        |

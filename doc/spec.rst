@@ -203,9 +203,11 @@ credit is returned within two cycles. CTRL.NEIGHBOR is applied at that
 edge. A half is then installed in three steps, each in a cycle that no
 request needs on the SRAMs involved:
 
-#. The block-tag row of bank *b* is read, and the way is chosen as the Tag
-   Cache Interface specification, section 5.6, states.
-#. The row is written with the new block tag, valid bit and MRU.
+#. The block-tag row of bank *b* is read.
+#. The way is chosen as the Tag Cache Interface specification, section 5.6,
+   states, and the row is written with the new block tag, valid bit and
+   MRU. The holds are checked in this cycle and not at the read, because an
+   update can hit the victim between the read and the write.
 #. The four data rows are written in the cycle after the tag write. No
    request in S2 reads those SRAMs then, because the request that took the
    S1 cycle of the tag write skipped bank *b*.
@@ -732,7 +734,7 @@ liveness check does not finish at that size.
 11.3 Sizes and results
 ----------------------
 
-The runs are sized and end as given in the following table. Fourteen rules
+The runs are sized and end as given in the following table. Fifteen rules
 were removed or changed one at a time, and each change made a property
 fail (section 11.6).
 
@@ -742,9 +744,9 @@ Run            Size                                                       States
 messages       2 pairs on one bank set, 1 way per bank, 2 tracker         15,164,501  162 s
                entries, 2 replay slots, 2 coalescer entries, 2 fetches
                and 1 drain in the scheduler
-pipeline       2 blocks on one way, 2 tracker entries, 2 replay slots,    412,381     20 s
+pipeline       2 blocks on one way, 2 tracker entries, 2 replay slots,    429,769     21 s
                2 write queue rows, 2 coalescer entries, with liveness
-pipeline_wide  3 blocks and 3 replay slots, safety only                   14,147,869  129 s
+pipeline_wide  3 blocks and 3 replay slots, safety only                   14,640,421  134 s
 =============  =========================================================  ==========  ======
 
 All three runs end without an error. The properties are listed in the
@@ -783,9 +785,13 @@ The pipeline model leaves out the neighbour half and bank *b*\ ^1, further
 slices and banks, the fetch link and the scheduler's order (a fill arrives
 at any time after the allocation with the DRAM version), errors and
 invalidate. It scales the 16-cycle wait and the 8-row write queue down to 2.
-Both models queue an update's block in the coalescer in S2 and install a
-fill without a block-tag read, where the RTL does both in S4 and with a
-read (sections 4.4 and 4.5).
+It queues an update's block in the coalescer in S4 and installs a fill with
+a block-tag read and a later write, as the RTL does. The message model has
+no stages and queues the block at the update's hit, which is equivalent at
+its level because the block stays held from S2 to its row write. The
+pipeline model proves that every request is answered but not that a
+waiting fill is served within a bound, so the bound of section 6.4 rests on
+the testbench's hit-stream run.
 
 11.5 Decisions taken with the models
 ------------------------------------
@@ -805,6 +811,9 @@ The models settled the following points, which sections 4 and 5 state:
   dropped.
 * Replays leave in order for each block and in any order across blocks.
 * The drain read yields to the write queue.
+* The holds of an install are checked at its tag write.
+* The fetch wait on the drain register is covered by the drain register
+  hold and the scheduler's order rule together, and is kept with both.
 
 11.6 Counterexamples
 --------------------
@@ -841,4 +850,7 @@ A0, A1 and B0, B1 are the halves of two pairs in one bank set.
 13  pipeline_wide  Tracker room counts one request instead of    Tracker overflow with misses at edges 0, 2
                    those in S1 and S2 and the next one           and 3 (DR-1)
 14  pipeline       A replay matches its own entry                A miss is never answered
+15  pipeline       Holds of an install checked at its tag read,  An update hits X between Y's tag read and
+                   not at its tag write                          write, and Y evicts X with its row still
+                                                                 queued (lost update)
 ==  =============  ============================================  =================================================
