@@ -84,14 +84,17 @@ def main(argv):
             total[i] += value
     rows.append(("total", *total))
 
-    line = "=" * 22 + "  " + "  ".join(["=" * 9] * 5)
+    widths = (22, 13, 11, 13, 11, 8)
+    line = "  ".join("=" * width for width in widths)
+    heads = ("Unit", "Flops planned", "Flops found", "Cells planned", "Cells found", "Change")
     print(line)
-    print(f"{'Unit':<22}  {'Flops':>9}  {'Flops':>9}  {'Cells':>9}  {'Cells':>9}  {'Cells':>9}")
-    print(f"{'':<22}  {'planned':>9}  {'found':>9}  {'planned':>9}  {'found':>9}  {'change':>9}")
+    print("  ".join(f"{head:<{width}}" for head, width in zip(heads, widths)).rstrip())
     print(line)
     for unit, planned_flops, flops, planned_cells, cells in rows:
         change = f"{100 * (cells - planned_cells) / planned_cells:+.0f}%"
-        print(f"{unit:<22}  {planned_flops:>9,}  {flops:>9,}  {planned_cells:>9,}  {cells:>9,}  {change:>9}")
+        values = (planned_flops, flops, planned_cells, cells)
+        print(f"{unit:<22}  " + "  ".join(f"{value:>{width},}" for value, width in zip(values, widths[1:5]))
+              + f"  {change:>8}")
     print(line)
     print()
     print(f"The slices' flops include {buffer_flops:,} of the tracker's pair buffers, "

@@ -23,18 +23,17 @@ The count by unit is compared with the planned size in the following table.
 The slices hold the tracker's pair buffers, which are bit-sliced into them,
 so 16,384 of the slices' flops belong to the tracker's budget.
 
-======================  =========  =========  =========  =========  =========
-Unit                        Flops      Flops      Cells      Cells      Cells
-                          planned      found    planned      found     change
-======================  =========  =========  =========  =========  =========
-tracker                    17,000        600     24,000      4,463       -81%
-replay queue                1,800      2,302      4,000      6,244       +56%
-coalescer                   1,000        966      2,500      5,323      +113%
-frontend and lookup           900        251      5,000      1,235       -75%
-slices (4)                  3,400     23,200     12,500     45,416      +263%
-CSR and crossings             700        437      3,000      2,126       -29%
-total                      24,800     27,756     51,000     64,807       +27%
-======================  =========  =========  =========  =========  =========
+======================  =============  ===========  =============  ===========  ========
+Unit                    Flops planned  Flops found  Cells planned  Cells found  Change
+======================  =============  ===========  =============  ===========  ========
+tracker                        17,000          600         24,000        4,463      -81%
+replay queue                    1,800        2,302          4,000        6,244      +56%
+coalescer                       1,000          966          2,500        5,323     +113%
+frontend and lookup               900          251          5,000        1,235      -75%
+slices (4)                      3,400       23,200         12,500       45,416     +263%
+CSR and crossings                 700          437          3,000        2,126      -29%
+total                          24,800       27,756         51,000       64,807      +27%
+======================  =============  ===========  =============  ===========  ========
 
 Taken together, tracker and slices have 23,800 flops against 20,400 planned
 and 49,879 cells against 36,500. The pair buffers match the plan (16,984
