@@ -487,9 +487,9 @@ north band and read data goes to the south band.
 
 The whole row, channels and gaps included, is a hard placement blockage
 and holds no cell rows, because rows less than 14 um wide beside a macro
-get no tap cells. The block-tag SRAMs stand a few rows clear of the
-data SRAMs, because the lowest read data pin of a block-tag SRAM cannot be
-reached when the two macros abut. The channels carry routing only. Each SRAM input is
+get no tap cells. The block-tag SRAMs stand 8 rows (2.16 um) clear of
+the data SRAMs, because the lowest read data pin of a block-tag SRAM cannot
+be reached when the two macros abut. The channels carry routing only. Each SRAM input is
 driven from a band. The SRAM clock pins are tapped about 60 ps ahead of the
 register tree, which eases hold into the SRAMs and setup out of them.
 
@@ -508,7 +508,7 @@ South    1,079  Fill and drain data of slice *q* under slice *q*, link control
                 (``fetch_*``, ``fill_valid``, ``fill_tag``, ``fill_half``,
                 ``fill_credit``, ``drain_valid``, ``drain_addr``,
                 ``drain_credit``, ``dram_link_up``) within 40 um of the middle
-West     116    APB3 beside the CSR in the north part, ``scan_*`` below it
+West     116    APB3 along the north band, ``scan_*`` along the south band
 East     0
 =======  =====  ==============================================================
 
