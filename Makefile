@@ -25,7 +25,7 @@ SRAM_LIBS    := $(shell tclsh $(PLATFORM) sram_libs)
 
 all: place
 
--include tb/tb.mk model/model.mk flow/backend.mk
+-include tb/tb.mk model/model.mk flow/backend.mk ci.mk
 include $(wildcard tools/*.mk)
 
 # =============================================================================
