@@ -1,0 +1,85 @@
+# =============================================================================
+# backend.mk
+# Clock tree, routing, final views and GDS
+# =============================================================================
+
+BACKEND         := build/backend
+BACKEND_LOGS    := $(BACKEND)/logs
+BACKEND_REPORTS := $(BACKEND)/reports
+BACKEND_PLACED  ?= build/flow/6_placed.odb
+BACKEND_COMMON  := flow/corners.tcl flow/platform.tcl constraints/func.sdc tools/backend.mk
+
+.PHONY: cts route finish gds layout-images clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+# backend_stage NAME, input database, script, output database
+define backend_stage
+$(BACKEND)/$(1).stamp: $(2) FORCE
+	@python3 flow/stamp.py $$@ $(2) $(3) $(BACKEND_COMMON)
+
+$(4): $(BACKEND)/$(1).stamp
+	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
+	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(BACKEND_REPORTS) \
+	  $(BACKEND_LAYOUT) $(3) > $(BACKEND_LOGS)/$(1).log 2>&1 || (tail -20 $(BACKEND_LOGS)/$(1).log; exit 1)
+endef
+
+$(eval $(call backend_stage,cts,$(BACKEND_PLACED),flow/cts.tcl,$(BACKEND)/7_cts.odb))
+$(eval $(call backend_stage,route,$(BACKEND)/7_cts.odb,flow/route.tcl,$(BACKEND)/8_route.odb))
+$(eval $(call backend_stage,finish,$(BACKEND)/8_route.odb,flow/finish.tcl,$(BACKEND)/9_final.odb))
+
+cts:    $(BACKEND)/7_cts.odb
+route:  $(BACKEND)/8_route.odb
+finish: $(BACKEND)/9_final.odb
+
+$(BACKEND)/final.def $(BACKEND)/final.v: $(BACKEND)/9_final.odb
+
+# =============================================================================
+# GDS
+# =============================================================================
+
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+GDS_LEFS       = $(shell tclsh flow/platform.tcl tech_lef) $(shell tclsh flow/platform.tcl cell_lefs) \
+                 $(shell tclsh flow/platform.tcl sram_lefs)
+GDS_CELLS      = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
+
+# The kit ships no layout of the fakeram macros, so they stay empty cells.
+$(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fakeram.*' \
+	  > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
+
+gds: $(BACKEND)/final.gds
+
+# =============================================================================
+# Pictures
+# =============================================================================
+
+layout-images: $(BACKEND)/final.def
+	klayout -zz -r flow/layout_image.py -rd design=$< -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(GDS_LEFS)" -rd folder=$(BACKEND)/images \
+	  > $(BACKEND_LOGS)/images.log 2>&1 || (tail -20 $(BACKEND_LOGS)/images.log; exit 1)
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+clock-tree: $(BACKEND)/final.def
+	$(BACKEND_TIMER) checks/clock_tree.tcl > $(BACKEND_LOGS)/clock_tree.log 2>&1; \
+	  status=$$?; grep '^clock_tree' $(BACKEND_LOGS)/clock_tree.log; exit $$status
+
+vt-share: $(BACKEND)/final.v
+	python3 checks/vt_share.py $<
+
+m7-stripes: $(BACKEND)/final.def
+	python3 checks/m7_stripes.py $<
+
+scan-shift: $(BACKEND)/final.v
+	$(MAKE) -f checks/scan_shift/scan_shift.mk NETLIST=$< FOLDER=$(BACKEND)/scan_shift
+
+backend-checks: clock-tree vt-share m7-stripes scan-shift
+
+clean-backend:
+	rm -rf $(BACKEND)

@@ -1,0 +1,54 @@
+# =============================================================================
+# finish.tcl
+# Final checks, views and reports of the routed layout
+# =============================================================================
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_stage $::env(FLOW_IN)
+
+set block [ord::get_db_block]
+set final [file join [file dirname $::env(FLOW_OUT)] final]
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+check_placement -verbose
+detailed_route -check_only -output_drc [stage_report final_drc.rpt]
+check_antennas -report_file [stage_report final_antenna.rpt]
+
+# =============================================================================
+# Views
+# =============================================================================
+
+# Extraction drops the router's patches, so the database and DEF are written
+# first.
+write_db $::env(FLOW_OUT)
+write_def $final.def
+
+# The netlist for simulation and equivalence leaves out fillers, decaps and
+# taps, which have no logic.
+write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $final.v
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+report_worst_slack -max -digits 1 > [stage_report final_wns.rpt]
+report_worst_slack -min -digits 1 >> [stage_report final_wns.rpt]
+report_tns -digits 1 >> [stage_report final_wns.rpt]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  > [stage_report final_paths.rpt]
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  > [stage_report final_hold_paths.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > [stage_report final_electrical.rpt]
+report_clock_skew > [stage_report final_skew.rpt]
+report_design_area > [stage_report final_area.rpt]
+foreach corner {slow fast} {
+  report_checks -path_delay min_max -scenes $corner -group_path_count 1 -format end \
+    > [stage_report final_${corner}_ends.rpt]
+}

@@ -1,0 +1,128 @@
+# =============================================================================
+# route.tcl
+# Global route, repair on routed estimates, detailed route
+# =============================================================================
+
+source flow/corners.tcl
+set ::clock_tree_built 1
+load_stage $::env(FLOW_IN)
+
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# =============================================================================
+# Layers
+# =============================================================================
+
+# M1 is left to cell pins and rails, M8 and M9 to the grid.
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# The top's M7 stripes, one in each 19.2 um column of the die, must still be
+# blocked, or the router takes them.
+set die_width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
+set columns [expr {round($die_width / 19.2)}]
+set reserved 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "M7"} {
+    incr reserved
+  }
+}
+if {$reserved != $columns} {
+  error "route: found $reserved reserved M7 stripes, expected $columns"
+}
+puts "route: $reserved reserved M7 stripes"
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+# A route that ends with overflow stops the run here, before detailed
+# routing starts on it.
+global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file [stage_report route_congestion.rpt] \
+  -guide_file [file rootname $::env(FLOW_OUT)].guide
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > [stage_report global_route_wns.rpt]
+report_worst_slack -min -digits 1 >> [stage_report global_route_wns.rpt]
+report_tns -digits 1 >> [stage_report global_route_wns.rpt]
+
+# =============================================================================
+# Repair on routed estimates
+# =============================================================================
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental
+
+# =============================================================================
+# SRAM taps
+# =============================================================================
+
+# Placement estimates price the long tap wires higher than routing does, and
+# the SRAMs came out about 20 ps earlier than meant, so the taps are chosen
+# again on the global routes, which foretell the routed lead within a few ps.
+# This comes after setup repair, which resizes tree buffers, and ahead of
+# hold repair, which then mends what the moved taps change.
+source flow/sram_taps.tcl
+
+set register_mean [mean_clock_arrival clk slow]
+global_route -start_incremental
+tune_taps [expr {$register_mean - $sram_lead}] 6 {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_taps [stage_report route_sram_taps.rpt] $register_mean
+
+# =============================================================================
+# Reports and save
+# =============================================================================
+
+report_worst_slack -max -digits 1 > [stage_report global_route_repaired_wns.rpt]
+report_worst_slack -min -digits 1 >> [stage_report global_route_repaired_wns.rpt]
+report_tns -digits 1 >> [stage_report global_route_repaired_wns.rpt]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  > [stage_report global_route_paths.rpt]
+
+write_db [file rootname $::env(FLOW_OUT)]_global.odb
+
+# =============================================================================
+# Fillers
+# =============================================================================
+
+# Fillers and decaps go in before detailed routing, because the decaps' M1
+# shapes could otherwise sit too close to pin patches that the router made.
+# Each filler must match the implant of its neighbours, so every flavor's
+# copy of the platform's list is offered.
+set fillers {}
+foreach master $filler_masters {
+  foreach flavor {R L SL} {
+    lappend fillers [regsub {_R$} $master _$flavor]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+# ASAP7's technology LEF has no antenna rules, so the router's own cure is
+# all that runs.
+detailed_route -output_drc [stage_report route_drc.rpt] -verbose 1
+
+# =============================================================================
+# Save
+# =============================================================================
+
+write_db $::env(FLOW_OUT)
