@@ -225,6 +225,25 @@ module tagcache_tb;
   tc_ref_model model;
 
   // ==========================================================================
+  // Reset state
+  // ==========================================================================
+
+  localparam int RESET_TAKES    = 5;        // clk edges until outputs must be low
+  localparam int LINK_UP_LATEST = 141;      // clk edges from rst_n rising to dram_link_up
+
+  int     reset_edges = 0;
+  longint reset_release_cycle = 0;
+  longint init_end_cycle = 0;
+  bit     first_reset_done = 1'b0;
+  bit     link_was_up = 1'b0;
+  bit     link_checked = 1'b1;
+  int     core_resets = 0;
+
+  bit [31:0] ctrl_value;
+  bit [31:0] drain_delay_value;
+  bit [31:0] watermark_value;
+
+  // ==========================================================================
   // Request driver
   // ==========================================================================
 
@@ -269,6 +288,7 @@ module tagcache_tb;
   int unsigned lookups_accepted = 0;
   int unsigned updates_accepted = 0;
   int unsigned hits_seen        = 0;
+  int unsigned replays_seen     = 0;
   int unsigned misses_seen      = 0;
   int unsigned errors_seen [4];
   int unsigned accepted_total   = 0;
@@ -360,15 +380,11 @@ module tagcache_tb;
     return tag;
   endfunction
 
-  function automatic void present(request_t request);
-    req_valid       <= 1'b1;
-    req_op          <= request.op;
-    req_addr        <= request.address;
-    req_id          <= request.id;
-    req_way         <= request.way;
-    req_entry_valid <= request.entry_valid;
-    req_entry_dirty <= request.entry_dirty;
-  endfunction
+  // The request port changes a quarter period after the edge that decides it,
+  // so that no simulator orders the change ahead of the design's read.
+  real      drive_delay = 0.25;
+  request_t next_request;
+  bit       next_valid = 1'b0;
 
   always @(posedge clk) begin
     if (rsp_valid === 1'b1)
@@ -381,12 +397,24 @@ module tagcache_tb;
 
     if (!req_valid || req_ready === 1'b1) begin
       if (send_queue.size() > 0 && !hold_requests) begin
-        driven = send_queue.pop_front();
-        present(driven);
+        next_request = send_queue.pop_front();
+        next_valid = 1'b1;
       end else begin
-        req_valid <= 1'b0;
+        next_valid = 1'b0;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    #(drive_delay);
+    driven          = next_request;
+    req_valid       = next_valid;
+    req_op          = next_request.op;
+    req_addr        = next_request.address;
+    req_id          = next_request.id;
+    req_way         = next_request.way;
+    req_entry_valid = next_request.entry_valid;
+    req_entry_dirty = next_request.entry_dirty;
   end
 
   // ==========================================================================
@@ -538,6 +566,8 @@ module tagcache_tb;
         misses_seen++;
     end
     errors_seen[entry.expected.error]++;
+    if (!entry.exempt && latency != HIT_LATENCY)
+      replays_seen++;
     response_cycle_of[entry.request.seq] = cycle;
     response_of[entry.request.seq] = seen;
     open_seqs.delete(entry.request.seq);
@@ -565,6 +595,7 @@ module tagcache_tb;
     updates_accepted = 0;
     hits_seen = 0;
     misses_seen = 0;
+    replays_seen = 0;
     u_sched.fetch_count = 0;
     u_sched.fill_count = 0;
     u_sched.drain_count = 0;
@@ -651,20 +682,6 @@ module tagcache_tb;
   // Reset monitor
   // ==========================================================================
 
-  localparam int RESET_TAKES    = 5;        // clk edges until outputs must be low
-  localparam int LINK_UP_LATEST = 141;      // clk edges from rst_n rising to dram_link_up
-
-  int     reset_edges = 0;
-  longint reset_release_cycle = 0;
-  longint init_end_cycle = 0;
-  bit     first_reset_done = 1'b0;
-  bit     link_was_up = 1'b0;
-  bit     link_checked = 1'b1;
-  int     core_resets = 0;
-
-  bit [31:0] ctrl_value;
-  bit [31:0] drain_delay_value;
-  bit [31:0] watermark_value;
 
   function automatic void config_defaults();
     ctrl_value = 32'h3;
@@ -742,9 +759,23 @@ module tagcache_tb;
     end
   end
 
-  always @(posedge pclk)
+  // A reset takes effect at the third or fourth edge of its clock, so the APB
+  // outputs are held to zero from the fifth edge of an APB reset on.
+  int apb_reset_edges = 0;
+
+  always @(posedge pclk) begin
+    apb_reset_edges = (presetn === 1'b1) ? 0 : apb_reset_edges + 1;
     if (presetn === 1'b1 && first_reset_done && $isunknown({pready, pslverr}))
       tb_error("unknown pready or pslverr");
+    if (apb_reset_edges >= RESET_TAKES && first_reset_done && {pready, pslverr, prdata} !== '0)
+      tb_error($sformatf("APB outputs during an APB reset: pready %b pslverr %b prdata %08h",
+                         pready, pslverr, prdata));
+  end
+
+  // Scan outputs are tied low until the chains are stitched.
+  always @(posedge clk)
+    if (first_reset_done && scan_out !== '0)
+      tb_error($sformatf("scan_out %04h in functional operation", scan_out));
 
   // Both resets from time zero; later resets come from the tests.
   task automatic power_on_reset();
@@ -876,7 +907,7 @@ module tagcache_tb;
   task automatic wait_quiet(int limit_cycles = 20000, string what = "traffic");
     longint start;
     start = cycle;
-    while (send_queue.size() > 0 || outstanding > 0 || req_valid) begin
+    while (send_queue.size() > 0 || outstanding > 0 || req_valid || next_valid) begin
       @(posedge clk);
       if (cycle - start > limit_cycles) begin
         tb_error($sformatf("%s: %0d queued and %0d outstanding requests after %0d cycles",
@@ -916,6 +947,7 @@ module tagcache_tb;
     expect_reg(REG_UPDATES, updates_accepted, 32'hffffffff, "UPDATES");
     expect_reg(REG_HITS, hits_seen, 32'hffffffff, "HITS");
     expect_reg(REG_MISSES, misses_seen, 32'hffffffff, "MISSES");
+    expect_reg(REG_REPLAYS, replays_seen, 32'hffffffff, "REPLAYS");
     if (check_events) begin
       expect_reg(REG_FETCHES, u_sched.fetch_count, 32'hffffffff, "FETCHES");
       expect_reg(REG_FILLS, u_sched.fill_count, 32'hffffffff, "FILLS");
@@ -1370,6 +1402,76 @@ module tagcache_tb;
     if (fetches_of_pair[pair_of(x)] != 1 || fetches_of_pair[pair_of(y)] != 1)
       tb_error("a block with waiting requests was fetched twice");
 
+    // Lookup after an update of its set, with every gap up to the write-queue drain
+    x = fresh_block(3);
+    make_resident(x);
+    for (int gap = 0; gap <= 8; gap++) begin
+      update_fresh(x, gap % 8);
+      wait_quiet_queue();
+      wait_cycles(gap);
+      lookup_hit(x, gap % 8);
+      wait_quiet(500, "lookup after an update");
+    end
+
+    // Other half returning after its entry's wanted half has replayed
+    x = fresh_block(0);
+    write_reg(REG_CTRL, 32'h1);
+    make_resident(x);
+    write_reg(REG_CTRL, 32'h3);
+    write_reg(REG_ERROR, 32'h1f);
+    u_sched.half_order = 1;
+    u_sched.hold_second_half = 1'b1;
+    lookup_hit(neighbour(x), 2);
+    seq_first = last_seq();
+    wait_quiet_queue();
+    wait_cycles(u_sched.fill_latency_max + 60);
+    released = cycle;
+    u_sched.release_second_halves();
+    u_sched.hold_second_half = 1'b0;
+    u_sched.half_order = 2;
+    wait_quiet(2000, "late other half");
+    expect_answered_before(seq_first, released, "odd half answered while the even half was held");
+    expect_reg(REG_ERROR, 32'h0, 32'h1f, "ERROR after a late other half");
+
+    // Update of the victim way in each cycle around a fill that evicts
+    for (int offset = -4; offset <= 12; offset++) begin
+      bank_set = urange(127);
+      a = fresh_block(2, bank_set);
+      b = fresh_block(2, bank_set);
+      make_resident(a);
+      make_resident(b);
+      y = fresh_block(2, bank_set);
+      u_sched.fill_hold = 1'b1;
+      u_sched.half_order = int'(y[0]);
+      lookup_hit(y, 0);
+      wait_quiet_queue();
+      wait_cycles(u_sched.fill_latency_max + 8);
+      if (offset < 0) begin
+        update_fresh(a, 1);
+        wait_cycles(-offset);
+        u_sched.fill_hold = 1'b0;
+      end else begin
+        u_sched.fill_hold = 1'b0;
+        wait_cycles(offset);
+        update_fresh(a, 1);
+      end
+      lookup_hit(a, 1);
+      lookup_hit(b, 1);
+      wait_quiet(4000, "update of a victim around a fill");
+      lookup_hit(a, 1);
+      lookup_hit(y, 0);
+      wait_quiet(4000, "lookups after an evicting fill");
+    end
+    u_sched.half_order = 2;
+
+    // Drain picking a block under a stream of updates to it
+    write_reg(REG_DRAIN_DELAY, 1);
+    x = fresh_block();
+    update_fresh(x, 0);
+    for (int k = 1; k < 40; k++)
+      update_fresh(x, k % 8);
+    wait_quiet(4000, "updates under a short drain delay");
+
     // Two pairs on one bank set with few entries and small queues
     bank_set = urange(127);
     pool.delete();
@@ -1396,7 +1498,7 @@ module tagcache_tb;
   endtask
 
   task automatic wait_quiet_queue();
-    while (send_queue.size() > 0 || req_valid)
+    while (send_queue.size() > 0 || req_valid || next_valid)
       @(posedge clk);
   endtask
 
@@ -2112,15 +2214,27 @@ module tagcache_tb;
 
   // An access that was under way when the core reset started must end, and
   // with pslverr once the pclk side can have seen the reset.
+  real flight_end;
+  bit  flight_error;
+  bit  flight_aborted;
+
+  task automatic write_in_flight(bit [11:0] address, bit [31:0] data);
+    bit error;
+    apb_write(address, data, error);
+    flight_end = u_apb.end_time;
+    flight_error = u_apb.last_error;
+    flight_aborted = u_apb.last_aborted;
+  endtask
+
   task automatic check_access_across_core_reset(real asserted, string what);
-    if (u_apb.last_aborted)
+    if (flight_aborted)
       tb_error($sformatf("%s: access in flight did not complete", what));
-    else if (u_apb.end_time > asserted + 4.0 * PCLK_NS + 0.5 && !u_apb.last_error)
+    else if (flight_end > asserted + 4.0 * PCLK_NS + 0.5 && !flight_error)
       tb_error($sformatf("%s: access ending %0.1f ns into a core reset had no pslverr", what,
-                         u_apb.end_time - asserted));
-    if (u_apb.end_time > asserted + 8.0 * PCLK_NS)
+                         flight_end - asserted));
+    if (flight_end > asserted + 8.0 * PCLK_NS)
       tb_error($sformatf("%s: access in flight took %0.1f ns to end after the core reset",
-                         what, u_apb.end_time - asserted));
+                         what, flight_end - asserted));
   endtask
 
   task automatic run_reset_core();
@@ -2144,7 +2258,7 @@ module tagcache_tb;
       // Reset with a register write under way
       asserted = 0.0;
       fork
-        write_reg_quiet(REG_DRAIN_DELAY, 32'h55);
+        write_in_flight(REG_DRAIN_DELAY, 32'h55);
         begin
           wait (u_apb.in_access);
           #(real'(urange(400)) / 10.0);
@@ -2175,6 +2289,9 @@ module tagcache_tb;
 
       // Request and register access in the first cycle after the reset
       first_access_after(REG_CTRL, 32'h3, 1'b0, 0, "CTRL read right after a core reset");
+      apb_read(REG_STATUS, data, error);
+      if (!error && cycle < reset_release_cycle + INIT_CYCLES && data !== 32'h2)
+        tb_error($sformatf("STATUS %08h during the block-tag clear after a core reset", data));
       stop_background();
       wait_ready();
       accepted_before = accepted_total;
@@ -2187,10 +2304,6 @@ module tagcache_tb;
     check_counters();
   endtask
 
-  task automatic write_reg_quiet(bit [11:0] address, bit [31:0] data);
-    bit error;
-    apb_write(address, data, error);
-  endtask
 
   task automatic run_reset_apb();
     bit [31:0] value;
@@ -2210,11 +2323,11 @@ module tagcache_tb;
       next = 32'd1000 + 32'(round);
       accepted_before = accepted_total;
       fork
-        write_reg_quiet(REG_DRAIN_DELAY, next);
+        write_in_flight(REG_DRAIN_DELAY, next);
         begin
           wait (u_apb.in_access);
           #(real'(urange(500)) / 10.0);
-          apb_reset_pulse();
+          apb_reset_pulse(round == 5 ? 3.0 * RESET_MIN_NS : RESET_MIN_NS);
         end
       join
       first_access_after(REG_DRAIN_DELAY, value, 1'b1, next, "DRAIN_DELAY right after an APB reset",
@@ -2321,7 +2434,7 @@ module tagcache_tb;
       for (int offset = 0; offset <= length; offset++) begin
         asserted = 0.0;
         fork
-          write_reg_quiet(REG_DRAIN_DELAY, 32'd2000 + 32'(offset));
+          write_in_flight(REG_DRAIN_DELAY, 32'd2000 + 32'(offset));
           begin
             wait (u_apb.in_access);
             repeat (offset)
@@ -2385,9 +2498,13 @@ module tagcache_tb;
     void'($value$plusargs("trace_bank_set=%d", trace_bank_set));
     if ($test$plusargs("verbose"))
       u_sched.verbose = 1'b1;
+    if ($test$plusargs("apb_verbose"))
+      u_apb.verbose = 1'b1;
     seed_random(seed);
     model = new(32'(seed) * 32'h2545f491 + 32'h1234567);
     u_sched.model = model;
+    u_sched.drive_delay = period_ns / 4.0;
+    drive_delay = period_ns / 4.0;
     u_sched.max_tag = DEPTH;
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
 

@@ -19,6 +19,10 @@ module tc_apb_master
   input  logic        pslverr
 );
 
+  // Inputs change a little after the pclk edge and are sampled at it, so that
+  // no simulator can order the bench's writes ahead of the design's reads.
+  localparam real DRIVE_DELAY = 1.0;
+
   int  timeout_cycles = 64;
   bit  busy           = 0;
   bit  in_access      = 0;      // setup or access phase under way
@@ -28,6 +32,12 @@ module tc_apb_master
   real end_time       = 0.0;    // completion or abort of the last access
   bit  last_error     = 0;
   bit  last_aborted   = 0;
+  bit  verbose        = 0;
+
+  always @(posedge pclk)
+    if (verbose && psel)
+      $display("[%0t] apb: psel %b penable %b pwrite %b paddr %03h pready %b pslverr %b prdata %08h presetn %b",
+               $realtime, psel, penable, pwrite, paddr, pready, pslverr, prdata, presetn);
 
   initial begin
     paddr   = '0;
@@ -65,16 +75,20 @@ module tc_apb_master
     // Setup phase
     in_access = 1'b1;
     start_time = $realtime;
-    paddr   <= address;
-    pwrite  <= write;
-    pwdata  <= write ? write_data : 32'h0;
-    psel    <= 1'b1;
-    penable <= 1'b0;
+    #(DRIVE_DELAY);
+    if (presetn === 1'b1) begin
+      paddr   = address;
+      pwrite  = write;
+      pwdata  = write ? write_data : 32'h0;
+      psel    = 1'b1;
+      penable = 1'b0;
+    end
     @(posedge pclk);
 
     // Access phase
+    #(DRIVE_DELAY);
     if (presetn === 1'b1)
-      penable <= 1'b1;
+      penable = 1'b1;
     wait_cycles = 0;
     forever begin
       @(posedge pclk);
@@ -82,6 +96,8 @@ module tc_apb_master
         aborted = 1'b1;
         break;
       end
+      if (verbose)
+        $display("[%0t] apb master: sample pready %b wait %0d", $realtime, pready, wait_cycles);
       if (pready === 1'b1) begin
         read_data = prdata;
         error = (pslverr === 1'b1);
@@ -99,8 +115,9 @@ module tc_apb_master
       end
     end
 
-    psel    <= 1'b0;
-    penable <= 1'b0;
+    #(DRIVE_DELAY);
+    psel    = 1'b0;
+    penable = 1'b0;
     in_access = 1'b0;
     end_time = $realtime;
     last_error = error;

@@ -72,6 +72,7 @@ module tc_dram_sched
     bit        first_half;
     int        halves_left;
     bit        second_released;
+    bit        snapshot;
     block_t    data [2];
   } fetch_t;
 
@@ -145,6 +146,17 @@ module tc_dram_sched
   // Link process
   // ==========================================================================
 
+  // Outputs change a quarter period after the clk edge that decides them, so
+  // that no simulator can order them ahead of the design's reads at the edge.
+  real drive_delay = 0.25;
+
+  logic         fetch_credit_next = 1'b0;
+  logic         drain_credit_next = 1'b0;
+  logic         fill_valid_next   = 1'b0;
+  logic [4:0]   fill_tag_next     = '0;
+  logic         fill_half_next    = 1'b0;
+  logic [511:0] fill_data_next    = '0;
+
   initial begin
     fetch_credit = 1'b0;
     drain_credit = 1'b0;
@@ -152,6 +164,16 @@ module tc_dram_sched
     fill_tag     = '0;
     fill_half    = 1'b0;
     fill_data    = '0;
+  end
+
+  always @(posedge clk) begin
+    #(drive_delay);
+    fetch_credit = fetch_credit_next;
+    drain_credit = drain_credit_next;
+    fill_valid   = fill_valid_next;
+    fill_tag     = fill_tag_next;
+    fill_half    = fill_half_next;
+    fill_data    = fill_data_next;
   end
 
   always @(posedge clk) begin
@@ -170,9 +192,9 @@ module tc_dram_sched
       link_seen = 1'b0;
       if (fetch_valid === 1'b1 || drain_valid === 1'b1 || fill_credit === 1'b1)
         tb_error("link traffic while dram_link_up is low");
-      fetch_credit <= 1'b0;
-      drain_credit <= 1'b0;
-      fill_valid   <= 1'b0;
+      fetch_credit_next = 1'b0;
+      drain_credit_next = 1'b0;
+      fill_valid_next = 1'b0;
     end else begin
       if (!link_seen) begin
         link_seen = 1'b1;
@@ -244,37 +266,36 @@ module tc_dram_sched
         entry.first_half = (half_order == 2) ? 1'(urange(1)) : 1'(half_order);
         entry.halves_left = 2;
         entry.second_released = 1'b0;
-        if (snapshot_at_fetch) begin
-          entry.data[0] = model.dram_read({fetch_addr, 1'b0});
-          entry.data[1] = model.dram_read({fetch_addr, 1'b1});
-        end
+        entry.snapshot = snapshot_at_fetch;
+        entry.data[0] = model.dram_read({fetch_addr, 1'b0});
+        entry.data[1] = model.dram_read({fetch_addr, 1'b1});
         serving.push_back(entry);
       end
 
       // Credit grants
       if (!fetch_hold && fetch_credits_out + serving.size() < fetch_slots
           && urange(99) >= credit_gap_pct) begin
-        fetch_credit <= 1'b1;
+        fetch_credit_next = 1'b1;
         fetch_credits_out++;
       end else begin
-        fetch_credit <= 1'b0;
+        fetch_credit_next = 1'b0;
       end
       if (!drain_hold && drain_credits_out + drains_writing < drain_slots
           && urange(99) >= credit_gap_pct) begin
-        drain_credit <= 1'b1;
+        drain_credit_next = 1'b1;
         drain_credits_out++;
       end else begin
-        drain_credit <= 1'b0;
+        drain_credit_next = 1'b0;
       end
 
       // Fill returns, one per credit
-      fill_valid <= 1'b0;
+      fill_valid_next = 1'b0;
       if (fill_credits > 0 && urange(99) >= fill_gap_pct) begin
         if (spurious.size() > 0) begin
-          fill_valid <= 1'b1;
-          fill_tag   <= spurious[0].tag;
-          fill_half  <= spurious[0].half;
-          fill_data  <= spurious[0].data;
+          fill_valid_next = 1'b1;
+          fill_tag_next = spurious[0].tag;
+          fill_half_next = spurious[0].half;
+          fill_data_next = spurious[0].data;
           void'(spurious.pop_front());
           fill_credits--;
           fill_count++;
@@ -286,11 +307,11 @@ module tc_dram_sched
             entry = serving[chosen];
             half = (entry.halves_left == 2) ? entry.first_half : !entry.first_half;
             index = {entry.pair, half};
-            data = snapshot_at_fetch ? entry.data[half] : model.dram_read(index);
-            fill_valid <= 1'b1;
-            fill_tag   <= entry.tag;
-            fill_half  <= half;
-            fill_data  <= data;
+            data = entry.snapshot ? entry.data[half] : model.dram_read(index);
+            fill_valid_next = 1'b1;
+            fill_tag_next = entry.tag;
+            fill_half_next = half;
+            fill_data_next = data;
             fill_credits--;
             fill_count++;
             last_fill_cycle = cycle + 1;
