@@ -27,7 +27,7 @@ bench-4state:
 	    -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) \
 	    $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
-	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
+	  if [ $$status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	    result=PASS; \
 	  else \
 	    result=FAIL; failed=1; \
