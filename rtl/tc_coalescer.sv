@@ -198,6 +198,21 @@ module tc_coalescer
     end
   end
 
+  // The bank set of a held fill is compared a cycle ahead. A block queued in
+  // that cycle is drained under the usual rules, and its way is held anyway.
+  logic [SLOTS-1:0] set_match;
+  logic [SLOTS-1:0] set_match_q;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_set
+    assign set_match[slot] = slot_valid[slot] && slot_index[slot][1:0] == hold_bank
+                          && slot_index[slot][8:2] == hold_set;
+  end
+
+  // A slot that is refilled at this edge holds another block from then on
+  always_ff @(posedge clk) begin
+    set_match_q <= set_match & ~(SLOTS'(enqueue_new) << new_slot);
+  end
+
   for (genvar choice = 0; choice < 2; choice++) begin : g_choice
     logic [SLOTS-1:0] present;
     logic [SLOTS-1:0] location_match;
@@ -208,8 +223,7 @@ module tc_coalescer
     assign present = (choice == 0) ? slot_valid : (slot_valid & ~candidate_mask);
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
-      assign location_match[slot] = present[slot] && slot_index[slot][1:0] == hold_bank
-                                 && slot_index[slot][8:2] == hold_set;
+      assign location_match[slot] = present[slot] && set_match_q[slot];
       assign oldest[slot]         = present[slot] && !(|(present & younger[slot]));
       assign due[slot]            = present[slot]
                                  && (slot_expired[slot] || slot_flagged[slot] || drain_all);
@@ -364,7 +378,7 @@ module tc_coalescer
     logic [SLOTS-1:0] slot_hold;
 
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_hold
-      assign slot_hold[slot] = g_choice[0].location_match[slot] && slot_way[slot] == 1'(way);
+      assign slot_hold[slot] = set_match[slot] && slot_way[slot] == 1'(way);
     end
 
     assign hold_way[way] = |slot_hold

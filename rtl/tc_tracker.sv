@@ -224,25 +224,48 @@ module tc_tracker
   // ==========================================================================
 
   logic [INDEX_BITS-1:0] fill_slot;
-  logic       fill_take;
-  logic       fill_known;
-  logic       fill_accept;
-  logic       fill_keep;
-  logic       initial_credit;
+  logic                  fill_take;
+  logic                  fill_known;
+  logic                  fill_accept;
+  logic                  fill_keep;
+  logic                  initial_credit;
+  logic                  taken_valid;
+  logic [4:0]            taken_tag;
+  logic                  taken_half;
+  logic [INDEX_BITS-1:0] taken_slot;
 
-  // Tags at or above the depth name idle entries
+  // Tags at or above the depth name idle entries. The entry takes a fill a
+  // cycle after the port, which keeps the port off the entry state, so the
+  // fill of the cycle before counts as returned here.
   assign fill_slot  = INDEX_BITS'(fill_tag);
   assign fill_take  = link_up && fill_valid;
   assign fill_known = fill_tag < 5'(DEPTH) && entry_valid[fill_slot] && !entry_fetch[fill_slot]
-                   && !entry_returned[fill_slot][fill_half];
+                   && !entry_returned[fill_slot][fill_half]
+                   && !(taken_valid && taken_tag == fill_tag && taken_half == fill_half);
 
   assign fill_accept = fill_take && fill_known;
 
-  // The neighbour half is kept without CTRL.NEIGHBOR only if a request waits on it
-  assign fill_keep    = entry_absent[fill_slot][fill_half]
-                     && (cfg_neighbor || waiting[fill_slot][fill_half]);
   // A half that is dropped is written all the same, because no install reads it
   assign buffer_write = fill_accept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= fill_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_tag  <= fill_tag;
+    taken_half <= fill_half;
+  end
+
+  assign taken_slot = INDEX_BITS'(taken_tag);
+
+  // The neighbour half is kept without CTRL.NEIGHBOR only if a request waits on it
+  assign fill_keep = entry_absent[taken_slot][taken_half]
+                  && (cfg_neighbor || waiting[taken_slot][taken_half]);
 
   // Two credits after the link comes up, then one back for every fill taken
   always_ff @(posedge clk) begin
@@ -551,7 +574,7 @@ module tc_tracker
         end
 
         for (int half = 0; half < 2; half++) begin
-          if (fill_accept && fill_tag == 5'(entry) && fill_half == 1'(half)) begin
+          if (taken_valid && taken_tag == 5'(entry) && taken_half == 1'(half)) begin
             entry_returned[entry][half] <= 1'b1;
             entry_buffered[entry][half] <= fill_keep;
           end
