@@ -23,7 +23,7 @@ $(BACKEND)/$(1).stamp: $(2) FORCE
 $(4): $(BACKEND)/$(1).stamp
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)
 	FLOW_IN=$(2) FLOW_OUT=$$@ FLOW_REPORTS=$(BACKEND_REPORTS) \
-	  $(BACKEND_LAYOUT) $(3) > $(BACKEND_LOGS)/$(1).log 2>&1 || (tail -20 $(BACKEND_LOGS)/$(1).log; exit 1)
+	  $$(BACKEND_LAYOUT) $(3) > $(BACKEND_LOGS)/$(1).log 2>&1 || (tail -20 $(BACKEND_LOGS)/$(1).log; exit 1)
 endef
 
 $(eval $(call backend_stage,cts,$(BACKEND_PLACED),flow/cts.tcl,$(BACKEND)/7_cts.odb))
@@ -76,8 +76,23 @@ vt-share: $(BACKEND)/final.v
 m7-stripes: $(BACKEND)/final.def
 	python3 checks/m7_stripes.py $<
 
-scan-shift: $(BACKEND)/final.v
-	$(MAKE) -f checks/scan_shift/scan_shift.mk NETLIST=$< FOLDER=$(BACKEND)/scan_shift
+# The kit ships cell models of its RVT flavor only. Every flavor of a cell
+# has the same function, so the simulated copy of the netlist names the RVT
+# twin of each LVT and SLVT cell. The models are read where they lie.
+SCAN_SHIFT_DIR  = $(BACKEND)/scan_shift
+STDCELL_MODELS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SRAM_MODELS     = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
+
+scan-shift: $(BACKEND)/final.v checks/scan_shift/scan_shift_tb.sv
+	@test -n "$(STDCELL_MODELS)" || { echo "scan-shift: no cell models under $(PLATFORM_DIR)"; exit 1; }
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	sed -e 's/_ASAP7_75t_SL /_ASAP7_75t_R /' -e 's/_ASAP7_75t_L /_ASAP7_75t_R /' $< > $(SCAN_SHIFT_DIR)/netlist.v
+	flops=$$(grep -c '^ *SDFH' $<); \
+	  $(SCAN_SIMULATE) --top scan_shift_tb --cache $(SCAN_SHIFT_DIR)/cache \
+	    $(addprefix -v ,$(STDCELL_MODELS)) $(SRAM_MODELS) $(SCAN_SHIFT_DIR)/netlist.v \
+	    checks/scan_shift/scan_shift_tb.sv +flops=$$flops > $(SCAN_SHIFT_DIR)/run.log 2>&1; \
+	  status=$$?; grep -v '^- ' $(SCAN_SHIFT_DIR)/run.log | tail -22; \
+	  [ $$status -eq 0 ] && grep -q '^SCAN SHIFT PASS' $(SCAN_SHIFT_DIR)/run.log
 
 backend-checks: clock-tree vt-share m7-stripes scan-shift
 

@@ -28,8 +28,14 @@ write_db $::env(FLOW_OUT)
 write_def $final.def
 
 # The netlist for simulation and equivalence leaves out fillers, decaps and
-# taps, which have no logic.
-write_verilog -remove_cells [concat $filler_masters [list $tap_master]] $final.v
+# taps of every flavor, which have no logic.
+set physical [list $tap_master]
+foreach master $filler_masters {
+  foreach flavor {R L SL} {
+    lappend physical [regsub {_R$} $master _$flavor]
+  }
+}
+write_verilog -remove_cells $physical $final.v
 
 # =============================================================================
 # Reports
