@@ -23,6 +23,7 @@ R04    r03_equivalence.rst        eqcheck     n/a        n/a        n/a       n/
 R05    r04_early_signoff.rst      placement   n/a        n/a        n/a       n/a       n/a    39,335
 R06    r05_band_split.rst         placement   +19.9      0          -7.0      0.100     n/a    39,252
 R07    r06_outline.rst            placement   +5.5       0          -3.5      0.100     n/a    39,115
+R08    r07_fill_capture.rst       placement   +56.5      0          -4.9      0.099     n/a    39,170
 =====  =========================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
