@@ -120,7 +120,6 @@ set middle_x [expr {$die_width / 2}]
 
 set south_height [expr {0.66 * ($core_height - $data_height)}]
 set row_y0 [expr {$core_y0 + round($south_height / $row_height) * $row_height}]
-set row_y1 [expr {$row_y0 + $data_height}]
 
 # =============================================================================
 # Data SRAMs
