@@ -57,10 +57,10 @@ gds: $(BACKEND)/final.gds
 # Pictures
 # =============================================================================
 
-layout-images: $(BACKEND)/final.def
-	klayout -zz -r flow/layout_image.py -rd design=$< -rd platform=$(PLATFORM_DIR) \
-	  -rd lefs="$(GDS_LEFS)" -rd folder=$(BACKEND)/images \
-	  > $(BACKEND_LOGS)/images.log 2>&1 || (tail -20 $(BACKEND_LOGS)/images.log; exit 1)
+# The routed layout from the GDS, and the track occupancy from the DEF.
+layout-images: $(BACKEND)/final.gds $(BACKEND)/final.def flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$(BACKEND)/final.gds -rd design=$(BACKEND)/final.def \
+	  -rd folder=$(BACKEND)/images > $(BACKEND_LOGS)/images.log 2>&1 || (tail -20 $(BACKEND_LOGS)/images.log; exit 1)
 
 # =============================================================================
 # Checks
