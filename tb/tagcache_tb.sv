@@ -232,6 +232,7 @@ module tagcache_tb;
   localparam int LINK_UP_LATEST = 141;      // clk edges from rst_n rising to dram_link_up
 
   int     reset_edges = 0;
+  bit     reset_acted = 1'b0;               // outputs mean nothing before this
   longint reset_release_cycle = 0;
   longint init_end_cycle = 0;
   bit     first_reset_done = 1'b0;
@@ -387,7 +388,7 @@ module tagcache_tb;
   bit       next_valid = 1'b0;
 
   always @(posedge clk) begin
-    if (rsp_valid === 1'b1)
+    if (reset_acted && rsp_valid === 1'b1)
       check_response();
 
     if (req_valid && req_ready === 1'b1)
@@ -649,7 +650,7 @@ module tagcache_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (dram_link_up === 1'b1) begin
+    if (reset_acted && dram_link_up === 1'b1) begin
       if (fetch_valid === 1'b1) begin
         tag_pair[fetch_tag] = fetch_addr;
         group_pairs[fetch_addr[7:0]][fetch_addr] = 1'b1;
@@ -702,6 +703,8 @@ module tagcache_tb;
       if (reset_edges == RESET_TAKES) begin
         drop_outstanding();
         model.core_reset();
+        reset_acted = 1'b1;
+        u_sched.armed = 1'b1;
       end
       if (reset_edges >= RESET_TAKES && first_reset_done
           && (req_ready !== 1'b0 || rsp_valid !== 1'b0 || fetch_valid !== 1'b0

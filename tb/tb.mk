@@ -17,6 +17,10 @@ BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 BENCH_RUNS    := $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' 2>/dev/null | tr ' ' ':')
 BENCH_SIM     := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
+# Registers and memories without a reset start at random values, as in the
+# netlist runs, so that a missing reset shows here first.
+BENCH_START   ?= +verilator+rand+reset+2 +verilator+seed+1
+
 .PHONY: bench bench-build
 
 bench-build: $(BENCH_SIM)
@@ -26,7 +30,8 @@ $(BENCH_SIM): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MACROS)
 	@test -f "$(BENCH_CELLS)" || { echo "bench: no cell models at $(BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
+	  -Wno-SPECIFYIGN --x-initial unique --x-assign unique \
+	  --timescale 1ns/1ps --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj \
 	  -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -40,7 +45,7 @@ bench: $(BENCH_SIM)
 	  name=$$(echo $$run | tr ':' ',' | tr -d '+'); \
 	  log=$(BENCH_DIR)/$$(echo $$name | tr ',=' '__').log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_SIM) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BENCH_SIM) $(BENCH_START) $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    result=PASS; \

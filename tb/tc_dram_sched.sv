@@ -50,6 +50,7 @@ module tc_dram_sched
   bit  snapshot_at_fetch = 1;     // read DRAM when the fetch arrives, not when served
   int  max_tag           = 16;    // fetch_tag must be below this
   bit  verbose           = 0;
+  bit  armed             = 0;     // set once the first reset has acted
 
   // ==========================================================================
   // Counts seen by the bench
@@ -186,7 +187,11 @@ module tc_dram_sched
     cycle <= cycle + 1;
 
     // Link state
-    if (!link_up) begin
+    if (!armed) begin
+      fetch_credit_next = 1'b0;
+      drain_credit_next = 1'b0;
+      fill_valid_next = 1'b0;
+    end else if (!link_up) begin
       if (link_seen)
         link_down();
       link_seen = 1'b0;
