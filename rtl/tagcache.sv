@@ -6,7 +6,7 @@
 module tagcache
   import tc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 12
 ) (
   // Requests
   input  logic         req_valid,

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tc_csr #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 12
 ) (
   // APB3
   input  logic        pclk,

@@ -6,7 +6,7 @@
 module tc_slice
   import tc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 12
 ) (
   input  logic                     clk,
   input  logic                     reset,
