@@ -39,4 +39,5 @@ own-checks:
 	@for check in check-floorplan backend-checks reset_check; do \
 	  $(MAKE) --no-print-directory $$check; echo "$$check $$?" >> $(CI_DIR)/own; \
 	done
+	@python3 checks/spec_figures.py $(SIGNOFF_DIR)/report.json; echo "spec-figures $$?" >> $(CI_DIR)/own
 	@python3 checks/summary.py $(CI_DIR)/own
