@@ -12,7 +12,8 @@ module tagcache_tb;
   // Run settings
   // ==========================================================================
 
-  localparam int    DEPTH         = 16;       // TRACKER_DEPTH of the default build
+  localparam int    DEPTH_MIN     = 12;       // legal TRACKER_DEPTH
+  localparam int    DEPTH_MAX     = 24;
   localparam real   PCLK_NS       = 10.0;
   localparam real   RESET_MIN_NS  = 40.0;     // 4 pclk cycles, for both resets
   localparam int    INIT_CYCLES   = 128;
@@ -901,6 +902,20 @@ module tagcache_tb;
   // Common steps
   // ==========================================================================
 
+  // The bench cannot see the parameter, so it takes TRACKER_DEPTH from
+  // PARAMETERS and holds the tracker's behaviour to that value.
+  int tracker_depth = DEPTH_MIN;
+
+  task automatic read_parameters();
+    bit [31:0] data;
+    read_reg(REG_PARAMETERS, data);
+    tracker_depth = int'(data[4:0]);
+    if (tracker_depth < DEPTH_MIN || tracker_depth > DEPTH_MAX || data[31:5] !== {16'd0, 8'h01, 3'd0})
+      tb_error($sformatf("PARAMETERS reads %08h", data));
+    u_sched.max_tag = tracker_depth;
+    $display("TRACKER_DEPTH %0d", tracker_depth);
+  endtask
+
   task automatic wait_cycles(int count);
     repeat (count)
       @(posedge clk);
@@ -1136,7 +1151,7 @@ module tagcache_tb;
       read_status(status);
       if (status[ST_INIT_DONE] !== 1'b1 || status[ST_LINK_UP] !== 1'b1)
         tb_error($sformatf("STATUS %08h in mid-traffic lacks INIT_DONE or LINK_UP", status));
-      if (status[12:8] > DEPTH || status[21:16] > 32 || status[28:24] > 16)
+      if (status[12:8] > tracker_depth || status[21:16] > 32 || status[28:24] > 16)
         tb_error($sformatf("STATUS %08h shows an occupancy above its size", status));
     end
     background_threads--;
@@ -1521,14 +1536,14 @@ module tagcache_tb;
     u_sched.fetch_hold = 1'b1;
     u_sched.fill_hold = 1'b1;
     accepted_before = accepted_total;
-    for (int k = 0; k < DEPTH + 8; k++)
+    for (int k = 0; k < tracker_depth + 8; k++)
       lookup_hit(fresh_block(), urange(7));
     wait_cycles(300);
-    if (accepted_total - accepted_before != DEPTH)
+    if (accepted_total - accepted_before != tracker_depth)
       tb_error($sformatf("%0d misses to new pairs accepted with %0d tracker entries",
-                         accepted_total - accepted_before, DEPTH));
+                         accepted_total - accepted_before, tracker_depth));
     read_status(status);
-    if (status[12:8] != DEPTH)
+    if (status[12:8] != tracker_depth)
       tb_error($sformatf("STATUS.TRACKER_USED is %0d with every entry busy", status[12:8]));
     u_sched.fetch_hold = 1'b0;
     u_sched.fill_hold = 1'b0;
@@ -2005,7 +2020,7 @@ module tagcache_tb;
     expect_reg(REG_ERROR_INDEX, 32'h0, 32'hffffffff, "ERROR_INDEX after reset");
     for (int k = 0; k < 8; k++)
       expect_reg(REG_LOOKUPS + 12'(4 * k), 32'h0, 32'hffffffff, "counter after reset");
-    expect_reg(REG_PARAMETERS, {16'd0, 8'h01, 3'd0, 5'(DEPTH)}, 32'hffffffff, "PARAMETERS");
+    expect_reg(REG_PARAMETERS, {16'd0, 8'h01, 3'd0, 5'(tracker_depth)}, 32'hffffffff, "PARAMETERS");
 
     // Writable fields
     write_reg(REG_DRAIN_DELAY, 32'ha5a51234);
@@ -2024,7 +2039,7 @@ module tagcache_tb;
     expect_slverr(1'b1, REG_STATUS, 32'hffffffff, "write to STATUS");
     expect_slverr(1'b1, REG_ERROR_INDEX, 32'hffffffff, "write to ERROR_INDEX");
     expect_slverr(1'b1, REG_PARAMETERS, 32'hffffffff, "write to PARAMETERS");
-    expect_reg(REG_PARAMETERS, {16'd0, 8'h01, 3'd0, 5'(DEPTH)}, 32'hffffffff,
+    expect_reg(REG_PARAMETERS, {16'd0, 8'h01, 3'd0, 5'(tracker_depth)}, 32'hffffffff,
                "PARAMETERS after a write");
     foreach (unlisted[k]) begin
       expect_slverr(1'b0, unlisted[k], 0, "read of an unlisted offset");
@@ -2508,10 +2523,11 @@ module tagcache_tb;
     u_sched.model = model;
     u_sched.drive_delay = period_ns / 4.0;
     drive_delay = period_ns / 4.0;
-    u_sched.max_tag = DEPTH;
+    u_sched.max_tag = DEPTH_MAX;
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
 
     power_on_reset();
+    read_parameters();
     case (test_name)
       "workload":   run_workload();
       "random":     run_random();
