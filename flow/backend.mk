@@ -7,7 +7,8 @@ BACKEND         := build/backend
 BACKEND_LOGS    := $(BACKEND)/logs
 BACKEND_REPORTS := $(BACKEND)/reports
 BACKEND_PLACED  ?= build/flow/6_placed.odb
-BACKEND_COMMON  := flow/corners.tcl flow/platform.tcl constraints/func.sdc tools/backend.mk
+BACKEND_COMMON  := flow/corners.tcl flow/sram_taps.tcl flow/scan_reorder.tcl flow/platform.tcl \
+                   constraints/func.sdc tools/backend.mk
 
 .PHONY: cts route finish gds layout-images clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
 

@@ -91,12 +91,12 @@ puts "cts: mean register arrival [format %.1f $register_mean] ps, SRAM target [f
 set points [tap_points]
 puts "cts: [llength $points] tap points on the tree"
 
-set tap_base 30.0
+set tap_base 45.0
 set tap_cell [[ord::get_db] findMaster $sram_tap_master]
 foreach pin $sram_pins {
   set sram [$pin getInst]
   lassign [pin_center $pin] x y
-  set net [lindex [rank_points $points $x $y $sram_target $tap_base] 0]
+  set net [lindex [rank_points $points $x $y $sram_target $tap_base $tap_slope] 0]
 
   set name "sram_tap_[regsub -all {[^A-Za-z0-9]+} [$sram getName] _]"
   set tap [odb::dbInst_create $block $tap_cell $name]

@@ -71,7 +71,7 @@ source flow/sram_taps.tcl
 
 set register_mean [mean_clock_arrival clk slow]
 global_route -start_incremental
-tune_taps [expr {$register_mean - $sram_lead}] 6 {
+tune_taps [expr {$register_mean - $sram_lead}] 8 {
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental

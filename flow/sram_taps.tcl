@@ -11,10 +11,10 @@
 # SRAM clock pins are clocked this much ahead of the mean register arrival.
 set sram_lead    60.0
 
-# The tap's delay grows with the wire from the tap point, by about 0.3 ps a
-# micron. Points beyond 80 um are not used.
+# The tap's input wire from the tap point adds about 0.3 ps a micron until a
+# tap's own slope is measured. Points beyond 160 um are not used.
 set tap_slope    0.3
-set tap_reach    80.0
+set tap_reach    160.0
 set tap_window   10.0
 
 proc pin_center {iterm} {
@@ -56,13 +56,13 @@ proc tap_points {} {
 # Tap points ranked by how near their arrival plus the tap's delay comes to
 # the target, with 0.1 ps a micron against long wires, because that is where
 # estimates and routing part most.
-proc rank_points {points x y target tap_base} {
+proc rank_points {points x y target tap_base slope} {
   set ranked {}
   foreach point $points {
     lassign $point net point_x point_y arrival
     set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
     if {$distance > $::tap_reach} continue
-    set predicted [expr {$arrival + $tap_base + $::tap_slope * $distance}]
+    set predicted [expr {$arrival + $tap_base + $slope * $distance}]
     lappend ranked [list [expr {abs($predicted - $target) + 0.1 * $distance}] $net]
   }
   if {![llength $ranked]} {
@@ -115,15 +115,24 @@ proc tune_taps {target tries refresh} {
     set input [$tap findITerm A]
     set arrival [mid_arrival $pin]
     lassign [pin_center $pin] x y
-    set distance 0.0
+
+    # The tap's own delay is measured, and so is the delay of its input wire
+    # from the nearest point of its net, which gives this tap's wire slope.
+    set nearest {}
     foreach point $points {
       if {[lindex $point 0] eq [$input getNet]} {
-        set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
-        break
+        lappend nearest [list [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}] [lindex $point 3]]
       }
     }
-    set base [expr {$arrival - [mid_arrival $input] - $::tap_slope * $distance}]
-    set ranked [rank_points $points $x $y $target $base]
+    set base [expr {$arrival - [mid_arrival $input]}]
+    set slope $::tap_slope
+    if {[llength $nearest]} {
+      lassign [lindex [lsort -real -index 0 $nearest] 0] distance point_arrival
+      if {$distance > 5.0} {
+        set slope [expr {min(0.8, max(0.2, ([mid_arrival $input] - $point_arrival) / $distance))}]
+      }
+    }
+    set ranked [rank_points $points $x $y $target $base $slope]
     dict set candidates $tap [lrange [lsearch -all -inline -not -exact $ranked [$input getNet]] 0 [expr {$tries - 2}]]
     dict set best $tap [list [expr {abs($arrival - $target)}] [$input getNet]]
   }
@@ -147,14 +156,36 @@ proc tune_taps {target tries refresh} {
     }
   }
 
-  set misses 0
+  # Taps that share tree nets move each other's arrivals, so a tap still off
+  # the window after all taps are on their best points tries its list alone.
   dict for {tap choice} $best {
     move_tap $tap [lindex $choice 1]
-    if {[lindex $choice 0] > $::tap_window} {
+  }
+  uplevel #0 $refresh
+  foreach entry [sram_taps] {
+    lassign $entry tap pin
+    set miss [expr {abs([mid_arrival $pin] - $target)}]
+    dict set best $tap [list $miss [[$tap findITerm A] getNet]]
+    if {$miss <= $::tap_window} continue
+    foreach net [dict get $candidates $tap] {
+      move_tap $tap $net
+      uplevel #0 $refresh
+      set miss [expr {abs([mid_arrival $pin] - $target)}]
+      if {$miss < [lindex [dict get $best $tap] 0]} {
+        dict set best $tap [list $miss $net]
+      }
+      if {$miss <= $::tap_window} break
+    }
+    move_tap $tap [lindex [dict get $best $tap] 1]
+  }
+
+  uplevel #0 $refresh
+  set misses 0
+  foreach entry [sram_taps] {
+    if {abs([mid_arrival [lindex $entry 1]] - $target) > $::tap_window} {
       incr misses
     }
   }
-  uplevel #0 $refresh
   puts "sram_taps: $misses taps over $::tap_window ps off the target after $tries tries"
   return $misses
 }
