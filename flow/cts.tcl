@@ -137,7 +137,7 @@ estimate_parasitics -placement
 # Inputs count from the mean register arrival with no least delay, so every
 # register that the tree clocks after the mean misses hold from its port.
 # The delay goes in once at the port, ahead of the fanout, where hold repair
-# would put a buffer at each of the 32 pair-buffer loads of a fill_data bit.
+# would put a buffer at each pair-buffer load of a fill_data bit.
 set hold_target    15.0
 set setup_keep     40.0
 set chain_master   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

@@ -7,7 +7,6 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_IN)
 
-set block [ord::get_db_block]
 set final [file join [file dirname $::env(FLOW_OUT)] final]
 
 # =============================================================================
