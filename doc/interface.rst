@@ -715,21 +715,60 @@ APB reset during traffic   The core goes on. The APB access in flight is abandon
 * while CTRL.ENABLE is clear
 * during an invalidate (section 8.2)
 * in a cycle reserved for a replay
-* while the tracker, the replay queue, the drain queue or the write queue
-  of any slice might lack room for the requests taken and not yet past the
-  stage that claims it, counting the one that the current ``req_ready`` may
-  still admit
+* when the room rule of section 9.3 fails for the tracker, the replay
+  queue, the drain queue or the write queue of any slice
 * for one cycle each time a step of a fill or drain has waited 16 cycles
   for its SRAMs
 * while a drain or a held fill that has waited 16 cycles on pipeline
   updates or held ways completes (replays continue)
 
-A write queue row is claimed by every update from its acceptance until its
-SRAM write. A tracker entry and a replay queue entry are claimed in the
-second pipeline stage after acceptance, and a drain queue entry in the
-fourth. ``req_ready`` counts the requests taken and not yet past the
-claiming stage, and the one it may still admit, so it can fall while some
-room is left.
+9.3 Room rule
+-------------
+
+A request taken at edge *n* is in S1 in the cycle that ends at edge *n*\ +1,
+in S2 in the cycle that ends at *n*\ +2, and so on to S4. The value of
+``req_ready`` at edge *e*\ +1 is decided in the cycle that ends at edge *e*.
+For each resource of the following table it can be high only if
+
+   *F*\ (*e*) ≥ *P*\ (*e*) + *A*\ (*e*) + 1
+
+*F*\ (*e*) is the room free in that cycle and *P*\ (*e*) the number of
+requests in the stages that the table lists. *A*\ (*e*) is 1 if a request
+of the kind counted is taken at edge *e* and 0 otherwise. The final 1
+stands for the request that may be taken at edge *e*\ +1. Requests with
+error 1 or 2 are not counted in *P*\ (*e*).
+
+==================  =================  =================  ===============  =============================
+Resource            Room               Claimed            Freed            *P*\ (*e*) counts
+==================  =================  =================  ===============  =============================
+Tracker             ``TRACKER_DEPTH``  At the end of S2   When the entry   New requests in S1 and S2
+                    entries            by a miss          retires
+Replay queue        32 entries         At the end of S2   When the replay  New requests in S1 and S2
+                                       by a waiter        is issued
+Drain queue         16 entries         At the end of S4   At the drain     Updates in S1 to S4
+                                       by an update       read
+Write queue of      8 rows             At acceptance by   At the SRAM      Rows queued in the slice,
+slice *q*                              an update to *q*   write            updates to *q* in S1 to S4
+==================  =================  =================  ===============  =============================
+
+For the tracker and the replay queue, *A*\ (*e*) counts any new request
+taken at edge *e*. For the drain queue and the write queues it counts an
+update taken or replayed at edge *e*, against every slice, because the
+rule is formed before the request is decoded. The counts include requests
+that will not claim in the end (hits, and updates to a block already
+queued), so ``req_ready`` can fall while some room is left. For example,
+with two tracker entries free, nothing in flight and misses to new pairs
+offered in every cycle, ``req_ready`` is high at two edges in a row and
+then low until an entry retires.
+
+An update that waits on a fill is no longer counted from the cycle after
+its S2, and counts again from the edge at which its replay is issued. A
+replay is issued at edge *e*\ +1 only if the drain queue rule and the write
+queue rules hold for it, with the final 1 standing for the replay, and
+``req_ready`` is low in that cycle as well. The tracker and replay queue
+rules do not hold back replays, because a replay claims neither and only
+replays free them. Updates waiting on a fill therefore never stop requests
+to blocks that are on chip.
 
 10. Throughput
 ==============
