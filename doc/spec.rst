@@ -188,6 +188,13 @@ response timing. Replays of a half start once the half is installed, in
 arrival order, without waiting for the other half. A replayed request never
 matches its own entry.
 
+An update that joins the replay queue gives up its write queue row and its
+drain queue entry in S2, so that updates waiting on a fill do not stop
+requests to blocks on chip. The replay slot is chosen a cycle ahead, and
+only when the drain queue and the write queue of every slice have room for
+the replay under the rule of the Tag Cache Interface specification, section
+9.3. Otherwise the slot stays empty and is offered again in the next cycle.
+
 Each pair has at most one entry, because two entries for one pair could
 install a half twice. Waiters on a half that the entry does not install
 (dropped, or present at the allocation and replaced since) stay on the
@@ -325,11 +332,13 @@ S4 the row of the update that left S4 in the cycle before, so that
 back-to-back updates to one set see each other.
 
 ``req_ready`` reserves a queue row in the addressed slice for every update
-from its acceptance until its SRAM write. Because ``req_ready`` is a
-register, it also counts the request it may still admit, which can be an
-update to any slice. With 8 rows, seven updates in a row to one slice are
-taken without a stall while their SRAMs are free, because each holds its
-row for 6 cycles (acceptance to the write in cycle 5).
+from its acceptance until its SRAM write, except while the update waits in
+the replay queue. The count follows the room rule of the Tag Cache
+Interface specification, section 9.3, and charges the request taken at the
+current edge and the one that may follow to every slice. An update whose
+SRAM is free holds its row for 6 cycles (acceptance to the write in cycle
+5), so a stream of one update per cycle to one slice counts 7 of the 8 rows
+and is never stalled by the queue.
 
 6.4 Fill and drain scheduling
 -----------------------------
@@ -784,7 +793,10 @@ drain is blocked.
 The pipeline model leaves out the neighbour half and bank *b*\ ^1, further
 slices and banks, the fetch link and the scheduler's order (a fill arrives
 at any time after the allocation with the DRAM version), errors and
-invalidate. It scales the 16-cycle wait and the 8-row write queue down to 2.
+invalidate. It scales the 16-cycle wait and the 8-row write queue down to 2. It keeps
+the write queue row of an update that waits on a fill, where the design
+gives it up in S2 and claims it again at the replay (section 4.3), so the
+release and the later claim are not checked by the model.
 It queues an update's block in the coalescer in S4 and installs a fill with
 a block-tag read and a later write, as the RTL does. The message model has
 no stages and queues the block at the update's hit, which is equivalent at
@@ -847,8 +859,8 @@ A0, A1 and B0, B1 are the halves of two pairs in one bank set.
 11  pipeline       Write queue rows not reserved at acceptance   Write queue overflow (DR-12)
 12  pipeline       Filled block not held until its waiters       X evicted by Y's fill before X's waiter reaches
                    leave S2                                      S2 (DR-11)
-13  pipeline_wide  Tracker room counts one request instead of    Tracker overflow with misses at edges 0, 2
-                   those in S1 and S2 and the next one           and 3 (DR-1)
+13  pipeline_wide  Tracker room counts only the next request,    Tracker overflow with misses at edges 0, 2
+                   not those taken and short of their S2 claim   and 3 (DR-1)
 14  pipeline       A replay matches its own entry                A miss is never answered
 15  pipeline       Holds of an install checked at its tag read,  An update hits X between Y's tag read and
                    not at its tag write                          write, and Y evicts X with its row still
