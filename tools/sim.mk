@@ -3,8 +3,9 @@
 # Testbench runs in the four-state simulator
 # =============================================================================
 
-# Every run of tb/tb.mk once more in Poppy, in four states, with a random
-# start of the design's registers. Variables BENCH_* come from tb/tb.mk.
+# Every run of tb/tb.mk once more in Poppy, in four states, with the design's
+# registers unknown until reset, so that the bench's checks for unknown
+# outputs have something to find. Variables BENCH_* come from tb/tb.mk.
 BENCH_4STATE_DIR   ?= build/tb/4state
 BENCH_4STATE_SEED  ?= 1
 BENCH_4STATE_RUNS  ?= $(BENCH_RUNS)
@@ -23,7 +24,6 @@ bench-4state:
 	  log=$(BENCH_4STATE_DIR)/$$(echo $$name | tr ',=' '__').log; \
 	  poppy sim --top $(BENCH_TOP) --seed $(BENCH_4STATE_SEED) --threads 4 --build-threads 4 \
 	    --cache $(BENCH_4STATE_DIR)/cache -timescale 1ns/1ps -nospecify \
-	    -initreg random:$(BENCH_4STATE_SEED) \
 	    -v $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) \
 	    $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  status=$$?; \
