@@ -557,12 +557,26 @@ between two reserved M7 stripes, so no via stack from M5 to M8 lands on a
 reserved track. Over the SRAMs the stacks that would land in a stripe are
 left out.
 
-The budget is 3% of the typical 0.7 V supply per rail, which is 21 mV. The
-macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
+The static drop is limited to 3% of the typical 0.7 V supply per rail,
+which is 21 mV from the chip's supply to a cell. The drop of the chip's
+grid down to the block's M9 straps adds to the drop inside the block, so
+the limit is shared between the two levels as given in the following
+table. The block's sign-off limit is its own share.
+
+=========================================  ========  ==========
+Level                                      Share     Drop (mV)
+=========================================  ========  ==========
+Block, M9 straps to cell rails and SRAMs   1.7%      12
+Top, chip supply to the block's M9 straps  1.3%      9
+Total                                      3.0%      21
+=========================================  ========  ==========
+
+The macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
 54 mW in all, and the logic is estimated at 40 mW. The same figures serve
 both revisions because the grid is frozen for the ECO. The logic draws
-57 mA over at least 36,000 um2 of the bands, or at most 1.6 uA/um2, and a data SRAM
-4.3 mA over 1,404 um2, or 3.05 uA/um2. A strap segment of length *L*
+57 mA over the 35,400 um2 that the two bands leave beside the block-tag
+SRAMs, or 1.61 uA/um2, and a data SRAM 4.3 mA over 1,404 um2, or 3.05
+uA/um2. A strap segment of length *L*
 between feed points, fed from both ends and loaded evenly with *j* per um,
 drops *j r L*\ :sup:`2`/8, where *r* is its resistance per um. With the
 kit's layer and via resistances the worst spots in the logic and over an
@@ -574,17 +588,17 @@ Part                                       Length or   Logic (mV)   SRAM (mV)
 =========================================  ==========  ===========  ===========
 Rails between M5 straps                    19.2 um     0.6
 Via stack M2 to M5                         1 cut       0.4
-M5 between M8 straps                       21.6 um     6.9          1.5
+M5 between M8 straps                       21.6 um     7.0          1.5
 Via stack M5 to M8                         20 cuts     0.9          0.3
 M8 between M9 straps                       21.6 um     0.4          0.8
 Via M8 to M9                               196 cuts    0.1          0.1
-Total                                                  9.3          2.7
+Total                                                  9.4          2.7
 =========================================  ==========  ===========  ===========
 
 The M5 segment between M8 straps dominates and grows with the square of
-the M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.3 mV
-(1.3%), which leaves more than half of the budget for the error in the
-logic estimate and for the top's share, which adds to it. The M9 pitch is
+the M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.4 mV
+(1.3%), which leaves 2.6 mV of the block's share of 12 mV for the error in
+the logic estimate. The M9 pitch is
 the same, and the drop along M8 between M9 straps is small at that pitch.
 These figures rest on the typical-only SRAM power and are estimates until
 the sign-off run measures the drop with the workload's power.
@@ -704,8 +718,8 @@ its ceiling of 100,000 cells.
 10.5 IR drop
 ------------
 
-The static drop is estimated at 9.3 mV per rail against 21 mV (section
-9.6).
+The static drop is estimated at 9.4 mV per rail against the block's share
+of 12 mV (1.7% of the supply, section 9.6).
 
 11. Protocol models
 ===================
