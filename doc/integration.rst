@@ -117,11 +117,13 @@ wide and 21.6 um apart for each net. The top connects its grid to all
 straps. The grid inside the block is described in the Tag Cache
 Specification, section 9.6.
 
-The block's share of the static drop is 3% of the supply on each rail. The
-chip's own drop down to the M9 straps adds to it and must be budgeted at
-the top. The block draws about 94 mW at 1 GHz, 54 mW in the macros and an
-estimated 40 mW in the logic. The macro figure rests on typical-only SRAM
-data and is an estimate.
+The static drop limit of 3% of the 0.7 V supply per rail is shared between
+the levels, because the chip's drop down to the M9 straps adds to the drop
+inside the block. The block keeps its own drop within 1.7% (12 mV), and the
+chip's grid must deliver the supply to every M9 strap of the block within
+the remaining 1.3% (9 mV). The block draws about 94 mW at 1 GHz, 54 mW in
+the macros and an estimated 40 mW in the logic. The macro figure rests on
+typical-only SRAM data and is an estimate.
 
 8. Routing over the block
 =========================
