@@ -636,9 +636,17 @@ With one update per four lookups, 0.8 lookups per cycle needs the request
 port at 1.0 request per cycle, so update writes and drains may not cost a
 port cycle. The 0.2 updates per cycle spread over 16 data SRAMs ask for
 0.0125 writes per SRAM per cycle, against 15/16 free cycles. One write queue
-of 8 rows per slice covers the bursts (section 6.3). A block is drained at
-most once per DRAIN_DELAY window while it is being updated, so drains take
-a small share of the free cycles.
+of 8 rows per slice covers the bursts (section 6.3).
+
+With updates spread over many blocks the drain rate is set by the
+watermark and not by DRAIN_DELAY. At 0.2 updates per cycle to distinct
+blocks the drain queue reaches 12 blocks in about 60 cycles, and from then
+on each block queued makes the oldest one drain, so nearly every update
+costs a drain. That is 0.2 drains per cycle, and since a drain reads the
+four data SRAMs of its bank, 0.05 reads per data SRAM per cycle. Together
+with the requests' 0.0625 reads and the updates' 0.0125 writes each data
+SRAM is still free in 7 cycles of 8. Updates that repeat a queued block
+cost no further drain.
 
 10.3 Path timing
 ----------------
