@@ -651,31 +651,58 @@ cost no further drain.
 10.3 Path timing
 ----------------
 
-The worst paths at the slow corner, with 5% OCV and 30 ps uncertainty, are
-budgeted in the following table against 1,042 ps (1,000 ps after the ECO).
-SRAM clock to Q is taken as 240 ps, which includes the 10% derate of the
-typical-only view, so the budgets are estimates.
+The worst paths at the slow corner are estimated in the following table
+against 1,042 ps (1,000 ps after the ECO). Each gate is taken at 40 ps,
+which is the slow-corner RVT figure at light load, and buffered wire at
+0.5 ps per um over the distances of the floorplan at ``TRACKER_DEPTH`` 12
+(section 9). OCV adds 5% of the launch, logic and wire delay. An SRAM has
+240 ps clock to Q and 55 ps setup, both with the 10% derate of the
+typical-only view, and a flop 50 ps clock to Q and 30 ps setup. Every
+path has 30 ps of uncertainty. The SRAM clock column is the gain or loss
+from the SRAM clock pins being tapped 60 ps early. Gate counts are given in
+parentheses, and figures are in ps except the wire length in um.
 
-===============================================  ==========================================  ======
-Path                                             Parts (ps)                                  Total
-===============================================  ==========================================  ======
-S2: block-tag SRAM, compare, arbiter, data SRAM  240 + 80 + 40 + 80 wire + 55 setup + 30     525
-address, both ends on the early SRAM clock
-S3: data SRAM, queue select, bank mux, row       240 + 60 + 40 + 30 setup + 30               340
-register                                         - 60 early SRAM clock
-S4: row register, forward, half select,          50 + 40 + 25 + 70 + 60 + 60 + 30 setup      365
-compare, victim, result mux, response register   + 30
-S2: tracker match, allocation, entry write       320 tag miss + 80 + 120 + 30                550
-enable
-Tracker buffer read mux to SRAM data input       150 + 80 wire + 55 + 60 early clock + 30    375
-===============================================  ==========================================  ======
++----------------------------------------------+--------+-------+------+------+-----+-------+-------+-------+
+| Path                                         | Launch | Logic | Wire | Wire | OCV | Setup | SRAM  | Total |
+|                                              |        |       | (um) |      |     |       | clock |       |
++==============================================+========+=======+======+======+=====+=======+=======+=======+
+| S2: block-tag SRAM, compare (3), way select  | 240    | 320   | 225  | 110  | 34  | 85    | 0     | 789   |
+| (1), address mux (2), buffers (2), data SRAM |        |       |      |      |     |       |       |       |
+| address                                      |        |       |      |      |     |       |       |       |
++----------------------------------------------+--------+-------+------+------+-----+-------+-------+-------+
+| S2: block-tag SRAM, row parity (4), error    | 240    | 400   | 150  | 75   | 36  | 60    | -60   | 751   |
+| (1), allocation (2), entry write enable and  |        |       |      |      |     |       |       |       |
+| fanout (3), tracker entry                    |        |       |      |      |     |       |       |       |
++----------------------------------------------+--------+-------+------+------+-----+-------+-------+-------+
+| S3: data SRAM, SRAM or queue select (2),     | 240    | 160   | 30   | 15   | 21  | 60    | -60   | 436   |
+| bank mux (2), row register                   |        |       |      |      |     |       |       |       |
++----------------------------------------------+--------+-------+------+------+-----+-------+-------+-------+
+| S4: row register, forward and half select    | 50     | 520   | 280  | 140  | 36  | 60    | 0     | 806   |
+| (2), compare (3), hit and victim (3), field  |        |       |      |      |     |       |       |       |
+| select and error (3), slice result mux (2),  |        |       |      |      |     |       |       |       |
+| response register                            |        |       |      |      |     |       |       |       |
++----------------------------------------------+--------+-------+------+------+-----+-------+-------+-------+
+| Pair buffer, read mux (4), fanout (2), write | 50     | 280   | 100  | 50   | 19  | 85    | 60    | 544   |
+| mux (1), data SRAM write data                |        |       |      |      |     |       |       |       |
++----------------------------------------------+--------+-------+------+------+-----+-------+-------+-------+
 
-These figures assume about 20 ps a gate. Slow-corner RVT gates are closer to
-40 ps at light load, which put the compare near 800 ps while it followed the
-SRAM read in S3. The first placement found that cone 334 ps short, and the
-compare was moved to S4 within the 5-cycle latency. The spare latency cycle stays in reserve,
-and the ECO to 1.0 GHz relies on SLVT swaps on these paths within the 35%
-cap.
+The setup column includes the uncertainty. The address of the data SRAMs
+spans the macro row from the middle of the north band, about 170 um each
+way, after about 55 um from the block-tag SRAMs to the compare. The S4
+result of slice 0 travels from the west end of the south band over the
+macro row to the response register in the middle of the north band,
+about 280 um. The tracker's entry flags lie in the middle of the south
+band, about 150 um from the block-tag SRAMs across the macro row.
+
+The longest path is S4 at about 810 ps, which leaves about 190 ps at
+1.0 GHz. The first budget took 20 ps a gate and no wire, which made the
+margin look about twice as large. With the compare still behind the SRAM
+read in S3, the first placement found that cone 334 ps short, and the
+compare was moved to S4 within the 5-cycle latency. The paths that limit the
+placed design lie in the selection logic of the replay queue and the
+tracker, which the table does not cover (run record R08 Fill Capture).
+The spare latency cycle stays in reserve, and the ECO to 1.0 GHz relies on
+SLVT swaps on these paths within the 35% cap. These figures are estimates.
 
 10.4 Area
 ---------
