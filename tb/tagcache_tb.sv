@@ -1626,6 +1626,11 @@ module tagcache_tb;
     longint drained;
     int     drains_before;
     int     fetches_before;
+    bit [31:0] status;
+
+    // At most two drain credits with the block, so that holding them back
+    // stops a flush
+    u_sched.drain_slots = 2;
 
     // Drain waits for its credit while its bank set fills around it
     for (int k = 0; k < 12; k++) begin
@@ -1730,7 +1735,7 @@ module tagcache_tb;
     if (!drains_of.exists(spare[0]) || drain_cycle_of[spare[0]] <= accept_cycle_of[last_seq()])
       tb_error("the oldest queued block did not drain at the watermark");
 
-    // Watermark 0 disables it; flush drains the rest
+    // Watermark 0 disables it; flush drains the rest, as credits come
     write_reg(REG_WATERMARK, 0);
     for (int k = 4; k < 9; k++) begin
       update_fresh(spare[k], 2);
@@ -1739,7 +1744,13 @@ module tagcache_tb;
     wait_cycles(100);
     if (u_sched.drain_count != drains_before + 1)
       tb_error("a drain left with the watermark off and a long delay");
+    u_sched.drain_hold = 1'b1;
     write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_cycles(100);
+    read_status(status);
+    if (!status[ST_FLUSH] || status[28:24] == 0)
+      tb_error($sformatf("STATUS %08h during a flush held by drain credits", status));
+    u_sched.drain_hold = 1'b0;
     wait_status(1 << ST_FLUSH, 0, 4000, "flush");
     if (u_sched.drain_count != drains_before + 1 + 8)
       tb_error($sformatf("flush drained %0d blocks, expected 8",
@@ -1900,6 +1911,7 @@ module tagcache_tb;
     expect_reg(REG_ERROR, 32'h8, 32'h1f, "ERROR after clearing RANGE");
     write_reg(REG_ERROR, 32'h8);
     expect_reg(REG_ERROR, 32'h0, 32'h1f, "ERROR after clearing OPCODE");
+    expect_reg(REG_ERROR_INDEX, 32'h0, 32'hffffffff, "ERROR_INDEX once ERROR is all zero");
 
     // Entry parity from bad fill data
     e = fresh_block();
@@ -1934,9 +1946,17 @@ module tagcache_tb;
 
     // Fill for an idle tag
     garbage = '1;
-    u_sched.spurious.push_back('{tag: 5'd7, half: 1'b0, data: garbage});
+    u_sched.spurious.push_back('{tag: 5'd7, half: 1'b1, data: garbage});
     wait_cycles(20);
     expect_reg(REG_ERROR, 32'h10, 32'h1f, "ERROR after a fill for an idle tag");
+    expect_reg(REG_ERROR_INDEX, {1'b1, 12'd0, 13'd0, 1'b1, 5'd7}, 32'hffffffff,
+               "ERROR_INDEX after a fill for an idle tag");
+    write_reg(REG_ERROR, 32'h1f);
+    u_sched.spurious.push_back('{tag: 5'(tracker_depth), half: 1'b0, data: garbage});
+    wait_cycles(20);
+    expect_reg(REG_ERROR, 32'h10, 32'h1f, "ERROR after a fill for a tag above the tracker");
+    expect_reg(REG_ERROR_INDEX, {1'b1, 12'd0, 13'd0, 1'b0, 5'(tracker_depth)}, 32'hffffffff,
+               "ERROR_INDEX after a fill for a tag above the tracker");
     write_reg(REG_ERROR, 32'h1f);
 
     // Fill of a half that already returned
