@@ -273,7 +273,8 @@ module tagcache
     .st_replay_used     (6'(REPLAY_SLOTS) - replay_free),
     .st_coalescer_used  (coalescer_used),
     .err_valid          (request_error || fill_error),
-    .err_kind           (request_error_kind | (fill_error ? 5'(1 << KIND_FILL_TAG) : 5'd0)),
+    .err_kind           ((request_error ? request_error_kind : 5'd0)
+                         | (fill_error ? 5'(1 << KIND_FILL_TAG) : 5'd0)),
     .err_index          (request_error ? request_error_index : fill_error_index),
     .ev_lookup          (ev_lookup),
     .ev_hit             (ev_hit),
