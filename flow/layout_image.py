@@ -40,8 +40,10 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
+view.set_config("ghost-cells-visible", "false")
 view.save_image(os.path.join(folder, "routed.png"), 2400, 1100)
-print(f"layout_image: wrote {folder}/routed.png")
+view.save_image(os.path.join(folder, "layout.png"), 800, 370)
+print(f"layout_image: wrote {folder}/routed.png and {folder}/layout.png")
 
 # =============================================================================
 # Track occupancy
