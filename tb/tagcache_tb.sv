@@ -1,5 +1,6 @@
 // ============================================================================
-// tagcache_tb.sv: self-checking top-level testbench of the tag cache
+// tagcache_tb.sv
+// Self-checking top-level testbench of the tag cache
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -64,7 +65,6 @@ module tagcache_tb;
   logic   rst_n   = 1'b0;
   logic   presetn = 1'b0;
   longint cycle   = 0;
-  longint pcycle  = 0;
 
   initial begin
     #0.01;
@@ -90,9 +90,6 @@ module tagcache_tb;
 
   always @(posedge clk)
     cycle <= cycle + 1;
-
-  always @(posedge pclk)
-    pcycle <= pcycle + 1;
 
   // ==========================================================================
   // Design under test
@@ -241,9 +238,7 @@ module tagcache_tb;
   bit     link_checked = 1'b1;
   int     core_resets = 0;
 
-  bit [31:0] ctrl_value;
   bit [31:0] drain_delay_value;
-  bit [31:0] watermark_value;
 
   // ==========================================================================
   // Request driver
@@ -271,7 +266,6 @@ module tagcache_tb;
 
   request_t send_queue [$];
   request_t driven;
-  bit       hold_requests = 1'b0;
   bit [7:0] free_ids [$];
   longint   next_seq = 1;
 
@@ -284,7 +278,6 @@ module tagcache_tb;
   longint   accept_cycle_of [longint];
   longint   last_update_cycle [index_t];
   longint   response_cycle_of [longint];
-  result_t  response_of [longint];
 
   // Counts since the last core reset or counter clear
   int unsigned lookups_accepted = 0;
@@ -398,7 +391,7 @@ module tagcache_tb;
       ready_low_cycles++;
 
     if (!req_valid || req_ready === 1'b1) begin
-      if (send_queue.size() > 0 && !hold_requests) begin
+      if (send_queue.size() > 0) begin
         next_request = send_queue.pop_front();
         next_valid = 1'b1;
       end else begin
@@ -458,7 +451,6 @@ module tagcache_tb;
     outstanding++;
     if (!entry.exempt)
       block_queue[index].push_back(request.id);
-    open_seqs[request.seq] = 1'b1;
     accept_cycle_of[request.seq] = cycle;
     if (traced(index))
       $display("[%0d] take %0d id %0d op %0d block %05h set %0d tag %03h way %0d v%0d d%0d on_chip %0d expect hit %0d way %0d",
@@ -571,8 +563,6 @@ module tagcache_tb;
     if (!entry.exempt && latency != HIT_LATENCY)
       replays_seen++;
     response_cycle_of[entry.request.seq] = cycle;
-    response_of[entry.request.seq] = seen;
-    open_seqs.delete(entry.request.seq);
     pending_valid[id] = 1'b0;
     free_ids.push_back(id);
     outstanding--;
@@ -583,7 +573,6 @@ module tagcache_tb;
   function automatic void drop_outstanding();
     for (int id = 0; id < 256; id++) begin
       if (pending_valid[id]) begin
-        open_seqs.delete(pending[id].request.seq);
         pending_valid[id] = 1'b0;
         free_ids.push_back(8'(id));
       end
@@ -613,7 +602,6 @@ module tagcache_tb;
   longint fill_cycle [index_t];
   bit     answered [index_t];
   bit     group_pairs [bit [7:0]][bit [17:0]];
-  bit     open_seqs [longint];
   longint epoch_start = 0;
   bit     residency_open = 1'b1;
 
@@ -622,8 +610,6 @@ module tagcache_tb;
   longint    fetch_cycle_of_pair [bit [17:0]];
   int        drains_of [index_t];
   longint    drain_cycle_of [index_t];
-  longint    last_drain_cycle = 0;
-  longint    last_fetch_cycle = 0;
 
   function automatic bit known_on_chip(index_t index);
     return residency_open && answered.exists(index)
@@ -659,7 +645,6 @@ module tagcache_tb;
           fetches_of_pair[fetch_addr] = 0;
         fetches_of_pair[fetch_addr]++;
         fetch_cycle_of_pair[fetch_addr] = cycle;
-        last_fetch_cycle = cycle;
       end
       if (fill_valid === 1'b1) begin
         note_fill({tag_pair[fill_tag], fill_half});
@@ -675,7 +660,6 @@ module tagcache_tb;
           drains_of[drain_addr] = 0;
         drains_of[drain_addr]++;
         drain_cycle_of[drain_addr] = cycle;
-        last_drain_cycle = cycle;
       end
     end
   end
@@ -686,9 +670,7 @@ module tagcache_tb;
 
 
   function automatic void config_defaults();
-    ctrl_value = 32'h3;
     drain_delay_value = 32'd256;
-    watermark_value = 32'd12;
   endfunction
 
   initial
@@ -832,14 +814,8 @@ module tagcache_tb;
     bit [31:0] unused;
     bit        aborted;
     u_apb.access(1'b1, address, data, unused, error, aborted);
-    if (!error && !aborted) begin
-      if (address[11:2] == REG_CTRL[11:2])
-        ctrl_value = data & 32'h3;
-      if (address[11:2] == REG_DRAIN_DELAY[11:2])
-        drain_delay_value = data & 32'hffff;
-      if (address[11:2] == REG_WATERMARK[11:2])
-        watermark_value = data & 32'h1f;
-    end
+    if (!error && !aborted && address[11:2] == REG_DRAIN_DELAY[11:2])
+      drain_delay_value = data & 32'hffff;
   endtask
 
   // Wait states of an access with both sides out of reset

@@ -1,5 +1,6 @@
 // ============================================================================
-// tc_apb_master.sv: APB3 master for the register tests
+// tc_apb_master.sv
+// APB3 master for the register runs
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -27,7 +28,6 @@ module tc_apb_master
   bit  busy           = 0;
   bit  in_access      = 0;      // setup or access phase under way
   int  wait_cycles    = 0;      // access-phase cycles with pready low, last access
-  int  access_count   = 0;
   real start_time     = 0.0;    // setup phase of the last access
   real end_time       = 0.0;    // completion or abort of the last access
   bit  last_error     = 0;
@@ -122,7 +122,6 @@ module tc_apb_master
     end_time = $realtime;
     last_error = error;
     last_aborted = aborted;
-    access_count++;
     busy = 1'b0;
   endtask
 

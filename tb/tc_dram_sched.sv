@@ -1,5 +1,6 @@
 // ============================================================================
-// tc_dram_sched.sv: channel scheduler model on the three DRAM links
+// tc_dram_sched.sv
+// Channel scheduler model on the three DRAM links
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -109,10 +110,6 @@ module tc_dram_sched
       entry.second_released = 1'b1;
       serving[k] = entry;
     end
-  endfunction
-
-  function automatic bit idle();
-    return serving.size() == 0 && spurious.size() == 0;
   endfunction
 
   function automatic void link_down();

@@ -1,5 +1,6 @@
 // ============================================================================
-// tc_ref_pkg.sv: tag cache reference model and bench helpers
+// tc_ref_pkg.sv
+// Reference model of the tag cache and bench helpers
 // ============================================================================
 
 `timescale 1ns/1ps
