@@ -25,6 +25,9 @@ SYNTH_REFERENCE = gatesyn ref --top tagcache --threads 8 --remove-port scan_out 
 # FLOW_OUT.
 LAYOUT          = laypnr -threads 8 -exit
 
+# laypnr's own settings, which the placement repair sources when it is set.
+export LAYOUT_REPAIR_SETTINGS = tools/layout_settings.tcl
+
 # =============================================================================
 # Equivalence
 # =============================================================================
