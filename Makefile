@@ -57,7 +57,7 @@ synth-units: $(BUILD)/synth/tagcache.v
 # Layout stages
 # =============================================================================
 
-STAGE_COMMON := flow/load.tcl $(PLATFORM) $(FUNC_SDC) tools/tools.mk
+STAGE_COMMON := flow/load.tcl $(PLATFORM) $(FUNC_SDC) tools/tools.mk $(LAYOUT_REPAIR_SETTINGS)
 
 # stage NAME, input, script, output
 define stage

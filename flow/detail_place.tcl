@@ -8,6 +8,11 @@ load_stage $::env(FLOW_IN)
 
 set_dont_use $dont_use_cells
 
+# The layout tool's own settings for the repairs, where the build names any
+if {[info exists ::env(LAYOUT_REPAIR_SETTINGS)]} {
+  source $::env(LAYOUT_REPAIR_SETTINGS)
+}
+
 # =============================================================================
 # Repair and legalization
 # =============================================================================
