@@ -184,30 +184,44 @@ set row_y1 [expr {double($cut_y1) / $dbu}]
 # Block-tag SRAMs
 # =============================================================================
 
-# They sit just above the data row, two on each side of a 20 um middle that
-# keeps the front-end pipeline, with their pins toward the middle. Eight rows
-# (2.16 um) stay between them and the data row, because their lowest pin
-# (rd_out[0]) lies at the bottom corner, where the data SRAM below left the
-# router no way in.
+# Banks b and b^1 are read together, so each side of a 20 um middle, which
+# keeps the front-end pipeline, holds one such pair as [MY][channel][R0]. All
+# 140 signal pins of fakeram7_128x64 lie on one 21.6 um edge, and both pin
+# edges of a pair face the shared channel, where the wires leave north and
+# south. The pairs stand eight rows (2.16 um) above the data row, which gives
+# the channels their south exit and the router a way to rd_out[0] at the
+# bottom corner.
 set btag_srams [find_macros fakeram7_128x64 {^u_lookup[./]u_btag_[0-3][./]u_ram$}]
 if {[llength $btag_srams] != 4} {
   error "floorplan: found [llength $btag_srams] block-tag SRAMs, expected 4"
 }
 
-set btag_width 16.72
-set btag_space 15.0
+set btag_width   16.72
+set btag_middle  20.0
+set btag_y0      [expr {$row_y1 + 8 * $row_height}]
 set btag_x [list \
-  [expr {$middle_x - 10 - 2 * $btag_width - $btag_space}] \
-  [expr {$middle_x - 10 - $btag_width}] \
-  [expr {$middle_x + 10}] \
-  [expr {$middle_x + 10 + $btag_width + $btag_space}]]
-set btag_orient {MY MY R0 R0}
+  [expr {$middle_x - $btag_middle / 2 - 2 * $btag_width - $channel}] \
+  [expr {$middle_x - $btag_middle / 2 - $btag_width}] \
+  [expr {$middle_x + $btag_middle / 2}] \
+  [expr {$middle_x + $btag_middle / 2 + $btag_width + $channel}]]
+set btag_orient {MY R0 MY R0}
 
 foreach inst $btag_srams {
   regexp {u_btag_([0-3])} [$inst getName] -> bank
   place_macro -macro_name [$inst getName] \
-    -location [list [lindex $btag_x $bank] [expr {$row_y1 + 8 * $row_height}]] \
+    -location [list [lindex $btag_x $bank] $btag_y0] \
     -orientation [lindex $btag_orient $bank]
+}
+
+# The channels are under 14 um, so their rows would get no taps. Each is a
+# placement blockage between the two macros' pin edges, taken from where the
+# macros landed, and tapcell below drops the row pieces left in it.
+foreach {west east} $btag_srams {
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  create_blockage -region [list \
+    [expr {double([$west_box xMax]) / $dbu}] [expr {double([$west_box yMin]) / $dbu}] \
+    [expr {double([$east_box xMin]) / $dbu}] [expr {double([$east_box yMax]) / $dbu}]]
 }
 
 foreach inst [concat $data_srams $btag_srams] {
@@ -218,8 +232,10 @@ foreach inst [concat $data_srams $btag_srams] {
 # Taps
 # =============================================================================
 
+# Row pieces under 14 um beside a macro get no taps, so tapcell drops those
+# in the channels and at the ends of the SRAMs' halo rows.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 1.0 -halo_width_y 0.54
+  -halo_width_x 1.0 -halo_width_y 0.54 -row_min_width 14
 
 # =============================================================================
 # Routing layers
