@@ -26,6 +26,7 @@ UTIL_TOLERANCE   = 0.005
 UTIL_PLACED_MAX  = 0.70     # after scan, repair and taps
 CHANNEL_UM       = 12.0
 CHANNEL_TOLERANCE = 0.5
+TAP_ROW_MIN_UM   = 14.0     # narrower rows beside a macro get no taps
 M7_SHARE         = 1.0 / 3
 M7_TOLERANCE     = 0.01
 TOP_SIGNAL_LAYER = "M7"
@@ -39,7 +40,7 @@ WEST  = ("pclk", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata",
          "prdata", "pready", "pslverr", "scan_")
 
 DATA_ORIENT = {0: "FN", 1: "N", 2: "FN", 3: "N"}    # MY, R0, MY, R0
-BTAG_ORIENT = {0: "FN", 1: "FN", 2: "N", 3: "N"}
+BTAG_ORIENT = {0: "FN", 1: "N", 2: "FN", 3: "N"}
 
 DATA_NAME = re.compile(r"^u_slice_([0-3])[./]u_data_([0-3])[./]u_ram$")
 BTAG_NAME = re.compile(r"^u_lookup[./]u_btag_([0-3])[./]u_ram$")
@@ -75,13 +76,17 @@ def statements(block):
 def read_def(path):
     with open(path) as handle:
         lines = handle.read().splitlines()
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": []}
     for line in lines:
         if line.startswith("UNITS DISTANCE MICRONS"):
             design["dbu"] = int(line.split()[3])
         elif line.startswith("DIEAREA"):
             numbers = [int(n) for n in re.findall(r"-?\d+", line)]
             design["die"] = numbers[:4]
+        elif line.startswith("ROW "):
+            words = line.split()
+            x, y, sites, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+            design["rows"].append((words[1], x, y, sites * step))
 
     for item in statements(sections(lines, "COMPONENTS")):
         words = item.split()
@@ -211,7 +216,66 @@ def check_macros(design, sizes, result):
                   f"16 SRAMs in one row, channels {CHANNEL_UM:.0f} um, backs abutted")
 
     y0 = min(rows) / dbu
-    return y0, y0 + height
+    return y0, y0 + height, btag
+
+
+def check_btag_pairs(design, sizes, found, result):
+    if found is None:
+        result.report("btag_pairs", False, "no SRAMs to check")
+        return
+    dbu = design["dbu"]
+    row_top, btag = found[1], found[2]
+    width, height = sizes["fakeram7_128x64"]
+    middle = (design["die"][0] + design["die"][2]) / 2 / dbu
+    problems, channels = [], []
+    for west, east in ((0, 1), (2, 3)):
+        (x0, y0), (x1, y1) = [(v / dbu for v in btag[bank]["place"]) for bank in (west, east)]
+        channel = x1 - x0 - width
+        if y0 != y1:
+            problems.append(f"u_btag_{west} and u_btag_{east} at different heights")
+        if abs(channel - CHANNEL_UM) > CHANNEL_TOLERANCE or channel >= TAP_ROW_MIN_UM:
+            problems.append(f"u_btag_{west} to u_btag_{east} channel {channel:.2f} um")
+        if (west == 0) != (x1 + width <= middle):
+            problems.append(f"u_btag_{west} and u_btag_{east} on the wrong side of the middle")
+        if y0 < row_top:
+            problems.append(f"u_btag_{west} overlaps the data SRAM row")
+        channels.append((x0 + width, y0, x1, y0 + height))
+    result.report("btag_pairs", not problems, "; ".join(problems) or
+                  f"two pairs [MY][channel][R0], channels {CHANNEL_UM:.0f} um")
+
+    # A channel counts as kept out only if one placement blockage spans it
+    # and no cell overlaps it.
+    missing, inside = [], []
+    for x0, y0, x1, y1 in channels:
+        covered = any(kind == "placement" and rect[0] / dbu <= x0 + 0.01 and rect[2] / dbu >= x1 - 0.01
+                      and rect[1] / dbu <= y0 + 0.01 and rect[3] / dbu >= y1 - 0.01
+                      for kind, rect in design["blockages"])
+        if not covered:
+            missing.append(f"{x0:.2f} to {x1:.2f} um")
+        for name, component in design["components"].items():
+            if component["place"] is None or component["master"] not in sizes \
+                    or component["master"].startswith("fakeram"):
+                continue
+            cell_x, cell_y = (v / dbu for v in component["place"])
+            cell_w, cell_h = sizes[component["master"]]
+            if cell_x < x1 and cell_x + cell_w > x0 and cell_y < y1 and cell_y + cell_h > y0:
+                inside.append(name)
+    detail = []
+    if missing:
+        detail.append("no placement blockage over the channel at " + ", ".join(missing))
+    if inside:
+        detail.append(f"{len(inside)} cells in the channels, such as {inside[0]}")
+    result.report("btag_channels", not detail, "; ".join(detail) or
+                  "both channels blocked for placement and empty")
+
+
+def check_rows(design, result):
+    dbu = design["dbu"]
+    short = [(name, width / dbu) for name, x, y, width in design["rows"]
+             if width / dbu < TAP_ROW_MIN_UM]
+    result.report("row_width", bool(design["rows"]) and not short,
+                  f"{len(short)} of {len(design['rows'])} rows under {TAP_ROW_MIN_UM:.0f} um"
+                  + (f", such as {short[0][0]} ({short[0][1]:.2f} um)" if short else ""))
 
 
 def check_keepouts(design, band, result):
@@ -397,8 +461,10 @@ def main():
         sys.exit(1)
 
     check_outline(design, figures, sizes, result)
-    band = check_macros(design, sizes, result)
-    check_keepouts(design, band, result)
+    found = check_macros(design, sizes, result)
+    check_btag_pairs(design, sizes, found, result)
+    check_keepouts(design, found[:2] if found else None, result)
+    check_rows(design, result)
     check_pins(design, result)
     check_quarters(design, result)
     check_layers(args.floorplan, design, result)
