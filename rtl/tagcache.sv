@@ -192,6 +192,7 @@ module tagcache
   logic              drain_read;
   logic [1:0]        drain_bank;
   logic [7:0]        drain_row;
+  logic              drain_claim;
   logic              drain_pending;
   logic [17:0]       drain_pair;
 
@@ -457,6 +458,7 @@ module tagcache
     .drain_read          (drain_read),
     .drain_bank          (drain_bank),
     .drain_row           (drain_row),
+    .drain_claim         (drain_claim),
     .drain_data          (drain_data[127:0]),
     .hold_bank           (hold_bank),
     .hold_set            (hold_set),
@@ -503,6 +505,7 @@ module tagcache
     .drain_read          (drain_read),
     .drain_bank          (drain_bank),
     .drain_row           (drain_row),
+    .drain_claim         (drain_claim),
     .drain_data          (drain_data[255:128]),
     .hold_bank           (hold_bank),
     .hold_set            (hold_set),
@@ -549,6 +552,7 @@ module tagcache
     .drain_read          (drain_read),
     .drain_bank          (drain_bank),
     .drain_row           (drain_row),
+    .drain_claim         (drain_claim),
     .drain_data          (drain_data[383:256]),
     .hold_bank           (hold_bank),
     .hold_set            (hold_set),
@@ -595,6 +599,7 @@ module tagcache
     .drain_read          (drain_read),
     .drain_bank          (drain_bank),
     .drain_row           (drain_row),
+    .drain_claim         (drain_claim),
     .drain_data          (drain_data[511:384]),
     .hold_bank           (hold_bank),
     .hold_set            (hold_set),
@@ -727,6 +732,7 @@ module tagcache
     .drain_read      (drain_read),
     .drain_bank      (drain_bank),
     .drain_row       (drain_row),
+    .drain_claim     (drain_claim),
     .drain_valid     (drain_valid),
     .drain_addr      (drain_addr),
     .drain_credit    (drain_credit),

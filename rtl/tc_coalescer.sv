@@ -40,6 +40,7 @@ module tc_coalescer
   output logic                    drain_read,
   output logic [1:0]              drain_bank,
   output logic [7:0]              drain_row,
+  output logic                    drain_claim,
 
   // Drain link
   output logic                    drain_valid,
@@ -317,8 +318,9 @@ module tc_coalescer
   // A drain needs the four data SRAMs of its bank, free of reads, fills and
   // queued writes, and no update to the block between S2 and its row write
   assign bank_busy   = (s2_read && s2_bank == check_bank)
-                    || (install_valid && install_bank == check_bank);
-  assign update_busy = |check_busy || retire_bank[check_bank];
+                    || (install_valid && install_bank == check_bank)
+                    || retire_bank[check_bank];
+  assign update_busy = |check_busy;
 
   // The next read may go in the cycle the register is sent, because the
   // slices capture its data only at the following edge
@@ -412,6 +414,21 @@ module tc_coalescer
   // cycles on updates in flight new requests stop until the drain is read.
   logic [4:0] bank_wait;
   logic [4:0] update_wait;
+  logic [2:0] bubble_age;
+
+  // The data SRAMs are free of S2 reads three cycles after the bubble. The
+  // drain claims them then, and the slices hold back queued rows of other
+  // blocks on its bank for that cycle, because a queued row would otherwise
+  // take every such cycle in an update stream.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bubble_age <= 3'd0;
+    end else begin
+      bubble_age <= {bubble_age[1:0], bubble};
+    end
+  end
+
+  assign drain_claim = bubble_age[2] && candidate_ready && (!register_valid || send);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -54,6 +54,7 @@ module tc_slice
   input  logic                     drain_read,
   input  logic [1:0]               drain_bank,
   input  logic [7:0]               drain_row,
+  input  logic                     drain_claim,
   output logic [ROW_BITS-1:0]      drain_data,
 
   // Pending updates by location
@@ -131,10 +132,12 @@ module tc_slice
 
   // The head row leaves in a cycle in which no read uses its SRAM and no fill
   // writes any bank, so that all four banks share one write bus. A drain
-  // waits for it.
+  // waits for it, except in the cycle that the drain claims after its
+  // bubble, unless this slice holds a row of the drain's own block.
   assign retire = queue_valid[queue_head]
                && !(read_valid && read_bank == head_bank)
-               && !install_valid;
+               && !install_valid
+               && !(drain_claim && head_bank == check_bank && !check_busy);
 
   assign retire_bank = retire ? (BANKS'(1) << head_bank) : '0;
 
