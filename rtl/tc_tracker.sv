@@ -176,10 +176,13 @@ module tc_tracker
   // Fetch link
   // ==========================================================================
 
-  logic [4:0] fetch_credits;
-  logic [4:0] fetch_entry;
-  logic       fetch_any;
-  logic       fetch_send;
+  logic [4:0]  fetch_credits;
+  logic [4:0]  fetch_entry;
+  logic        fetch_any;
+  logic        fetch_send;
+  logic        chosen_valid;
+  logic [4:0]  chosen_entry;
+  logic [17:0] chosen_pair;
 
   always_comb begin
     fetch_entry = 5'd0;
@@ -192,9 +195,27 @@ module tc_tracker
     end
   end
 
+  // The entry is chosen a cycle ahead, so that the send starts from flops.
+  // The choice holds through the cycle after its send, where it drives the
+  // link, and is made again after that, so fetches leave every other cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= fetch_any && !fetch_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!fetch_send) begin
+      chosen_entry <= fetch_entry;
+      chosen_pair  <= entry_pair[INDEX_BITS'(fetch_entry)];
+    end
+  end
+
   // A fetch of the pair in the drain register waits until that drain has left
-  assign fetch_send = link_up && fetch_any && fetch_credits != 5'd0
-                   && !(drain_pending && drain_pair == entry_pair[INDEX_BITS'(fetch_entry)]);
+  assign fetch_send = link_up && chosen_valid && fetch_credits != 5'd0
+                   && !(drain_pending && drain_pair == chosen_pair);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -212,10 +233,8 @@ module tc_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    fetch_addr <= entry_pair[INDEX_BITS'(fetch_entry)];
-    fetch_tag  <= fetch_entry;
-  end
+  assign fetch_addr = chosen_pair;
+  assign fetch_tag  = chosen_entry;
 
   assign ev_fetch = fetch_valid;
 
@@ -569,7 +588,7 @@ module tc_tracker
           entry_fetch[entry]    <= 1'b1;
           entry_returned[entry] <= 2'b00;
         end
-        if (fetch_send && fetch_entry == 5'(entry)) begin
+        if (fetch_send && chosen_entry == 5'(entry)) begin
           entry_fetch[entry] <= 1'b0;
         end
 
