@@ -305,7 +305,9 @@ an empty stub, so the project has its own models of both macros.
 
 Each SRAM serves one access per cycle, in the order of the following table.
 The SRAMs that a request reads are known from its address one cycle ahead,
-so the lower priorities are granted a cycle in advance.
+so the lower priorities are granted a cycle in advance. The one exception
+is the cycle that a drain claims after its bubble (section 6.4), in which
+the drain read goes ahead of queued rows of other blocks on its bank.
 
 ========  =====================================  =====================================
 Priority  Block-tag SRAM                         Data SRAM
@@ -323,7 +325,10 @@ Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
 holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
 The queue retires in order. Its oldest row is written in any cycle in
 which its SRAM is neither read by S2 nor written by a fill, and a drain
-waits for it, so that the queue never depends on the drain decision. Rows
+waits for it. Only in the cycle that a drain claims after its bubble does
+a row of another block on the drain's bank wait, for that one cycle. A row
+of the drain's own block is written even then, and the drain waits for it
+under rule 4, so the queue never waits on the drain for longer. Rows
 are loaded before the parity result, and a row whose update fails parity
 keeps its old data. An
 update to a row that is queued already merges into that queue row. A read
@@ -352,6 +357,13 @@ is in S1 in the next cycle and none is in S2 in the one after. The tag
 SRAMs are then free for a tag read or write, and the data SRAMs for a row
 write or a drain read, in consecutive cycles. An install has two tag steps,
 so it can take two bubbles.
+
+A drain counts queued writes to its bank as use of its SRAMs, like reads
+and fill rows. In the free cycle after its bubble the drain claims the four
+data SRAMs of its bank, and the slices hold back queued rows of other
+blocks on that bank, because in a stream of updates a queued row would
+otherwise take every free cycle. A drain that waits on an update to its own
+block, or a fill that waits on held ways, is bounded by rule 6 instead.
 
 7. Clocks and resets
 ====================
@@ -617,10 +629,10 @@ others are estimates from the pipeline structure.
 Case                                               Latency
 =================================================  ==========================
 Hit, miss in the set, or error                     5 (bound 6)
-Miss on chip, from acceptance to ``fetch_valid``   about 3 with a credit held
+Miss on chip, from acceptance to ``fetch_valid``   about 4 with a credit held
 Fill taken to tag write, SRAMs free                about 2 (row read first)
 Tag write to first replay response                 about 6
-Miss on chip, total                                about 11 + scheduler time
+Miss on chip, total                                about 12 + scheduler time
 =================================================  ==========================
 
 10.2 Throughput
