@@ -315,8 +315,8 @@ are outstanding. No pair is fetched again until both fills of its previous
 fetch have been taken. A fetch tag is used again only after both fills of
 its previous use have been taken.
 
-A fetch is sent after the miss that needs it, as soon as a credit is held.
-Both halves are always fetched and returned, whatever CTRL.NEIGHBOR holds.
+A fetch is sent after the miss that needs it, as soon as a credit is held,
+and fetches leave at most every other cycle. Both halves are always fetched and returned, whatever CTRL.NEIGHBOR holds.
 
 5.3 Fill
 --------
@@ -719,8 +719,9 @@ APB reset during traffic   The core goes on. The APB access in flight is abandon
   queue, the drain queue or the write queue of any slice
 * for one cycle each time a step of a fill or drain has waited 16 cycles
   for its SRAMs
-* while a drain or a held fill that has waited 16 cycles on pipeline
-  updates or held ways completes (replays continue)
+* while a drain that has waited 16 cycles on updates to its own block in
+  the pipeline, or a fill that has waited 16 cycles on held ways, completes
+  (replays continue)
 
 9.3 Room rule
 -------------
@@ -745,10 +746,13 @@ Tracker             ``TRACKER_DEPTH``  At the end of S2   When the entry   New r
                     entries            by a miss          retires
 Replay queue        32 entries         At the end of S2   When the replay  New requests in S1 and S2
                                        by a waiter        is issued
-Drain queue         16 entries         At the end of S4   At the drain     Updates in S1 to S4
-                                       by an update       read
-Write queue of      8 rows             At acceptance by   At the SRAM      Rows queued in the slice,
-slice *q*                              an update to *q*   write            updates to *q* in S1 to S4
+Drain queue         16 entries         At the end of S4   At the drain     Updates in S1 and S2, and
+                                       by an update       read             those in S3 and S4 whose
+                                                                           block is on chip
+Slice write queue   8 rows             At acceptance by   At the SRAM      Rows queued in the slice,
+                                       an update to the   write            its updates in S1 and S2, and
+                                       slice                               those in S3 and S4 whose
+                                                                           block is on chip
 ==================  =================  =================  ===============  =============================
 
 For the tracker and the replay queue, *A*\ (*e*) counts any new request
