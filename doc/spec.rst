@@ -448,49 +448,53 @@ the scan flop (0.365 um2, 0.073 um2 more than the plain flop). The core
 area is the cell and macro area divided by 0.52, the height is the square
 root of that area over 2.2, and both are rounded up to whole rows (0.27 um)
 and sites (0.054 um, 11 sites to a row so that the ratio stays exact). The
-following table gives the derivation from the planned figures and from the
-first synthesis.
+following table gives the derivation from the synthesis at ``TRACKER_DEPTH``
+|depth|, with the cell area as the floorplan measures it.
 
-=========================================  ================  ================
-Item                                       Planned           First synthesis
-=========================================  ================  ================
-Data SRAMs, 16 x 16.72 x 84.0 um           22,472 um2        22,472 um2
-Block-tag SRAMs, 4 x 16.72 x 21.6 um       1,445 um2         1,445 um2
-Cells with plain flops                     13,000 um2        12,637 um2
-Scan swap, 0.073 um2 per flop              1,970 um2         1,920 um2
-Core area at 52%                           74,800 um2        74,000 um2
-Core width                                 406 um            404 um
-Core height                                184 um            184 um
-=========================================  ================  ================
+=========================================  ============
+Item                                       Value
+=========================================  ============
+Data SRAMs, 16 x 16.72 x 84.0 um           22,472 um2
+Block-tag SRAMs, 4 x 16.72 x 21.6 um       1,445 um2
+Cells with plain flops                     10,646 um2
+Scan swap, 23,391 flops                    1,705 um2
+Cells and macros                           36,268 um2
+Core area at 52%                           69,745 um2
+Core height, 660 rows                      178.2 um
+Core width, 7,260 sites                    392.0 um
+=========================================  ============
 
-The planned column counts the 27,000 flops of section 10.4, and both
-columns are at a depth of 16. The outline is derived again from the
-synthesis at depth |depth|. The die adds
-44 sites on each side and 4 rows at the top and the bottom, which keeps it
-at 2.2:1. The core must also be wide enough for the macro row with gaps of
-at least 3 um (section 9.3), which it is. The synthesis at RTL freeze sets
-the final figure.
+Rounding up makes the core 69,862 um2, so placement starts at 51.9%. The
+die adds 44 sites on each side and 4 rows at the top and the bottom, which
+keeps it at 2.2:1 (396.8 x 180.4 um). The core must also be wide enough
+for the macro row with gaps of at least 3 um (section 9.3), 378.5 um,
+which it is. The synthesis at RTL freeze sets the final figure.
 
 9.2 Bands
 ---------
 
 The core is divided into three horizontal bands, listed from north to
-south in the following table. The south band holds more than half of the
-cells, so it takes two thirds of the height that the macro row leaves.
+south in the following table. The south band holds about two thirds of the
+placed cell area, so it takes 66% of the 94.2 um that the macro row
+leaves, rounded to 230 rows. The middle band is every row that the data
+SRAMs touch, and the north band takes the remaining 118 rows.
 
 ========  ========  ==============================================================
 Band      Height    Contents
 ========  ========  ==============================================================
-North     34 um     Front-end pins and the pipeline in a 20 um middle, the four
-                    block-tag SRAMs two on each side of it just north of the
-                    macro row with their pins toward the middle, replay queue and
-                    coalescer, CSR and crossing at the west end
-Middle    84 um     The 16 data SRAMs in one row, four slices of four
-South     66 um     Per slice its compare and modify logic, its write queue,
+North     31.9 um   Front-end pins and the pipeline in a 20 um middle, the
+                    block-tag SRAMs of banks 0 and 1 west of it and of banks 2
+                    and 3 east of it, replay queue and coalescer, CSR and
+                    crossing at the west end
+Middle    84.2 um   The 16 data SRAMs in one row, four slices of four
+South     62.1 um   Per slice its compare and modify logic, its write queue,
                     its quarter of the pair buffers and the drain register,
                     over its 256 fill and drain pins. Tracker control and
                     credit logic at the middle
 ========  ========  ==============================================================
+
+The two bands hold 34,900 um2 in which cells can be placed, after the
+block-tag SRAMs and their channels are taken out.
 
 9.3 Macro row
 -------------
@@ -501,18 +505,28 @@ Within a slice the four macros form two pairs. Each pair is placed as
 [MY][channel][R0]: the west macro is mirrored so that both face a shared
 pin channel of 12 um, and the pairs meet back to back. A slice is
 4 x 16.72 + 2 x 12 = 90.9 um wide, and the four slices are spread with
-equal gaps between them and at the ends, about 8 um.
+equal gaps between them and at the ends, about 5.7 um.
 The macro pins are on M4 at the channel edge, address and control at the
 north end and read data at the south end, so that addresses come from the
 north band and read data goes to the south band.
 
 The whole row, channels and gaps included, is a hard placement blockage
 and holds no cell rows, because rows less than 14 um wide beside a macro
-get no tap cells. The block-tag SRAMs stand 8 rows (2.16 um) clear of
-the data SRAMs, because the lowest read data pin of a block-tag SRAM cannot
-be reached when the two macros abut. The channels carry routing only. Each SRAM input is
+get no tap cells. The channels carry routing only. Each SRAM input is
 driven from a band. The SRAM clock pins are tapped about 60 ps ahead of the
 register tree, which eases hold into the SRAMs and setup out of them.
+
+The block-tag SRAMs of banks *b* and *b*\ ^1 are read together, so each
+such pair is placed on one side of the 20 um middle as [MY][channel][R0]
+around a pin channel of 12 um, with its inner macro 10 um from the middle.
+All 140 signal pins of ``fakeram7_128x64`` lie on one 21.6 um edge on M4,
+and mirroring turns both pin edges of a pair toward the channel, where the
+wires leave to the north and south. Side by side without a channel, the
+pins of one macro would face the obstruction of the other, which covers M1
+to M4. Each channel is a placement blockage for the same tap rule. The
+pairs stand 8 rows (2.16 um) above the data row, which gives the channels
+their south exit and the router a way to the lowest read data pin at the
+bottom corner.
 
 9.4 Pins
 --------
@@ -586,8 +600,8 @@ Total                                      3.0%      21
 The macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
 54 mW in all, and the logic is estimated at 40 mW. The same figures serve
 both revisions because the grid is frozen for the ECO. The logic draws
-57 mA over the 35,400 um2 that the two bands leave beside the block-tag
-SRAMs, or 1.61 uA/um2, and a data SRAM 4.3 mA over 1,404 um2, or 3.05
+57 mA over the 34,900 um2 of the bands (section 9.2), or at most 1.65
+uA/um2, and a data SRAM 4.3 mA over 1,404 um2, or 3.05
 uA/um2. A strap segment of length *L*
 between feed points, fed from both ends and loaded evenly with *j* per um,
 drops *j r L*\ :sup:`2`/8, where *r* is its resistance per um. With the
@@ -600,16 +614,16 @@ Part                                       Length or   Logic (mV)   SRAM (mV)
 =========================================  ==========  ===========  ===========
 Rails between M5 straps                    19.2 um     0.6
 Via stack M2 to M5                         1 cut       0.4
-M5 between M8 straps                       21.6 um     7.0          1.5
-Via stack M5 to M8                         20 cuts     0.9          0.3
+M5 between M8 straps                       21.6 um     7.1          1.5
+Via stack M5 to M8                         20 cuts     1.0          0.3
 M8 between M9 straps                       21.6 um     0.4          0.8
 Via M8 to M9                               196 cuts    0.1          0.1
-Total                                                  9.4          2.7
+Total                                                  9.6          2.7
 =========================================  ==========  ===========  ===========
 
 The M5 segment between M8 straps dominates and grows with the square of
-the M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.4 mV
-(1.3%), which leaves 2.6 mV of the block's share of 12 mV for the error in
+the M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.6 mV
+(1.4%), which leaves 2.4 mV of the block's share of 12 mV for the error in
 the logic estimate. The M9 pitch is
 the same, and the drop along M8 between M9 straps is small at that pitch.
 These figures rest on the typical-only SRAM power and are estimates until
@@ -765,7 +779,7 @@ its ceiling of 100,000 cells.
 10.5 IR drop
 ------------
 
-The static drop is estimated at 9.4 mV per rail against the block's share
+The static drop is estimated at 9.6 mV per rail against the block's share
 of 12 mV (1.7% of the supply, section 9.6).
 
 11. Protocol models
