@@ -121,7 +121,94 @@ Specification, section 11.6.
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 
 
-2. Results of the runs
+2. Review of the amended architecture
+=====================================
+
+The architecture as amended by the first fixes and the first runs was
+reviewed again in the same way. The findings are listed in the following
+table. Low severity means a wrong figure or statement in the documents,
+or a delay that a further rule bounds. Section numbers refer to the Tag
+Cache Specification unless the Tag Cache Interface is named.
+
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| Id     | Severity | Failing case                       | Fix                                | Covered by             |
++========+==========+====================================+====================================+========================+
+| DR-16  | medium   | Two tracker entries are free and   | The room rule is stated as an      | test=pressure (tracker |
+|        |          | misses to new pairs are offered in | inequality over edges that counts  | and replay queue);     |
+|        |          | every cycle. The room count for    | the requests before their claim,   | make model             |
+|        |          | edge e+1 leaves out the request    | the one taken at edge e and the    | (pipeline_wide); no    |
+|        |          | taken at edge e, so req_ready is   | one that may follow (Tag Cache     | case yet for the drain |
+|        |          | high at three edges and the third  | Interface, section 9.3). The RTL   | queue                  |
+|        |          | miss reaches S2 with no entry      | already counted all four.          |                        |
+|        |          | free. The replay queue fails the   |                                    |                        |
+|        |          | same way, and so does the drain    |                                    |                        |
+|        |          | queue once the drain register is   |                                    |                        |
+|        |          | full and no drain credit is held.  |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-17  | medium   | A lookup misses on X and the       | An update that waits gives up both | no directed case yet;  |
+|        |          | updates to X that follow join its  | claims in S2. Its replay is issued | the pipeline model     |
+|        |          | entry. If each keeps its write     | only when the drain queue and the  | keeps the claims       |
+|        |          | queue row and drain queue entry    | write queues have room for it      | (section 11.4)         |
+|        |          | while it waits, seven of them fill | (section 4.3, Tag Cache Interface, |                        |
+|        |          | the queue of their slice, and      | section 9.3). The RTL already did  |                        |
+|        |          | req_ready stays low for the whole  | so.                                |                        |
+|        |          | fetch while every other block is   |                                    |                        |
+|        |          | on chip. Fifteen waiting updates   |                                    |                        |
+|        |          | do the same to the drain queue.    |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-18  | medium   | The block's grid drops 20 mV,      | The 3% is shared, 1.7% (12 mV) for | static drop of the     |
+|        |          | which the block's 3% allowed. The  | the block and 1.3% (9 mV) for the  | sign-off run against   |
+|        |          | chip's grid adds 5 mV down to the  | top, and the block's sign-off      | 1.7%; not run yet      |
+|        |          | M9 straps, and the 25 mV in all    | limit is its share (section 9.6).  |                        |
+|        |          | exceed the 21 mV of 3%.            | The estimate is 9.6 mV.            |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-19  | low      | Updates to bank 0 blocks of all    | Queued writes to the drain's bank  | no directed case with  |
+|        |          | four slices arrive in every cycle, | count toward its bubble, and in    | a bound yet            |
+|        |          | and a drain of a bank 0 block      | the free cycle after it the slices |                        |
+|        |          | takes its bubble. In the free      | hold back queued rows of other     |                        |
+|        |          | cycle a queued row of another      | blocks on that bank for one cycle  |                        |
+|        |          | block writes one of the bank's     | (sections 6.3 and 6.4).            |                        |
+|        |          | SRAMs first, the drain, which      |                                    |                        |
+|        |          | needs all four, loses, and this    |                                    |                        |
+|        |          | repeats at every bubble.           |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-20  | low      | Two block-tag SRAMs stand side by  | Each side holds the pair of banks  | floorplan check in CI  |
+|        |          | side on each side of the middle    | b and b^1 as [MY][channel][R0]     | (pairs, channels, row  |
+|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths); no detailed   |
+|        |          | middle. The pins of the outer      | is a placement blockage (section   | route of this          |
+|        |          | macro then face the obstruction of | 9.3).                              | floorplan recorded yet |
+|        |          | the inner one on M1 to M4, and the |                                    |                        |
+|        |          | router cannot reach them.          |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-21  | low      | The path budgets took 20 ps a      | The table is redone with 40 ps a   | R08 Fill Capture       |
+|        |          | gate, had no wire on the S4 and    | gate, wire from the floorplan and  | (placed timing); B02   |
+|        |          | tracker paths and no OCV, and so   | 5% OCV, and marked as an estimate. | (routed timing)        |
+|        |          | showed about twice the real ECO    | Every budgeted path closes at 1.0  |                        |
+|        |          | margin. At 40 ps a gate the S4     | GHz (section 10.3).                |                        |
+|        |          | path is about 800 ps.              |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-22  | low      | The figures disagreed. The planned | One set of figures is taken from   | floorplan check in CI; |
+|        |          | area column summed to 15,700 um2   | the synthesis at depth 12, and the | no run record at depth |
+|        |          | against the 15,800 um2 shown, the  | outline, the bands and the drop    | 12 yet                 |
+|        |          | outline took 12,637 um2 of cells   | are derived again from it          |                        |
+|        |          | where the area section gave 11,900 | (sections 9.1, 9.2, 9.6 and 10.4). |                        |
+|        |          | um2, and the outline and bands     |                                    |                        |
+|        |          | stayed at depth 16 after the depth |                                    |                        |
+|        |          | became 12, so the band area fell   |                                    |                        |
+|        |          | below the 36,000 um2 that the drop |                                    |                        |
+|        |          | estimate used.                     |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+| DR-23  | low      | The drain rate was given as one    | The rate is derived from the       | test=workload (FIGURE  |
+|        |          | drain per block per DRAIN_DELAY    | watermark, 0.05 reads per data     | mixed_throughput)      |
+|        |          | window. At 0.2 updates per cycle   | SRAM per cycle, and each data SRAM |                        |
+|        |          | to distinct blocks the drain queue | stays free in 7 cycles of 8        |                        |
+|        |          | reaches the watermark in about 60  | (section 10.2).                    |                        |
+|        |          | cycles, and from then on nearly    |                                    |                        |
+|        |          | every update costs a drain.        |                                    |                        |
++--------+----------+------------------------------------+------------------------------------+------------------------+
+
+
+3. Results of the runs
 ======================
 
 The run record R01 Cell Count by Unit at Synthesis shows one write queue
