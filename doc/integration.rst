@@ -152,8 +152,8 @@ shift   1            Chains 0 to 14 shift on ``clk``, chain 15 on ``pclk``,
 ======  ===========  ==========================================================
 
 Chain *q* runs from ``scan_in[q]`` to ``scan_out[q]``. The 15 ``clk``
-chains are balanced within one flop of each other, at about 1,750 flops
-each on the first placement. The chain on ``pclk`` holds the APB side of
+chains are balanced within one flop of each other, at about 1,555 flops
+each with twelve tracker entries. The chain on ``pclk`` holds the APB side of
 the register interface and is much shorter, about 70 flops. The scan flop
 has only an inverting output, so the data inverts at every stage and a
 pattern leaves a chain inverted when the chain length is odd. The
