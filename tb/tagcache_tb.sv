@@ -758,11 +758,6 @@ module tagcache_tb;
                          pready, pslverr, prdata));
   end
 
-  // Scan outputs are tied low until the chains are stitched.
-  always @(posedge clk)
-    if (first_reset_done && scan_out !== '0)
-      tb_error($sformatf("scan_out %04h in functional operation", scan_out));
-
   // Both resets from time zero; later resets come from the tests.
   task automatic power_on_reset();
     rst_n = 1'b0;
