@@ -72,7 +72,7 @@ module tc_coalescer
   logic [18:0]                 slot_index    [SLOTS];
   logic [SLOTS-1:0]            slot_way;
   logic [15:0]                 slot_deadline [SLOTS];
-  logic [SLOTS-1:0]            slot_expired;
+  logic [SLOTS-1:0]            slot_due;
   logic [SLOTS-1:0]            slot_flagged;
   logic [SLOTS-1:0][SLOTS-1:0] older;
 
@@ -118,21 +118,24 @@ module tc_coalescer
     assign filling = enqueue_new && new_slot == 4'(slot);
     assign leaving = remove && remove_slot == 4'(slot);
 
+    // Expired, flushed or invalidating slots are due. The state is kept in
+    // one flop, so that the drain choice does not start from the invalidate
+    // sequence.
     always_ff @(posedge clk) begin
       if (reset) begin
         slot_valid[slot]   <= 1'b0;
-        slot_expired[slot] <= 1'b0;
+        slot_due[slot]     <= 1'b0;
         slot_flagged[slot] <= 1'b0;
       end else if (filling) begin
         slot_valid[slot]   <= 1'b1;
-        slot_expired[slot] <= cfg_drain_delay == 16'd0;
+        slot_due[slot]     <= cfg_drain_delay == 16'd0 || drain_all;
         slot_flagged[slot] <= 1'b0;
       end else begin
         if (leaving) begin
           slot_valid[slot] <= 1'b0;
         end
-        if (now == slot_deadline[slot]) begin
-          slot_expired[slot] <= 1'b1;
+        if (now == slot_deadline[slot] || (flush_start && slot_valid[slot]) || drain_all) begin
+          slot_due[slot] <= 1'b1;
         end
         if (flush_start && slot_valid[slot]) begin
           slot_flagged[slot] <= 1'b1;
@@ -226,8 +229,7 @@ module tc_coalescer
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       assign location_match[slot] = present[slot] && set_match_q[slot];
       assign oldest[slot]         = present[slot] && !(|(present & younger[slot]));
-      assign due[slot]            = present[slot]
-                                 && (slot_expired[slot] || slot_flagged[slot] || drain_all);
+      assign due[slot]            = present[slot] && slot_due[slot];
       assign due_oldest[slot]     = due[slot] && !(|(due & younger[slot]));
     end
 
