@@ -174,6 +174,8 @@ module tagcache
 
   // Install and holds
   logic                    buffer_write;
+  logic [4:0]              buffer_entry;
+  logic                    buffer_half;
   logic                    install_valid;
   logic [1:0]              install_bank;
   logic [7:0]              install_row;
@@ -446,9 +448,10 @@ module tagcache
     .queue_load          (queue_load[0]),
     .queue_empty         (queue_empty[0]),
     .retire_bank         (retire_bank[0]),
+    .fill_valid          (fill_valid),
     .buffer_write        (buffer_write),
-    .buffer_entry        (fill_tag),
-    .buffer_half         (fill_half),
+    .buffer_entry        (buffer_entry),
+    .buffer_half         (buffer_half),
     .fill_data           (fill_data[127:0]),
     .install_valid       (install_valid),
     .install_bank        (install_bank),
@@ -493,9 +496,10 @@ module tagcache
     .queue_load          (queue_load[1]),
     .queue_empty         (queue_empty[1]),
     .retire_bank         (retire_bank[1]),
+    .fill_valid          (fill_valid),
     .buffer_write        (buffer_write),
-    .buffer_entry        (fill_tag),
-    .buffer_half         (fill_half),
+    .buffer_entry        (buffer_entry),
+    .buffer_half         (buffer_half),
     .fill_data           (fill_data[255:128]),
     .install_valid       (install_valid),
     .install_bank        (install_bank),
@@ -540,9 +544,10 @@ module tagcache
     .queue_load          (queue_load[2]),
     .queue_empty         (queue_empty[2]),
     .retire_bank         (retire_bank[2]),
+    .fill_valid          (fill_valid),
     .buffer_write        (buffer_write),
-    .buffer_entry        (fill_tag),
-    .buffer_half         (fill_half),
+    .buffer_entry        (buffer_entry),
+    .buffer_half         (buffer_half),
     .fill_data           (fill_data[383:256]),
     .install_valid       (install_valid),
     .install_bank        (install_bank),
@@ -587,9 +592,10 @@ module tagcache
     .queue_load          (queue_load[3]),
     .queue_empty         (queue_empty[3]),
     .retire_bank         (retire_bank[3]),
+    .fill_valid          (fill_valid),
     .buffer_write        (buffer_write),
-    .buffer_entry        (fill_tag),
-    .buffer_half         (fill_half),
+    .buffer_entry        (buffer_entry),
+    .buffer_half         (buffer_half),
     .fill_data           (fill_data[511:384]),
     .install_valid       (install_valid),
     .install_bank        (install_bank),
@@ -648,6 +654,8 @@ module tagcache
     .fill_half        (fill_half),
     .fill_credit      (fill_credit),
     .buffer_write     (buffer_write),
+    .buffer_entry     (buffer_entry),
+    .buffer_half      (buffer_half),
     .drain_pending    (drain_pending),
     .drain_pair       (drain_pair),
     .s1_tag_busy      (s1_valid && s1_error == ERROR_NONE),

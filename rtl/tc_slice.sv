@@ -37,7 +37,8 @@ module tc_slice
   output logic                     queue_empty,
   output logic [BANKS-1:0]         retire_bank,
 
-  // Pair buffer write
+  // Fill port and pair buffer write
+  input  logic                     fill_valid,
   input  logic                     buffer_write,
   input  logic [4:0]               buffer_entry,
   input  logic                     buffer_half,
@@ -216,6 +217,20 @@ module tc_slice
   logic [ROW_BITS-1:0] buffer [BUFFER_ROWS];
   logic [ROW_BITS-1:0] buffer_out;
   logic [ROW_BITS-1:0] install_data;
+  logic [ROW_BITS-1:0] fill_held;
+  logic                fill_clk;
+
+  // The port data is held for the buffer write in the next cycle
+  tc_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_held <= fill_data;
+  end
 
   for (genvar row = 0; row < BUFFER_ROWS; row++) begin : g_buffer
     logic gated_clk;
@@ -230,7 +245,7 @@ module tc_slice
     logic [ROW_BITS-1:0] data_q;
 
     always_ff @(posedge gated_clk) begin
-      data_q <= fill_data;
+      data_q <= fill_held;
     end
 
     assign buffer[row] = data_q;

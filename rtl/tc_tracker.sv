@@ -50,6 +50,8 @@ module tc_tracker
   input  logic                            fill_half,
   output logic                            fill_credit,
   output logic                            buffer_write,
+  output logic [4:0]                      buffer_entry,
+  output logic                            buffer_half,
 
   // Drain register
   input  logic                            drain_pending,
@@ -242,7 +244,6 @@ module tc_tracker
   // Fill link
   // ==========================================================================
 
-  logic [INDEX_BITS-1:0] fill_slot;
   logic                  fill_take;
   logic                  fill_known;
   logic                  fill_accept;
@@ -253,25 +254,16 @@ module tc_tracker
   logic                  taken_half;
   logic [INDEX_BITS-1:0] taken_slot;
 
-  // Tags at or above the depth name idle entries. The entry takes a fill a
-  // cycle after the port, which keeps the port off the entry state, so the
-  // fill of the cycle before counts as returned here.
-  assign fill_slot  = INDEX_BITS'(fill_tag);
-  assign fill_take  = link_up && fill_valid;
-  assign fill_known = fill_tag < 5'(DEPTH) && entry_valid[fill_slot] && !entry_fetch[fill_slot]
-                   && !entry_returned[fill_slot][fill_half]
-                   && !(taken_valid && taken_tag == fill_tag && taken_half == fill_half);
-
-  assign fill_accept = fill_take && fill_known;
-
-  // A half that is dropped is written all the same, because no install reads it
-  assign buffer_write = fill_accept;
+  // The fill port is registered here and its data in the slices, so that the
+  // checks, the entry state and the pair buffer clock gates start from flops.
+  // Tags at or above the depth name idle entries.
+  assign fill_take = link_up && fill_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       taken_valid <= 1'b0;
     end else begin
-      taken_valid <= fill_accept;
+      taken_valid <= fill_take;
     end
   end
 
@@ -281,6 +273,15 @@ module tc_tracker
   end
 
   assign taken_slot = INDEX_BITS'(taken_tag);
+  assign fill_known = taken_tag < 5'(DEPTH) && entry_valid[taken_slot] && !entry_fetch[taken_slot]
+                   && !entry_returned[taken_slot][taken_half];
+
+  assign fill_accept = taken_valid && fill_known;
+
+  // A half that is dropped is written all the same, because no install reads it
+  assign buffer_write = fill_accept;
+  assign buffer_entry = taken_tag;
+  assign buffer_half  = taken_half;
 
   // The neighbour half is kept without CTRL.NEIGHBOR only if a request waits on it
   assign fill_keep = entry_absent[taken_slot][taken_half]
@@ -297,12 +298,12 @@ module tc_tracker
       fill_credit     <= link_rising || initial_credit || fill_take;
       initial_credit  <= link_rising;
       ev_fill         <= fill_take;
-      fill_error      <= fill_take && !fill_known;
+      fill_error      <= taken_valid && !fill_known;
     end
   end
 
   always_ff @(posedge clk) begin
-    fill_error_index <= {13'd0, fill_half, fill_tag};
+    fill_error_index <= {13'd0, taken_half, taken_tag};
   end
 
   // ==========================================================================
@@ -593,7 +594,7 @@ module tc_tracker
         end
 
         for (int half = 0; half < 2; half++) begin
-          if (taken_valid && taken_tag == 5'(entry) && taken_half == 1'(half)) begin
+          if (fill_accept && taken_tag == 5'(entry) && taken_half == 1'(half)) begin
             entry_returned[entry][half] <= 1'b1;
             entry_buffered[entry][half] <= fill_keep;
           end
