@@ -205,9 +205,11 @@ each of them is replayed once.
 4.4 Fills
 ---------
 
-A fill is taken into the pair buffer of its entry at its edge, and its
-credit is returned within two cycles. CTRL.NEIGHBOR is applied at that
-edge. A half is then installed in three steps, each in a cycle that no
+A fill is registered at the port at its edge and written into the pair
+buffer of its entry at the next edge, together with the entry state, so
+that the buffer's clock gates start from flops. Its credit is returned at
+the edge after the fill. CTRL.NEIGHBOR is applied when the entry state is
+written. A half is then installed in three steps, each in a cycle that no
 request needs on the SRAMs involved:
 
 #. The block-tag row of bank *b* is read.
@@ -871,7 +873,11 @@ at any time after the allocation with the DRAM version), errors and
 invalidate. It scales the 16-cycle wait and the 8-row write queue down to 2. It keeps
 the write queue row of an update that waits on a fill, where the design
 gives it up in S2 and claims it again at the replay (section 4.3), so the
-release and the later claim are not checked by the model.
+release and the later claim are not checked by the model. It also puts
+the write queue ahead of every drain read, where the design lets a drain
+take the free cycle after its bubble (section 6.4). That exception lasts
+one cycle per bubble and never holds back a row of the drain's own block,
+so the queue still never waits on a drain that waits on it.
 It queues an update's block in the coalescer in S4 and installs a fill with
 a block-tag read and a later write, as the RTL does. The message model has
 no stages and queues the block at the update's hit, which is equivalent at
