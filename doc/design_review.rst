@@ -133,22 +133,22 @@ Cache Specification unless the Tag Cache Interface is named.
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | Id     | Severity | Failing case                       | Fix                                | Covered by             |
 +========+==========+====================================+====================================+========================+
-| DR-16  | medium   | Two tracker entries are free and   | The room rule is stated as an      | test=pressure (tracker |
-|        |          | misses to new pairs are offered in | inequality over edges that counts  | and replay queue);     |
-|        |          | every cycle. The room count for    | the requests before their claim,   | make model             |
-|        |          | edge e+1 leaves out the request    | the one taken at edge e and the    | (pipeline_wide); no    |
+| DR-16  | medium   | Two tracker entries are free and   | The room rule is stated as an      | test=pressure for the  |
+|        |          | misses to new pairs are offered in | inequality over edges that counts  | tracker and the replay |
+|        |          | every cycle. The room count for    | the requests before their claim,   | queue, and make model  |
+|        |          | edge e+1 leaves out the request    | the one taken at edge e and the    | (pipeline_wide). No    |
 |        |          | taken at edge e, so req_ready is   | one that may follow (Tag Cache     | case yet for the drain |
-|        |          | high at three edges and the third  | Interface, section 9.3). The RTL   | queue                  |
+|        |          | high at three edges and the third  | Interface, section 9.3). The RTL   | queue.                 |
 |        |          | miss reaches S2 with no entry      | already counted all four.          |                        |
 |        |          | free. The replay queue fails the   |                                    |                        |
 |        |          | same way, and so does the drain    |                                    |                        |
 |        |          | queue once the drain register is   |                                    |                        |
 |        |          | full and no drain credit is held.  |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-17  | medium   | A lookup misses on X and the       | An update that waits gives up both | no directed case yet;  |
-|        |          | updates to X that follow join its  | claims in S2. Its replay is issued | the pipeline model     |
+| DR-17  | medium   | A lookup misses on X and the       | An update that waits gives up both | No directed case yet.  |
+|        |          | updates to X that follow join its  | claims in S2. Its replay is issued | The pipeline model     |
 |        |          | entry. If each keeps its write     | only when the drain queue and the  | keeps the claims       |
-|        |          | queue row and drain queue entry    | write queues have room for it      | (section 11.4)         |
+|        |          | queue row and drain queue entry    | write queues have room for it      | (section 11.4).        |
 |        |          | while it waits, seven of them fill | (section 4.3, Tag Cache Interface, |                        |
 |        |          | the queue of their slice, and      | section 9.3). The RTL already did  |                        |
 |        |          | req_ready stays low for the whole  | so.                                |                        |
@@ -156,14 +156,14 @@ Cache Specification unless the Tag Cache Interface is named.
 |        |          | on chip. Fifteen waiting updates   |                                    |                        |
 |        |          | do the same to the drain queue.    |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-18  | medium   | The block's grid drops 20 mV,      | The 3% is shared, 1.7% (12 mV) for | static drop of the     |
+| DR-18  | medium   | The block's grid drops 20 mV,      | The 3% is shared, 1.7% (12 mV) for | The static drop of the |
 |        |          | which the block's 3% allowed. The  | the block and 1.3% (9 mV) for the  | sign-off run against   |
-|        |          | chip's grid adds 5 mV down to the  | top, and the block's sign-off      | 1.7%; not run yet      |
-|        |          | M9 straps, and the 25 mV in all    | limit is its share (section 9.6).  |                        |
+|        |          | chip's grid adds 5 mV down to the  | top, and the block's sign-off      | 1.7%, which has not    |
+|        |          | M9 straps, and the 25 mV in all    | limit is its share (section 9.6).  | run yet.               |
 |        |          | exceed the 21 mV of 3%.            | The estimate is 9.6 mV.            |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-19  | low      | Updates to bank 0 blocks of all    | Queued writes to the drain's bank  | no directed case with  |
-|        |          | four slices arrive in every cycle, | count toward its bubble, and in    | a bound yet            |
+| DR-19  | low      | Updates to bank 0 blocks of all    | Queued writes to the drain's bank  | No directed case with  |
+|        |          | four slices arrive in every cycle, | count toward its bubble, and in    | a bound yet.           |
 |        |          | and a drain of a bank 0 block      | the free cycle after it the slices |                        |
 |        |          | takes its bubble. In the free      | hold back queued rows of other     |                        |
 |        |          | cycle a queued row of another      | blocks on that bank for one cycle  |                        |
@@ -172,24 +172,24 @@ Cache Specification unless the Tag Cache Interface is named.
 |        |          | needs all four, loses, and this    |                                    |                        |
 |        |          | repeats at every bubble.           |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-20  | low      | Two block-tag SRAMs stand side by  | Each side holds the pair of banks  | floorplan check in CI  |
+| DR-20  | low      | Two block-tag SRAMs stand side by  | Each side holds the pair of banks  | Floorplan check in CI  |
 |        |          | side on each side of the middle    | b and b^1 as [MY][channel][R0]     | (pairs, channels, row  |
-|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths); no detailed   |
+|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths). No detailed   |
 |        |          | middle. The pins of the outer      | is a placement blockage (section   | route of this          |
-|        |          | macro then face the obstruction of | 9.3).                              | floorplan recorded yet |
-|        |          | the inner one on M1 to M4, and the |                                    |                        |
+|        |          | macro then face the obstruction of | 9.3).                              | floorplan recorded     |
+|        |          | the inner one on M1 to M4, and the |                                    | yet.                   |
 |        |          | router cannot reach them.          |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-21  | low      | The path budgets took 20 ps a      | The table is redone with 40 ps a   | R08 Fill Capture       |
-|        |          | gate, had no wire on the S4 and    | gate, wire from the floorplan and  | (placed timing); B02   |
-|        |          | tracker paths and no OCV, and so   | 5% OCV, and marked as an estimate. | (routed timing)        |
+|        |          | gate, had no wire on the S4 and    | gate, wire from the floorplan and  | (placed timing) and    |
+|        |          | tracker paths and no OCV, and so   | 5% OCV, and marked as an estimate. | B02 (routed timing)    |
 |        |          | showed about twice the real ECO    | Every budgeted path closes at 1.0  |                        |
 |        |          | margin. At 40 ps a gate the S4     | GHz (section 10.3).                |                        |
 |        |          | path is about 800 ps.              |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-22  | low      | The figures disagreed. The planned | One set of figures is taken from   | floorplan check in CI; |
-|        |          | area column summed to 15,700 um2   | the synthesis at depth 12, and the | no run record at depth |
-|        |          | against the 15,800 um2 shown, the  | outline, the bands and the drop    | 12 yet                 |
+| DR-22  | low      | The figures disagreed. The planned | One set of figures is taken from   | Floorplan check in CI. |
+|        |          | area column summed to 15,700 um2   | the synthesis at depth 12, and the | No run record at depth |
+|        |          | against the 15,800 um2 shown, the  | outline, the bands and the drop    | 12 yet.                |
 |        |          | outline took 12,637 um2 of cells   | are derived again from it          |                        |
 |        |          | where the area section gave 11,900 | (sections 9.1, 9.2, 9.6 and 10.4). |                        |
 |        |          | um2, and the outline and bands     |                                    |                        |
