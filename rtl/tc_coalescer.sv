@@ -421,7 +421,8 @@ module tc_coalescer
   // The data SRAMs are free of S2 reads three cycles after the bubble. The
   // drain claims them then, and the slices hold back queued rows of other
   // blocks on its bank for that cycle, because a queued row would otherwise
-  // take every such cycle in an update stream.
+  // take every such cycle in an update stream. The claim is a flop, so that
+  // the retire decision in the slices does not wait for the drain's own.
   always_ff @(posedge clk) begin
     if (reset) begin
       bubble_age <= 3'd0;
@@ -430,7 +431,7 @@ module tc_coalescer
     end
   end
 
-  assign drain_claim = bubble_age[2] && candidate_ready && (!register_valid || send);
+  assign drain_claim = bubble_age[2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
