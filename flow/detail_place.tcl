@@ -9,7 +9,7 @@ load_stage $::env(FLOW_IN)
 set_dont_use $dont_use_cells
 
 # The layout tool's own settings for the repairs, where the build names any
-if {[info exists ::env(LAYOUT_REPAIR_SETTINGS)]} {
+if {[info exists ::env(LAYOUT_REPAIR_SETTINGS)] && $::env(LAYOUT_REPAIR_SETTINGS) ne ""} {
   source $::env(LAYOUT_REPAIR_SETTINGS)
 }
 
