@@ -10,7 +10,8 @@ Each run that decided something has a record beside this file. The runs are
 listed in the following table. Timing is at the slow corner in the
 functional mode with 5% OCV, 10% on the SRAMs and 30 ps uncertainty, under
 ideal clocks with wires estimated from the placement. Overflow is the global
-placer's density overflow, since no run has reached global routing yet.
+placer's density overflow. The global route of R10, the first in this
+table, ended without overflow.
 Area is the cell area with the SRAMs.
 
 =====  =========================  ==========  =========  =========  ========  ========  =====  ==========
@@ -24,6 +25,8 @@ R05    r04_early_signoff.rst      placement   n/a        n/a        n/a       n/
 R06    r05_band_split.rst         placement   +19.9      0          -7.0      0.100     n/a    39,252
 R07    r06_outline.rst            placement   +5.5       0          -3.5      0.100     n/a    39,115
 R08    r07_fill_capture.rst       placement   +56.5      0          -4.9      0.099     n/a    39,170
+R09    r08_depth12.rst            placement   -23.2      -0.057     +2.6      0.100     n/a    36,913
+R10    r09_btag_pairs.rst         placement   -94.4      -0.735     +0.7      0.099     n/a    36,935
 =====  =========================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
