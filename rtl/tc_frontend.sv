@@ -140,47 +140,60 @@ module tc_frontend
   // edge, and the one that the next slot may admit, whose slice is not known.
   // The request entering S1 is counted without its address checks and
   // against every slice, which keeps the address pins off this path.
+  // A new request taken at this edge is the only late term, so each check is
+  // formed both without it and with it, and the port picks one at the end.
   logic       new_s2;
   logic       new_s1;
-  logic       new_slot;
   logic       update_s2;
   logic       update_s1;
-  logic       update_slot;
+  logic       update_replay;
   logic [2:0] new_count;
   logic [3:0] update_count;
-  logic       tracker_room;
-  logic       replay_room;
-  logic       coalescer_room;
-  logic       queue_room;
+  logic [1:0] entry_room;
+  logic [1:0] coalescer_room;
+  logic [1:0] queue_room;
 
-  assign new_s2      = s2_valid && !s2_replay && s2_error == ERROR_NONE;
-  assign new_s1      = s1_valid && !s1_replay && s1_error == ERROR_NONE;
-  assign new_slot    = slot_valid && !replay_take;
-  assign update_s2   = s2_valid && s2_error == ERROR_NONE && s2_request.update;
-  assign update_s1   = s1_valid && s1_error == ERROR_NONE && s1_request.update;
-  assign update_slot = replay_take ? replay_request.update : (accept && port_request.update);
+  assign new_s2        = s2_valid && !s2_replay && s2_error == ERROR_NONE;
+  assign new_s1        = s1_valid && !s1_replay && s1_error == ERROR_NONE;
+  assign update_s2     = s2_valid && s2_error == ERROR_NONE && s2_request.update;
+  assign update_s1     = s1_valid && s1_error == ERROR_NONE && s1_request.update;
+  assign update_replay = replay_take && replay_request.update;
 
-  assign new_count    = 3'(new_s2) + 3'(new_s1) + 3'(new_slot) + 3'd1;
-  assign update_count = 4'(enqueue_pending) + 4'(update_s2) + 4'(update_s1) + 4'(update_slot)
+  assign new_count    = 3'(new_s2) + 3'(new_s1) + 3'd1;
+  assign update_count = 4'(enqueue_pending) + 4'(update_s2) + 4'(update_s1) + 4'(update_replay)
                       + 4'd1;
 
-  assign tracker_room   = tracker_free >= 6'(new_count);
-  assign replay_room    = replay_free >= 6'(new_count);
-  assign coalescer_room = coalescer_free >= 5'(update_count);
+  // Index 0 without the request taken now, index 1 with it
+  assign entry_room[0] = tracker_free >= 6'(new_count) && replay_free >= 6'(new_count);
+  assign entry_room[1] = tracker_free > 6'(new_count) && replay_free > 6'(new_count);
+
+  assign coalescer_room[0] = coalescer_free >= 5'(update_count);
+  assign coalescer_room[1] = coalescer_free > 5'(update_count);
 
   always_comb begin
-    queue_room = 1'b1;
+    queue_room = 2'b11;
     for (int slice = 0; slice < SLICES; slice++) begin
       logic [3:0] load;
       load = queue_load[slice] + 4'd1
            + 4'(update_s2 && s2_request.address.set[2:1] == 2'(slice))
            + 4'(update_s1 && s1_request.address.set[2:1] == 2'(slice))
-           + 4'(update_slot);
+           + 4'(update_replay);
       if (load > 4'(QUEUE_ROWS)) begin
-        queue_room = 1'b0;
+        queue_room = 2'b00;
+      end else if (load == 4'(QUEUE_ROWS)) begin
+        queue_room[1] = 1'b0;
       end
     end
   end
+
+  logic take_update;
+  logic has_entry_room;
+  logic has_write_room;
+
+  assign take_update    = accept && port_request.update;
+  assign has_entry_room = accept ? entry_room[1] : entry_room[0];
+  assign has_write_room = take_update ? (coalescer_room[1] && queue_room[1])
+                                      : (coalescer_room[0] && queue_room[0]);
 
   // ==========================================================================
   // Slot arbitration
@@ -193,9 +206,9 @@ module tc_frontend
   logic replay_next;
   logic ready_next;
 
-  assign replay_next = replay_pending && coalescer_room && queue_room && !bubble;
-  assign ready_next  = !replay_next && cfg_enable && !hold_requests && tracker_room
-                    && replay_room && coalescer_room && queue_room && !bubble;
+  assign replay_next = replay_pending && has_write_room && !bubble;
+  assign ready_next  = !replay_next && cfg_enable && !hold_requests && has_entry_room
+                    && has_write_room && !bubble;
 
   always_ff @(posedge clk) begin
     if (reset) begin
