@@ -226,10 +226,21 @@ module tc_replay
   logic             emptied;
   logic [4:0]       next_slot;
 
+  // Lowest set bit, from an OR over all lower bits formed in log steps. The
+  // usual x & -x builds a carry chain through every list.
+  function automatic logic [LISTS-1:0] lowest(logic [LISTS-1:0] lists);
+    logic [LISTS-1:0] below;
+    below = lists << 1;
+    for (int step = 1; step < LISTS; step *= 2) begin
+      below |= below << step;
+    end
+    return lists & ~below;
+  endfunction
+
   assign ready_lists = list_nonempty & list_ready;
   assign other_lists = ready_lists & ~candidate_select;
-  assign grant_all   = ready_lists & (~ready_lists + LISTS'(1));
-  assign grant_other = other_lists & (~other_lists + LISTS'(1));
+  assign grant_all   = lowest(ready_lists);
+  assign grant_other = lowest(other_lists);
 
   always_comb begin
     head_all   = '0;
