@@ -35,7 +35,10 @@ cts:    $(BACKEND)/7_cts.odb
 route:  $(BACKEND)/8_route.odb
 finish: $(BACKEND)/9_final.odb
 
+# The finishing stage writes these beside its database. The recipe makes
+# make read their new dates, so that the GDS follows a new DEF.
 $(BACKEND)/final.def $(BACKEND)/final.v: $(BACKEND)/9_final.odb
+	@test -f $@
 
 # =============================================================================
 # GDS

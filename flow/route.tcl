@@ -77,6 +77,53 @@ tune_taps [expr {$register_mean - $sram_lead}] 8 {
   global_route -start_incremental
 }
 repair_timing -hold -hold_margin 5
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# A port that switches must meet a buffer, an inverter or a register first.
+# Repair may have taken a port's buffer out, so a port that meets logic gets
+# one now: an input drives it, an output is driven by it, and the port keeps
+# its net.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || $name in {clk pclk scan_en} || [$net getSigType] in {POWER GROUND}} continue
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|SDFH)} [[[$iterm getInst] getMaster] getName]]} {
+      incr logic
+    }
+  }
+  if {!$logic} continue
+
+  set base "port_[regsub -all {[^A-Za-z0-9]+} $name _]"
+  set cell [odb::dbInst_create $block $buffer_master "${base}_buffer"]
+  set inner [odb::dbNet_create $block "${base}_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $inner
+  } else {
+    [$cell findITerm A] connect $inner
+    [$cell findITerm Y] connect $net
+  }
+  foreach supply {VDD VSS} {
+    [$cell findITerm $supply] connect [$block findNet $supply]
+  }
+  set box [$bterm getBBox]
+  $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $cell setPlacementStatus PLACED
+  lappend buffered $name
+}
+puts "route: buffers put on [llength $buffered] bare ports: [lrange $buffered 0 9]"
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -10,17 +10,22 @@
 # that most links stay within one leaf. Every chain keeps its flops, its
 # length and its ports.
 
-# A buffer between two links carries scan data only. Its input net is
-# followed to the flop or port that drives it.
+# Between two links the scan data may pass buffers and inverter pairs that
+# placement repair put on the flop's output net. The input net is followed
+# back through them to the flop or port that drives it. An odd count of
+# inverters would change the chain's polarity once the link goes straight to
+# the flop, so it stops the run.
 proc scan_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
 }
 
 proc scan_source {net} {
+  set inversions 0
   for {set depth 0} {$depth < 16} {incr depth} {
+    set found ""
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return [list port $bterm $net]
+        set found [list port $bterm $net]
       }
     }
     set driver ""
@@ -29,14 +34,20 @@ proc scan_source {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
+    if {$found eq "" && $driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} {
+      set found [list flop $driver $net]
+    }
+    if {$found ne ""} {
+      if {$inversions % 2} {
+        error "scan_reorder: an odd count of inverters feeds [$net getName]"
+      }
+      return $found
+    }
+    if {$driver eq "" || ![scan_buffer $driver]} {
       return ""
     }
-    if {[string match SDFH* [[$driver getMaster] getName]]} {
-      return [list flop $driver $net]
-    }
-    if {![scan_buffer $driver]} {
-      return ""
+    if {[string match INV* [[$driver getMaster] getName]]} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -119,6 +130,27 @@ proc remove_unloaded {net} {
   remove_unloaded $input
 }
 
+# The port itself, or the input of the first cell on the way to it, that
+# sits on the last flop's output net.
+proc port_load {port tail} {
+  set load $port
+  set net [$port getNet]
+  while {$net ne $tail} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![scan_buffer $driver]} {
+      error "scan_reorder: [$port getName] is not reached from the last flop"
+    }
+    set load [$driver findITerm A]
+    set net [$load getNet]
+  }
+  return $load
+}
+
 proc reorder_chain {chain old} {
   if {[llength $old] < 2} {
     error "scan_reorder: chain $chain has [llength $old] flops"
@@ -132,33 +164,15 @@ proc reorder_chain {chain old} {
   set old_tail [[[lindex $old end] findITerm QN] getNet]
   set new_tail [[[lindex $new end] findITerm QN] getNet]
   set port [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
-  set tail_loads {}
-  if {[$port getNet] eq $old_tail} {
-    lappend tail_loads $port
-  } else {
-    foreach iterm [$old_tail getITerms] {
-      if {[$iterm isInputSignal] && [scan_buffer [$iterm getInst]]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
-        if {"scan_out\[$chain\]" in [lmap bterm [$out getBTerms] { $bterm getName }]} {
-          lappend tail_loads $iterm
-        }
-      }
-    }
-  }
-  if {![llength $tail_loads]} {
-    error "scan_reorder: scan_out\[$chain\] is not reached from the last flop"
-  }
-
+  set tail_load [port_load $port $old_tail]
   set dropped {}
   foreach inst $new {
     set si [$inst findITerm SI]
     lappend dropped [$si getNet]
     $si disconnect
   }
-  foreach load $tail_loads {
-    $load disconnect
-    $load connect $new_tail
-  }
+  $tail_load disconnect
+  $tail_load connect $new_tail
 
   set previous $head
   foreach inst $new {
