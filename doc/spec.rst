@@ -49,11 +49,11 @@ Parameter          Value      Range       Status
 
 The tracker depth sets the number of fetches in flight and moves the area
 more than any other choice. The planned depth of 16 gave 64,807 cells at
-the first synthesis against the 50,000 planned (section 10.4). Fewer
-entries is the only change within the allowed range that brings the count
-toward the planned size, so the depth is set at |depth|, the nearest to
-50,000 cells within 12 to 24. Each entry is about 1,060 flops, so the change removes about 4,200
-flops.
+the first synthesis against the 50,000 planned. Fewer entries is the only
+change within the allowed range that brings the count toward the planned
+size, so the depth is set at |depth|, the nearest to 50,000 cells within 12
+to 24. Each entry is about 1,090 flops and 2,000 cells, and the synthesis
+at |depth| has 56,229 cells (section 10.4).
 
 2. Formats
 ==========
@@ -451,17 +451,16 @@ area is the cell and macro area divided by 0.52, the height is the square
 root of that area over 2.2, and both are rounded up to whole rows (0.27 um)
 and sites (0.054 um, 11 sites to a row so that the ratio stays exact). The
 following table gives the derivation from the synthesis at ``TRACKER_DEPTH``
-|depth|, with the cell area as the floorplan measures it.
+|depth| (run record R09 Count by Unit and Outline at 12).
 
 =========================================  ============
 Item                                       Value
 =========================================  ============
-Data SRAMs, 16 x 16.72 x 84.0 um           22,472 um2
-Block-tag SRAMs, 4 x 16.72 x 21.6 um       1,445 um2
-Cells with plain flops                     10,646 um2
-Scan swap, 23,391 flops                    1,705 um2
-Cells and macros                           36,268 um2
-Core area at 52%                           69,745 um2
+SRAMs, 16 data and 4 block-tag             23,916 um2
+Cells with plain flops                     10,631 um2
+Scan swap, 23,388 flops                    1,705 um2
+Cells and macros                           36,252 um2
+Core area at 52%                           69,715 um2
 Core height, 660 rows                      178.2 um
 Core width, 7,260 sites                    392.0 um
 =========================================  ============
@@ -727,56 +726,44 @@ The longest path is S4 at about 810 ps, which leaves about 190 ps at
 margin look about twice as large. With the compare still behind the SRAM
 read in S3, the first placement found that cone 334 ps short, and the
 compare was moved to S4 within the 5-cycle latency. The paths that limit the
-placed design lie in the selection logic of the replay queue and the
-tracker, which the table does not cover (run record R08 Fill Capture).
+placed design lie elsewhere, after the request port, where the acceptance
+feeds the room count and the replay choice, and in the candidate search of
+the coalescer (run record R10 Block-Tag SRAM Pairs).
 The spare latency cycle stays in reserve, and the ECO to 1.0 GHz relies on
 SLVT swaps on these paths within the 35% cap. These figures are estimates.
 
 10.4 Area
 ---------
 
-The planned size at ``TRACKER_DEPTH`` = 16 is given in the following
-table. Flops are counted as scan flops. The first synthesis replaces these
-figures.
+The count by unit of the synthesis at ``TRACKER_DEPTH`` |depth| is compared
+with the planned size in the following table, from the run record R09
+Count by Unit and Outline at 12. The plan's budget is for 16 entries. The
+slices hold the tracker's pair buffers (12,288 flops), which are
+bit-sliced into them.
 
-=====================================  ======  ======  ===========
-Unit                                   Flops   Cells   Area (um2)
-=====================================  ======  ======  ===========
-Tracker (16 x 1,024 data bits)         17,000  24,000  7,700
-Replay queue (32 x 56 bits)            1,800   4,000   1,100
-Coalescer and drain register           1,000   2,500   700
-Front end and lookup                   900     5,000   1,200
-Slices (4), write queues 8 x 138 bits  5,600   15,400  4,200
-CSR and crossing                       700     3,000   800
-Total                                  27,000  53,900  15,800
-=====================================  ======  ======  ===========
+=================================  =======  ======  =======  ======
+Unit                               Flops    Flops   Cells    Cells
+                                   planned          planned
+=================================  =======  ======  =======  ======
+Tracker                            17,000   487     24,000   3,493
+Replay queue                       1,800    2,158   4,000    5,663
+Coalescer and drain register       1,000    987     2,500    5,374
+Front end and lookup               900      251     5,000    1,226
+Slices (4), with the pair buffers  3,400    19,068  12,500   38,804
+CSR and crossing                   700      437     3,000    2,074
+Total                              24,800   23,388  51,000   56,634
+=================================  =======  ======  =======  ======
 
-Each tracker entry adds about 1,060 flops, so the allowed depths of 12 to
-24 span about 12,000 to 20,500 um2 of cells.
+The cells exceed the plan by 11%, mostly in the slices' own logic (8-row
+write queues and the registered slice result) and in the search and
+select logic of the replay queue and the coalescer. The flat synthesis of
+the same RTL gives 56,229 cells and 10,631 um2 of cells with plain flops,
+12,336 um2 after the scan swap (section 9.1), below the planned 13,000
+um2. Against 64,369 cells and 27,748 flops at depth 16 (run record R08 Fill
+Capture), each tracker entry adds about 1,090 flops and 2,000 cells.
 
-The count by unit of the first synthesis at depth 16 is given in the
-following table, from the run record R01 Cell Count by Unit at Synthesis.
-The pair buffers are bit-sliced into the slices, so 16,384 of the slices'
-flops belong to the tracker.
-
-=====================================  ======  ======
-Unit                                   Flops   Cells
-=====================================  ======  ======
-Tracker                                600     4,463
-Replay queue                           2,302   6,244
-Coalescer and drain register           966     5,323
-Front end and lookup                   251     1,235
-Slices (4), with the pair buffers      23,200  45,416
-CSR and crossing                       437     2,126
-Total                                  27,756  64,807
-=====================================  ======  ======
-
-The flops match the planned size once the pair buffers are counted with
-the tracker. The cells exceed it by 27%, mostly in the slices' own logic
-and in the search and select logic of the replay queue and the coalescer.
-The cells are smaller on average than planned, so the area (about 11,900
-um2 before the scan swap) is below the planned area. The block stays under
-its ceiling of 100,000 cells.
+The block is held to 75,000 cells, one and a half times the planned size,
+which is within the sign-off ceiling of 100,000 cells.
 
 10.5 IR drop
 ------------
