@@ -174,11 +174,12 @@ Cache Specification unless the Tag Cache Interface is named.
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-20  | low      | Two block-tag SRAMs stand side by  | Each side holds the pair of banks  | Floorplan check in CI  |
 |        |          | side on each side of the middle    | b and b^1 as [MY][channel][R0]     | (pairs, channels, row  |
-|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths). No detailed   |
-|        |          | middle. The pins of the outer      | is a placement blockage (section   | route of this          |
-|        |          | macro then face the obstruction of | 9.3).                              | floorplan recorded     |
-|        |          | the inner one on M1 to M4, and the |                                    | yet.                   |
-|        |          | router cannot reach them.          |                                    |                        |
+|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths) and R10 Block- |
+|        |          | middle. The pins of the outer      | is a placement blockage (section   | Tag SRAM Pairs, with a |
+|        |          | macro then face the obstruction of | 9.3).                              | global route without   |
+|        |          | the inner one on M1 to M4, and the |                                    | overflow. No detailed  |
+|        |          | router cannot reach them.          |                                    | route of this          |
+|        |          |                                    |                                    | floorplan yet.         |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-21  | low      | The path budgets took 20 ps a      | The table is redone with 40 ps a   | R08 Fill Capture       |
 |        |          | gate, had no wire on the S4 and    | gate, wire from the floorplan and  | (placed timing) and    |
@@ -187,9 +188,9 @@ Cache Specification unless the Tag Cache Interface is named.
 |        |          | margin. At 40 ps a gate the S4     | GHz (section 10.3).                |                        |
 |        |          | path is about 800 ps.              |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-22  | low      | The figures disagreed. The planned | One set of figures is taken from   | Floorplan check in CI. |
-|        |          | area column summed to 15,700 um2   | the synthesis at depth 12, and the | No run record at depth |
-|        |          | against the 15,800 um2 shown, the  | outline, the bands and the drop    | 12 yet.                |
+| DR-22  | low      | The figures disagreed. The planned | One set of figures is taken from   | R09 Count by Unit and  |
+|        |          | area column summed to 15,700 um2   | the synthesis at depth 12, and the | Outline at 12 and the  |
+|        |          | against the 15,800 um2 shown, the  | outline, the bands and the drop    | floorplan check in CI  |
 |        |          | outline took 12,637 um2 of cells   | are derived again from it          |                        |
 |        |          | where the area section gave 11,900 | (sections 9.1, 9.2, 9.6 and 10.4). |                        |
 |        |          | um2, and the outline and bands     |                                    |                        |
@@ -218,3 +219,12 @@ registered twice, and the block has 64,807 cells against 51,000 planned,
 under its ceiling of 100,000. The run record R05 Early Sign-off shows the
 tap rule passing on the placed design, which closes DR-10 together with the
 floorplan check in CI.
+
+The run record R09 Count by Unit and Outline at 12 gives 56,634 cells by
+unit at the depth of 12, and the outline, bands and drop estimate of the
+Tag Cache Specification, section 9, are derived from it (DR-22). In the run
+record R10 Block-Tag SRAM Pairs the floorplan check misses its new targets
+on the earlier layout and meets them on the paired one, and a global route
+of the paired layout ends without overflow (DR-20). The placed timing of
+R10 misses by 94 ps on paths after the request port, which the path
+budgets of DR-21 do not cover.
