@@ -325,17 +325,16 @@ Priority  Block-tag SRAM                         Data SRAM
 
 Each slice has one write queue of 8 rows, shared by its four SRAMs. A row
 holds the bank, the row address {*k*, *w*} and the 128-bit data (138 bits).
-The queue retires in order. Its oldest row is written in any cycle in
-which its SRAM is neither read by S2 nor written by a fill, and a drain
-waits for it. Only in the cycle that a drain claims after its bubble does
-a row of another block on the drain's bank wait, for that one cycle. A row
-of the drain's own block is written even then, and the drain waits for it
-under rule 4, so the queue never waits on the drain for longer. Rows
-are loaded before the parity result, and a row whose update fails parity
-keeps its old data. An
-update to a row that is queued already merges into that queue row. A read
-of a row that an older update will write takes the queued row in S3, or in
-S4 the row of the update that left S4 in the cycle before, so that
+The queue retires in order. Its oldest row is written in any cycle in which
+its SRAM is neither read by S2 nor written by a fill, and a drain waits for
+it. Only in the cycle that a drain claims after its bubble does a row of
+another block on the drain's bank wait, for that one cycle. A row of the
+drain's own block is written even then, and the drain waits for it under
+rule 4, so the queue never waits on the drain for longer. Rows are loaded
+before the parity result, and a row whose update fails parity keeps its old
+data. An update to a row that is queued already merges into that queue row.
+A read of a row that an older update will write takes the queued row in S3,
+or in S4 the row of the update that left S4 in the cycle before, so that
 back-to-back updates to one set see each other.
 
 ``req_ready`` reserves a queue row in the addressed slice for every update
