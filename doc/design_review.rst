@@ -174,11 +174,11 @@ Cache Specification unless the Tag Cache Interface is named.
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-20  | low      | Two block-tag SRAMs stand side by  | Each side holds the pair of banks  | Floorplan check in CI  |
 |        |          | side on each side of the middle    | b and b^1 as [MY][channel][R0]     | (pairs, channels, row  |
-|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths) and R10 Block- |
-|        |          | middle. The pins of the outer      | is a placement blockage (section   | Tag SRAM Pairs, with a |
-|        |          | macro then face the obstruction of | 9.3).                              | global route without   |
-|        |          | the inner one on M1 to M4, and the |                                    | overflow. No detailed  |
-|        |          | router cannot reach them.          |                                    | route of this          |
+|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths) and R10        |
+|        |          | middle. The pins of the outer      | is a placement blockage (section   | Block-Tag SRAM Pairs,  |
+|        |          | macro then face the obstruction of | 9.3).                              | with a global route    |
+|        |          | the inner one on M1 to M4, and the |                                    | without overflow. No   |
+|        |          | router cannot reach them.          |                                    | detailed route of this |
 |        |          |                                    |                                    | floorplan yet.         |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-21  | low      | The path budgets took 20 ps a      | The table is redone with 40 ps a   | R08 Fill Capture       |
