@@ -134,9 +134,21 @@ The early sign-off run on the R10 DEF passed placement (taps), exceptions,
 constraints and SDC, in 5 min 26 s. Its lock check did not apply, because
 the export had no lock folder beside it.
 
-The equivalence check of R10 had not ended after 21 minutes of its
-30-minute budget, and R10 was recorded without it. Up to R08 it proved the
-placed netlist equal in under a minute. The same commit without the repair
-setting was no faster, so the setting is not the cause. The machine ran at
-a load of about 20 on 15 cores at the time. Until the check is fast again,
-``make ci-flow`` cannot finish in 10 minutes.
+The equivalence check of R10 failed to reach a verdict. It used up its
+search budget after 1,476 s and ended with exit 2:
+
+::
+
+   Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, no-proof)
+   suspect: u_tracker.fetch_addr[10]$_DFF_P_ (SDFHx1_ASAP7_75t_R) net at its data
+   suspect: u_coalescer.drain_addr[0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_R) net at its data
+   Verdict: INCONCLUSIVE (exit 2): ... the reset leaves registers unset, so it
+   may hold with unset_registers: chosen_after_reset
+
+Up to R08 the check proved the placed netlist equal in under a minute. The
+same commit without the repair setting had not ended either when it was
+stopped after 11 minutes, so the setting is not the cause. Both suspects
+are datapath registers without a reset, which the checker names as the
+likely reason. Whether a real difference hides behind this was not found
+out. Until the check passes again, ``make ci-flow`` fails at equivalence,
+and it takes far more than 10 minutes while the check runs to its budget.
