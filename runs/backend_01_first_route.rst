@@ -87,10 +87,9 @@ worst setup path still ends on a clock gate enable
 (``u_slice_1.g_buffer[27].u_gate.u_icg/ENA``), because gates are clocked
 about 80 ps before their registers.
 
-The routed layout of B02 is in ``backend_routed.png`` (M2 to M7) and the
-track occupancy of its signal wires in 2 um squares in
-``backend_congestion.png`` (worst square 81%). The M7 reservation held: no
-signal wire or via lies in the 21 stripes.
+The track occupancy of B02's signal wires in 2 um squares peaked at 81%.
+The M7 reservation held: no signal wire or via lies in the 21 stripes. The
+pictures beside this record have since been redrawn from B03.
 
 5. Not checked
 ==============
