@@ -174,18 +174,18 @@ Cache Specification unless the Tag Cache Interface is named.
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-20  | low      | Two block-tag SRAMs stand side by  | Each side holds the pair of banks  | Floorplan check in CI  |
 |        |          | side on each side of the middle    | b and b^1 as [MY][channel][R0]     | (pairs, channels, row  |
-|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths) and R10        |
-|        |          | middle. The pins of the outer      | is a placement blockage (section   | Block-Tag SRAM Pairs,  |
-|        |          | macro then face the obstruction of | 9.3).                              | with a global route    |
-|        |          | the inner one on M1 to M4, and the |                                    | without overflow. No   |
-|        |          | router cannot reach them.          |                                    | detailed route of this |
-|        |          |                                    |                                    | floorplan yet.         |
+|        |          | with their pin edges toward the    | around a 12 um pin channel, which  | widths), R10 Block-Tag |
+|        |          | middle. The pins of the outer      | is a placement blockage (section   | SRAM Pairs and B03     |
+|        |          | macro then face the obstruction of | 9.3).                              | Routed Layout at       |
+|        |          | the inner one on M1 to M4, and the |                                    | Twelve Entries, which  |
+|        |          | router cannot reach them.          |                                    | routes without a       |
+|        |          |                                    |                                    | marker.                |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-21  | low      | The path budgets took 20 ps a      | The table is redone with 40 ps a   | R08 Fill Capture       |
-|        |          | gate, had no wire on the S4 and    | gate, wire from the floorplan and  | (placed timing) and    |
-|        |          | tracker paths and no OCV, and so   | 5% OCV, and marked as an estimate. | B02 (routed timing)    |
-|        |          | showed about twice the real ECO    | Every budgeted path closes at 1.0  |                        |
-|        |          | margin. At 40 ps a gate the S4     | GHz (section 10.3).                |                        |
+| DR-21  | low      | The path budgets took 20 ps a      | The table is redone with 40 ps a   | R10 Block-Tag SRAM     |
+|        |          | gate, had no wire on the S4 and    | gate, wire from the floorplan and  | Pairs (placed timing)  |
+|        |          | tracker paths and no OCV, and so   | 5% OCV, and marked as an estimate. | and B03 Routed Layout  |
+|        |          | showed about twice the real ECO    | Every budgeted path closes at 1.0  | at Twelve Entries      |
+|        |          | margin. At 40 ps a gate the S4     | GHz (section 10.3).                | (routed timing)        |
 |        |          | path is about 800 ps.              |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
 | DR-22  | low      | The figures disagreed. The planned | One set of figures is taken from   | R09 Count by Unit and  |
@@ -227,4 +227,7 @@ record R10 Block-Tag SRAM Pairs the floorplan check misses its new targets
 on the earlier layout and meets them on the paired one, and a global route
 of the paired layout ends without overflow (DR-20). The placed timing of
 R10 misses by 94 ps on paths after the request port, which the path
-budgets of DR-21 do not cover.
+budgets of DR-21 do not cover. The run record B03 Routed Layout at Twelve
+Entries takes a later placement with the paired block-tag SRAMs through
+routing without a router marker, and meets setup by 88.8 ps after
+extraction.
