@@ -727,7 +727,9 @@ read in S3, the first placement found that cone 334 ps short, and the
 compare was moved to S4 within the 5-cycle latency. The paths that limit the
 placed design lie elsewhere, after the request port, where the acceptance
 feeds the room count and the replay choice, and in the candidate search of
-the coalescer (run record R10 Block-Tag SRAM Pairs).
+the coalescer (run record R10 Block-Tag SRAM Pairs). The routed layout at twelve entries
+meets 1,042 ps by 88.8 ps after extraction (run record B03 Routed Layout at
+Twelve Entries).
 The spare latency cycle stays in reserve, and the ECO to 1.0 GHz relies on
 SLVT swaps on these paths within the 35% cap. These figures are estimates.
 
