@@ -3,11 +3,6 @@
 # Early clock taps of the SRAM clock pins
 # =============================================================================
 
-# Each SRAM clock pin has a buffer of its own, sram_tap_*, at the pin, whose
-# input joins the register tree at the input of one of its buffers or clock
-# gates. The point is chosen so that the SRAM is clocked a set time ahead of
-# the mean register arrival.
-
 # SRAM clock pins are clocked this much ahead of the mean register arrival.
 set sram_lead    60.0
 
@@ -29,8 +24,9 @@ proc mid_arrival {iterm} {
   expr {($early + $late) / 2.0}
 }
 
-# Leaf nets end on registers, which are too late to tap, so only inputs of
-# tree buffers and clock gates count.
+# Each SRAM clock pin has a tap buffer of its own, sram_tap_*, whose input
+# joins the register tree at the input of a tree buffer or clock gate. Leaf
+# nets end on registers, which are too late to tap.
 proc tap_points {} {
   set block [ord::get_db_block]
   set queue [list [[$block findBTerm clk] getNet]]

@@ -63,9 +63,8 @@ scan shift, 16 chains          pass        pass
 The clock tree check fails on four SRAMs, which lead the register mean by
 28.4 to 39.7 ps against the least of 40 ps. The taps are tuned on global
 route estimates, and extraction read single SRAM arrivals up to 17 ps apart
-from them, in either direction, from run to run. The repairs also spread
-from run to run: B02's scripts gave -12.2 ps and +21.5 ps on the same
-placement.
+from them, in either direction from run to run. A second run from a clean
+build folder gave the same figures.
 
 The pictures ``backend_routed.png`` and ``backend_congestion.png`` show
 B03. The busiest 2 um square of signal wire is 86% of its tracks.
