@@ -375,9 +375,9 @@ module tagcache_tb;
     return tag;
   endfunction
 
-  // The request port changes a quarter period after the edge that decides it,
-  // so that no simulator orders the change ahead of the design's read.
-  real      drive_delay = 0.25;
+  // The request port changes three quarters of a period after the edge that
+  // decides it, as the scheduler model's outputs do.
+  real      drive_delay = 0.75;
   request_t next_request;
   bit       next_valid = 1'b0;
 
@@ -1391,6 +1391,34 @@ module tagcache_tb;
     if (fetches_of_pair[pair_of(x)] != 1 || fetches_of_pair[pair_of(y)] != 1)
       tb_error("a block with waiting requests was fetched twice");
 
+    // Neighbour half installed when the neighbour row holds blocks whose tags
+    // set most bits of the row
+    for (int round = 0; round < 4; round++) begin
+      bit [9:0] tags [2];
+      tags = (round == 0) ? '{10'h3ff, 10'h3fe} : (round == 1) ? '{10'h3fe, 10'h3ff}
+           : (round == 2) ? '{10'h2aa, 10'h155} : '{10'h155, 10'h2aa};
+      do begin
+        bank_set = urange(127);
+        a = make_index(tags[0], 7'(bank_set), 2'(round));
+        b = make_index(tags[1], 7'(bank_set), 2'(round));
+      end while (touched.exists(a) || touched.exists(b));
+      touched[a] = 1'b1;
+      touched[b] = 1'b1;
+      touched[neighbour(a)] = 1'b1;
+      touched[neighbour(b)] = 1'b1;
+      make_resident(a);
+      make_resident(b);
+      x = fresh_block(round ^ 1, bank_set);
+      lookup_hit(x, 0);
+      wait_quiet(2000, "miss beside a full neighbour row");
+      wait_cycles(SETTLE_CYCLES);
+      lookup_hit(neighbour(x), 1);
+      wait_quiet(2000, "neighbour beside a full row");
+      if (fetches_of_pair[pair_of(x)] != 1)
+        tb_error($sformatf("neighbour of block %05h not installed beside blocks %05h and %05h",
+                           x, a, b));
+    end
+
     // Lookup after an update of its set, with every gap up to the write-queue drain
     x = fresh_block(3);
     make_resident(x);
@@ -1598,6 +1626,8 @@ module tagcache_tb;
     int     drains_before;
     int     fetches_before;
     bit [31:0] status;
+    int     delays [11];
+    longint base;
 
     // At most two drain credits with the block, so that holding them back
     // stops a flush
@@ -1663,19 +1693,29 @@ module tagcache_tb;
     write_reg(REG_COMMAND, CMD_FLUSH);
     wait_status(1 << ST_FLUSH, 0, 4000, "flush of the dirty neighbour");
 
-    // Drain delay
-    write_reg(REG_DRAIN_DELAY, 100);
+    // Drain delay: no sooner than DRAIN_DELAY, and one cycle later for each
+    // cycle more, with every bit up to 10 set once
     x = spare[11];
-    update_fresh(x, 4);
-    wait_quiet(2000, "update before the drain delay");
-    accepted = accept_cycle_of[last_seq()];
-    wait_cycles(200);
-    drained = drain_cycle_of.exists(x) ? drain_cycle_of[x] : 0;
-    if (drained < accepted + 100 || drained > accepted + 100 + 40)
-      tb_error($sformatf("block drained %0d cycles after its update with DRAIN_DELAY 100",
-                         drained - accepted));
+    delays = '{64, 65, 66, 68, 72, 80, 96, 192, 320, 576, 1088};
+    foreach (delays[k]) begin
+      write_reg(REG_DRAIN_DELAY, delays[k]);
+      update_fresh(x, k % 8);
+      wait_quiet(2000, "update before the drain delay");
+      accepted = accept_cycle_of[last_seq()];
+      wait_cycles(delays[k] + 60);
+      drained = drain_cycle_of.exists(x) ? drain_cycle_of[x] : 0;
+      if (drained < accepted + delays[k] || drained > accepted + delays[k] + 40)
+        tb_error($sformatf("block drained %0d cycles after its update with DRAIN_DELAY %0d",
+                           drained - accepted, delays[k]));
+      if (k == 0)
+        base = drained - accepted - delays[0];
+      else if (drained - accepted - delays[k] != base)
+        tb_error($sformatf("drain %0d cycles after an update with DRAIN_DELAY %0d, but %0d with %0d",
+                           drained - accepted, delays[k], base + delays[0], delays[0]));
+    end
 
     // Repeated updates of one block drain once
+    write_reg(REG_DRAIN_DELAY, 100);
     drains_before = drains_of.exists(spare[10]) ? drains_of[spare[10]] : 0;
     for (int k = 0; k < 5; k++) begin
       update_fresh(spare[10], k);
@@ -1726,6 +1766,25 @@ module tagcache_tb;
     if (u_sched.drain_count != drains_before + 1 + 8)
       tb_error($sformatf("flush drained %0d blocks, expected 8",
                          u_sched.drain_count - drains_before - 1));
+    for (int k = 2; k < 9; k++)
+      if (drain_cycle_of[spare[k]] <= drain_cycle_of[spare[k - 1]])
+        tb_error($sformatf("flush drained queued block %0d before block %0d", k, k - 1));
+
+    // A flush stays busy until its last block has left, not when it is read
+    write_reg(REG_DRAIN_DELAY, 4);
+    write_reg(REG_WATERMARK, 12);
+    u_sched.drain_hold = 1'b1;
+    exhaust_drain_credits(spare);
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    update_fresh(spare[9], 5);
+    wait_quiet(1000, "update before a flush without credits");
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_cycles(100);
+    read_status(status);
+    if (!status[ST_FLUSH])
+      tb_error($sformatf("STATUS %08h: flush over with its block not sent", status));
+    u_sched.drain_hold = 1'b0;
+    wait_status(1 << ST_FLUSH, 0, 2000, "flush of a block waiting for a credit");
 
     settle_and_compare();
     check_counters();
@@ -2351,10 +2410,30 @@ module tagcache_tb;
         tb_error("core took no request across an APB reset");
       wait_cycles(urange(300, 50));
     end
+    // Long APB reset just after a read starts, so that the crossing answers
+    // inside the reset
+    for (int round = 0; round < 3; round++) begin
+      fork
+        read_in_flight(REG_DRAIN_DELAY);
+        begin
+          wait (u_apb.in_access);
+          #(real'(round) * 5.0 + 1.0);
+          apb_reset_pulse(5.0 * RESET_MIN_NS);
+        end
+      join
+      first_access_after(REG_DRAIN_DELAY, value, 1'b0, 0, "DRAIN_DELAY after a long APB reset",
+                         1'b0);
+    end
     stop_background();
 
     settle_and_compare();
     check_counters();
+  endtask
+
+  task automatic read_in_flight(bit [11:0] address);
+    bit [31:0] data;
+    bit        error;
+    apb_read(address, data, error);
   endtask
 
   // Reset kinds for the sweep: 0 core, 1 APB, 2 both
@@ -2512,8 +2591,8 @@ module tagcache_tb;
     seed_random(seed);
     model = new(32'(seed) * 32'h2545f491 + 32'h1234567);
     u_sched.model = model;
-    u_sched.drive_delay = period_ns / 4.0;
-    drive_delay = period_ns / 4.0;
+    u_sched.drive_delay = 0.75 * period_ns;
+    drive_delay = 0.75 * period_ns;
     u_sched.max_tag = DEPTH_MAX;
     $display("test %s seed %0d clk period %0.4f ns", test_name, seed, period_ns);
 

@@ -20,9 +20,10 @@ module tc_apb_master
   input  logic        pslverr
 );
 
-  // Inputs change a little after the pclk edge and are sampled at it, so that
-  // no simulator can order the bench's writes ahead of the design's reads.
-  localparam real DRIVE_DELAY = 1.0;
+  // Inputs change three quarters of a period after the pclk edge and are
+  // sampled at it. No simulator can then order a change ahead of the design's
+  // read at the edge, and a flop on the wrong edge takes the old value.
+  localparam real DRIVE_DELAY = 7.5;
 
   int  timeout_cycles = 64;
   bit  busy           = 0;
@@ -115,11 +116,11 @@ module tc_apb_master
       end
     end
 
+    end_time = $realtime;
     #(DRIVE_DELAY);
     psel    = 1'b0;
     penable = 1'b0;
     in_access = 1'b0;
-    end_time = $realtime;
     last_error = error;
     last_aborted = aborted;
     busy = 1'b0;

@@ -144,9 +144,10 @@ module tc_dram_sched
   // Link process
   // ==========================================================================
 
-  // Outputs change a quarter period after the clk edge that decides them, so
-  // that no simulator can order them ahead of the design's reads at the edge.
-  real drive_delay = 0.25;
+  // Outputs change three quarters of a period after the clk edge that decides
+  // them, so that no simulator can order them ahead of the design's reads at
+  // the edge, and a flop on the wrong edge takes the old value.
+  real drive_delay = 0.75;
 
   logic         fetch_credit_next = 1'b0;
   logic         drain_credit_next = 1'b0;
