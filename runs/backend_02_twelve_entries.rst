@@ -66,6 +66,11 @@ route estimates, and extraction read single SRAM arrivals up to 17 ps apart
 from them, in either direction from run to run. A second run from a clean
 build folder gave the same figures.
 
+A trim of the taps after detailed routing, with both nets of a moved tap
+routed again and extracted for each try, was tried and not kept. It left
+three SRAMs under 40 ps of lead and hold at -5.3 ps, because it came after
+the last hold repair, and it added 1.5 minutes to the run.
+
 The pictures ``backend_routed.png`` and ``backend_congestion.png`` show
 B03. The busiest 2 um square of signal wire is 86% of its tracks.
 
