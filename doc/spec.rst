@@ -599,12 +599,11 @@ Total                                      3.0%      21
 
 The macros take 3 mW for each 256x128 and 1.5 mW for each 128x64 at 1 GHz,
 54 mW in all, and the logic is estimated at 40 mW. The same figures serve
-both revisions because the grid is frozen for the ECO. The logic draws
-57 mA over the 34,900 um2 of the bands (section 9.2), or at most 1.65
-uA/um2, and a data SRAM 4.3 mA over 1,404 um2, or 3.05
-uA/um2. A strap segment of length *L*
-between feed points, fed from both ends and loaded evenly with *j* per um,
-drops *j r L*\ :sup:`2`/8, where *r* is its resistance per um. With the
+both revisions because the grid is frozen for the ECO. The logic draws 57 mA
+over the 34,900 um2 of the bands (section 9.2), or at most 1.65 uA/um2, and
+a data SRAM 4.3 mA over 1,404 um2, or 3.05 uA/um2. A strap segment of length
+*L* between feed points, fed from both ends and loaded evenly with *j* per
+um, drops *j r L*\ :sup:`2`/8, where *r* is its resistance per um. With the
 kit's layer and via resistances the worst spots in the logic and over an
 SRAM drop as given in the following table.
 
@@ -621,13 +620,13 @@ Via M8 to M9                               196 cuts    0.1          0.1
 Total                                                  9.6          2.7
 =========================================  ==========  ===========  ===========
 
-The M5 segment between M8 straps dominates and grows with the square of
-the M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.6 mV
+The M5 segment between M8 straps dominates and grows with the square of the
+M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.6 mV
 (1.4%), which leaves 2.4 mV of the block's share of 12 mV for the error in
-the logic estimate. The M9 pitch is
-the same, and the drop along M8 between M9 straps is small at that pitch.
-These figures rest on the typical-only SRAM power and are estimates until
-the sign-off run measures the drop with the workload's power.
+the logic estimate. The M9 pitch is the same, and the drop along M8 between
+M9 straps is small at that pitch. These figures rest on the typical-only
+SRAM power and are estimates until the sign-off run measures the drop with
+the workload's power.
 
 10. Budgets
 ===========
