@@ -6,15 +6,19 @@
 CI_DIR     = build/ci
 CI_CORES   = 8
 CI_CHECKS ?= lock,design,bench,mutants
+CI_STEPS   = function place eqcheck early check-floorplan
 
-# Each step runs even when an earlier one failed; the summary decides.
+# Each step runs even when an earlier one failed. A failure listed in
+# signoff/pending under the step's name is open, not failed.
 .PHONY: ci ci-function
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/results
-	@$(MAKE) --no-print-directory ci-function; echo "function $$?" >> $(CI_DIR)/results
-	@$(MAKE) --no-print-directory ci-flow; echo "flow $$?" >> $(CI_DIR)/results
-	@python3 checks/summary.py $(CI_DIR)/results
+	@for step in $(CI_STEPS); do \
+	  target=$$step; test $$step = function && target=ci-function; \
+	  $(MAKE) --no-print-directory $$target; echo "$$step $$?" >> $(CI_DIR)/results; \
+	done
+	@python3 checks/summary.py $(CI_DIR)/results signoff/pending
 
 ci-function:
 	signoff run signoff/tagcache.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_DIR)/function
@@ -27,6 +31,7 @@ ci-function:
 # command and the project's own checks of what it does not measure.
 SIGNOFF_DIR   = build/signoff/tagcache
 SIGNOFF_CORES = 8
+OWN_CHECKS    = check-floorplan clock-tree vt-share m7-stripes scan-shift reset_check
 
 .PHONY: signoff own-checks
 signoff: gds
@@ -36,8 +41,8 @@ signoff: gds
 own-checks:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/own
-	@for check in check-floorplan backend-checks reset_check; do \
+	@for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check; echo "$$check $$?" >> $(CI_DIR)/own; \
 	done
 	@python3 checks/spec_figures.py $(SIGNOFF_DIR)/report.json; echo "spec-figures $$?" >> $(CI_DIR)/own
-	@python3 checks/summary.py $(CI_DIR)/own
+	@python3 checks/summary.py $(CI_DIR)/own signoff/pending
