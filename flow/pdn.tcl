@@ -50,8 +50,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # The stacked V6 cuts stand too close at the default pitch, and so do the
-# M8 to M9 cuts, so both connections get a wider cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M8 to M9 cuts, so both connections get a wider cut pitch. M6 is drawn no
+# taller than 640 nm, so the stacks under the 1.6 um M8 straps keep four
+# rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # =============================================================================
@@ -68,7 +70,7 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.16 -offset 1.0
 
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen -failed_via_report [stage_report pdn_failed_vias.rpt]
 
