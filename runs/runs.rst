@@ -14,20 +14,27 @@ placer's density overflow. The global route of R10, the first in this
 table, ended without overflow.
 Area is the cell area with the SRAMs.
 
-=====  =========================  ==========  =========  =========  ========  ========  =====  ==========
-Run    Record                     Stage       WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Area (um2)
-=====  =========================  ==========  =========  =========  ========  ========  =====  ==========
-R01    r01_synthesis_cells.rst    synthesis   n/a        n/a        n/a       n/a       n/a    35,802
-R02    r02_first_placement.rst    placement   -374.8     -134.3     +1.8      0.098     n/a    39,649
-R03    r02_first_placement.rst    placement   -68.7      -1.55      -6.7      0.099     n/a    39,335
-R04    r03_equivalence.rst        eqcheck     n/a        n/a        n/a       n/a       n/a    n/a
-R05    r04_early_signoff.rst      placement   n/a        n/a        n/a       n/a       n/a    39,335
-R06    r05_band_split.rst         placement   +19.9      0          -7.0      0.100     n/a    39,252
-R07    r06_outline.rst            placement   +5.5       0          -3.5      0.100     n/a    39,115
-R08    r07_fill_capture.rst       placement   +56.5      0          -4.9      0.099     n/a    39,170
-R09    r08_depth12.rst            placement   -23.2      -0.057     +2.6      0.100     n/a    36,913
-R10    r09_btag_pairs.rst         placement   -94.4      -0.735     +0.7      0.099     n/a    36,935
-=====  =========================  ==========  =========  =========  ========  ========  =====  ==========
+=====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
+Run    Record                          Stage       WNS (ps)   TNS (ns)   Hold      Overflow  DRC    Area (um2)
+=====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
+R01    r01_synthesis_cells.rst         synthesis   n/a        n/a        n/a       n/a       n/a    35,802
+R02    r02_first_placement.rst         placement   -374.8     -134.3     +1.8      0.098     n/a    39,649
+R03    r02_first_placement.rst         placement   -68.7      -1.55      -6.7      0.099     n/a    39,335
+R04    r03_equivalence.rst             eqcheck     n/a        n/a        n/a       n/a       n/a    n/a
+R05    r04_early_signoff.rst           placement   n/a        n/a        n/a       n/a       n/a    39,335
+R06    r05_band_split.rst              placement   +19.9      0          -7.0      0.100     n/a    39,252
+R07    r06_outline.rst                 placement   +5.5       0          -3.5      0.100     n/a    39,115
+R08    r07_fill_capture.rst            placement   +56.5      0          -4.9      0.099     n/a    39,170
+R09    r08_depth12.rst                 placement   -23.2      -0.057     +2.6      0.100     n/a    36,913
+R10    r09_btag_pairs.rst              placement   -94.4      -0.735     +0.7      0.099     n/a    36,935
+B02    backend_01_first_route.rst      route       +21.5      0          +5.1      0         0      40,258
+B03    backend_02_twelve_entries.rst   route       +88.8      0          +10.1     0         0      38,072
+S01    s01_signoff.rst                 sign-off    -67.2      n/a        +0.9      0         91     n/a
+S02    s01_signoff.rst                 sign-off    +94.4      0          +8.8      0         108    37,970
+=====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
-for reference only.
+for reference only. From B02 on, timing is extracted (setup at SS, hold at
+FF), overflow is that of global routing, the DRC column counts router
+markers for B runs and the kit deck's markers beyond those of stock blocks
+for S runs, and area is the cell area with the SRAMs.

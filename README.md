@@ -1,0 +1,89 @@
+# icterine-tc tag cache
+
+The tag cache keeps 1,024 recently used 64-byte tag blocks of one HBM3
+channel on chip and answers the channel cache controller's tag lookups and
+tag updates from them, so that most requests skip a DRAM tag read. It is one
+flat ASAP7 block with 20 SRAM macros and a 12-entry read tracker, built for
+960 MHz (level `tagcache`). A timing ECO to 1.0 GHz (level `tagcache_1g`)
+follows on the routed database.
+
+![Routed layout](runs/layout.png)
+
+The block is **not signed off**. The table gives the specification's targets
+against the latest measured figures, each with the run that made it.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, func | 960 MHz (1.0416 ns) | setup +94.4 ps at SS, hold +8.8 ps at FF | S02 |
+| Setup and hold in every mode and corner | no negative slack | slack passes 36 of 36 items | S02 |
+| Hit throughput | 1.0 lookup a cycle | 1.000 | S02, test=workload |
+| Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | S02, test=workload |
+| Hit latency | at most 6 cycles | 5 cycles | S02, bench assertion |
+| Cells | about 50,000 | 57,224 synthesized, 71,960 placed with tree, repair and hold buffers | S02 |
+| TRACKER_DEPTH | 16 planned, 12 to 24 | 12, nearest to 50,000 cells | R01, R09 |
+| Outline | 2.2:1, 52% at the start | 397.98 x 180.90 um die, 51.9% at placement, 54.2% routed | R09, S02 |
+| Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | B03 |
+| SLVT share | at most 35% of cells | 11.1% | B03 |
+| Static drop | 3% per rail, 1.7% for the block | 2.23% (15.6 mV), estimate | S02 |
+| Power at 960 MHz, workload | none stated | 122.1 mW, estimate | S02 |
+| DRC, LVS, routing | no marker beyond a stock block's | 108 DRC markers in S02, none on 9614d43; LVS and routing clean | S02, S01 record |
+| Coverage | 90% of lines and branches | 99.8% and 99.1% | S02 |
+| Mutants caught | 85% of all, 70% of control | 73.3% and 80.0% | S02 |
+| Equivalence of the placed netlist with the RTL | proved | no answer within 1,800 s; sign-off's own checks pass | CI, S02 |
+| 1.0 GHz ECO (`tagcache_1g`) | passes sign-off, at most 3% of instances changed | not started | |
+
+Figures that rest on the SRAMs' typical-only Liberty (every path into or out
+of a macro, and the macro power) are estimates.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| doc/spec.rst | Tag Cache Specification: function, pipeline, ordering rules, memories, clocks, floorplan, grid and budgets |
+| doc/interface.rst | Tag Cache Interface: ports, protocols, registers, resets and every case where requests meet |
+| doc/integration.rst | Tag Cache Integration Notes |
+| doc/design_review.rst | Tag Cache Design Review: failing cases, fixes and the tests that cover them |
+| runs/runs.rst | Table of the decisive runs, with a record of each |
+
+## Tools
+
+The sign-off command `signoff` is needed: only its SIGNOFF PASS signs the
+block off. The tools that synthesize, lay out, simulate and check
+equivalence, their versions and the step each runs are listed in
+tools/README.rst. Verilator runs the testbench, OpenROAD draws the pictures,
+KLayout merges the GDS, and `rumur` (a Debian package) builds the Murphi
+models.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, then
+the flow from synthesis through placement, the equivalence check of the
+placed netlist against the RTL, the early sign-off of the placed DEF and the
+floorplan and scan check, and ends on a pass and fail count.
+
+| Target | Result |
+|---|---|
+| `make synth`, `make place` | netlist and placed database under build/flow |
+| `make gds` | clock tree, routing, final DEF, netlist and GDS under build/backend |
+| `make bench` | the testbench's twelve runs in Verilator |
+| `make model` | the two Murphi models (outside CI) |
+| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks |
+
+The design is flat, so the sign-off check of flat timing across levels does
+not apply.
+
+## Open items
+
+Each check that fails stands in signoff/pending or tb/pending with its
+figure. The open ones are the
+mutant score, the equivalence check of the placed netlist, the block's share
+of the static drop, and two locked limits that are looser than the
+specification (drop and cell ceiling), which checks/spec_figures.py holds to
+the specification's figures. RTL freeze has not been declared, so the
+outline is not yet frozen, and the 1.0 GHz ECO level has no configuration
+yet. The figures above come from the runs named in the table on commit
+d9d66f1 (S02); runs/runs.rst lists every run.
