@@ -36,7 +36,7 @@ $(BENCH_SIM): $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MACROS)
 	  > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every run must end in BENCH PASS, the simulator's own closing lines aside.
-# A run that fails stays listed in tb/pending.
+# A run that fails stays listed in signoff/pending.
 bench: $(BENCH_SIM)
 	@test -n "$(BENCH_RUNS)" || { echo "bench: no runs (design.json unreadable)"; exit 1; }
 	@failed=0; \

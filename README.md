@@ -78,7 +78,7 @@ not apply.
 
 ## Open items
 
-Each check that fails stands in signoff/pending or tb/pending with its
+Each check that fails stands in signoff/pending with its
 figure. The open ones are the
 mutant score, the equivalence check of the placed netlist, the block's share
 of the static drop, and two locked limits that are looser than the
