@@ -1786,8 +1786,103 @@ module tagcache_tb;
     u_sched.drain_hold = 1'b0;
     wait_status(1 << ST_FLUSH, 0, 2000, "flush of a block waiting for a credit");
 
+    drain_slots_and_order(base);
+
     settle_and_compare();
     check_counters();
+  endtask
+
+  // Each queue slot keeps its own deadline, so the drain delay is checked in
+  // every slot. Slot s is reached by queueing s blocks ahead with the longest
+  // delay, since a new block takes the lowest free slot.
+  task automatic drain_slots_and_order(longint base);
+    index_t    x;
+    index_t    held [$];
+    index_t    late [$];
+    index_t    order [$];
+    int        slot_delays [2];
+    int        first_bank_set;
+    int        drains_before;
+    longint    accepted;
+    longint    drained;
+    longint    start;
+
+    first_bank_set = urange(127);
+    for (int k = 0; k < 19; k++) begin
+      x = fresh_block(k % 4, (first_bank_set + k / 4) % 128);
+      lookup_hit(x, urange(7));
+      if (k < 15)
+        held.push_back(x);
+      else if (k < 18)
+        late.push_back(x);
+    end
+    wait_quiet(8000, "blocks for the slot checks");
+    write_reg(REG_WATERMARK, 0);
+
+    // Drain delay in each slot
+    slot_delays = '{85, 170};
+    for (int slot = 0; slot < 16; slot++) begin
+      foreach (slot_delays[j]) begin
+        write_reg(REG_DRAIN_DELAY, slot_delays[j]);
+        update_fresh(x, j + 1);
+        wait_quiet(2000, "update before the drain delay");
+        accepted = accept_cycle_of[last_seq()];
+        wait_cycles(slot_delays[j] + 60);
+        drained = drain_cycle_of.exists(x) ? drain_cycle_of[x] : 0;
+        if (drained - accepted - slot_delays[j] != base)
+          tb_error($sformatf("queue slot %0d: drain %0d cycles after an update with DRAIN_DELAY %0d, expected %0d",
+                             slot, drained - accepted, slot_delays[j], base + slot_delays[j]));
+      end
+      if (slot < 15) begin
+        write_reg(REG_DRAIN_DELAY, 16'hffff);
+        update_fresh(held[slot], 0);
+        wait_quiet(1000, "block queued ahead");
+      end
+    end
+
+    // Oldest first at the watermark. Draining the 13 oldest leaves the two
+    // youngest in slots 13 and 14, and three newer blocks then take slots 0
+    // to 2, so age no longer follows slot order.
+    u_sched.drain_slots = 8;
+    drains_before = u_sched.drain_count;
+    write_reg(REG_WATERMARK, 3);
+    start = cycle;
+    while (u_sched.drain_count < drains_before + 13 && cycle - start < 2000)
+      @(posedge clk);
+    wait_cycles(100);
+    if (u_sched.drain_count != drains_before + 13)
+      tb_error($sformatf("%0d drains with 15 blocks queued and watermark 3, expected 13",
+                         u_sched.drain_count - drains_before));
+    write_reg(REG_WATERMARK, 0);
+    foreach (late[k]) begin
+      update_fresh(late[k], 4);
+      wait_quiet(1000, "blocks queued behind older ones");
+    end
+
+    drains_before = u_sched.drain_count;
+    write_reg(REG_WATERMARK, 1);
+    start = cycle;
+    while (u_sched.drain_count < drains_before + 5 && cycle - start < 2000)
+      @(posedge clk);
+    wait_cycles(100);
+    if (u_sched.drain_count != drains_before + 5)
+      tb_error($sformatf("%0d drains with 5 blocks queued and watermark 1, expected 5",
+                         u_sched.drain_count - drains_before));
+
+    order = held;
+    order.push_back(late[0]);
+    order.push_back(late[1]);
+    order.push_back(late[2]);
+    foreach (order[k])
+      if (!drain_cycle_of.exists(order[k]))
+        tb_error($sformatf("queued block %05h never drained at the watermark", order[k]));
+      else if (k > 0 && drain_cycle_of.exists(order[k - 1])
+               && drain_cycle_of[order[k]] <= drain_cycle_of[order[k - 1]])
+        tb_error($sformatf("watermark drained block %05h (queued %0d) before block %05h (queued %0d)",
+                           order[k], k, order[k - 1], k - 1));
+
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    u_sched.drain_slots = 2;
   endtask
 
   // ==========================================================================
@@ -2185,6 +2280,7 @@ module tagcache_tb;
     write_reg(REG_COMMAND, CMD_FLUSH);
     wait_status((1 << ST_FLUSH) | (1 << ST_IDLE) | (32'h1f << 24), 1 << ST_IDLE, 2000,
                 "flush of three blocks");
+
     write_reg(REG_DRAIN_DELAY, 32'd20);
     write_reg(REG_WATERMARK, 32'd12);
 
