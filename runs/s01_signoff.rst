@@ -60,34 +60,46 @@ a stack, the pads stay under 640 nm, and a run of drc, lvs, routing and grid
 on the rebuilt layout passed with no marker beyond those of stock blocks.
 The surviving mutants are listed in signoff/pending and answered by tests.
 
-4. Results
+4. S03
+======
+
+The log of S03 was lost when its machine stopped, after the run had ended
+and written its record, runs/signoff.csv, but before its last lines were
+read. The lines read before then showed drc passing, with no marker beyond
+those of stock blocks, and mutants failing as in S02, with 22 of 30 caught.
+The verdict line was not read. The figures of the record are in the table
+below.
+
+5. Results
 ==========
 
-The main figures of S02 are given in the following table.
+The main figures of the three runs are given in the following table. For
+S03 only the figures of its record are known.
 
-=============================  ==============  =============
-Figure                         S01             S02
-=============================  ==============  =============
-Setup slack, func SS (ps)      -67.2           +94.4
-Hold slack, func FF (ps)       +0.9            +8.8
-Router markers                 0               0
-DRC markers beyond stock       91              108
-Synthesized cells              56,209          57,224
-Placed cells                   n/a             71,960
-Utilization (%)                n/a             54.2
-Power, workload (mW)           not run         122.1
-Static drop (%)                not run         2.23
-Lines, branches covered (%)    not run         99.8, 99.1
-Mutants caught, all (%)        not run         73.3
-Mutants caught, control (%)    not run         80.0
-=============================  ==============  =============
+=============================  ==============  =============  =============
+Figure                         S01             S02            S03
+=============================  ==============  =============  =============
+Setup slack, func SS (ps)      -67.2           +94.4          +88.2
+Hold slack, func FF (ps)       +0.9            +8.8           +11.1
+Router markers                 0               0              n/a
+DRC markers beyond stock       91              108            0
+Synthesized cells              56,209          57,224         57,224
+Placed cells                   n/a             71,960         n/a
+Die area (um2)                 n/a             71,994.6       71,994.6
+Utilization (%)                n/a             54.2           n/a
+Power, workload (mW)           not run         122.1          122.4
+Static drop (%)                not run         2.23           n/a
+Lines, branches covered (%)    not run         99.8, 99.1     n/a
+Mutants caught, all (%)        not run         73.3           73.3
+Mutants caught, control (%)    not run         80.0           n/a
+=============================  ==============  =============  =============
 
 The power counts 108.6 mW in the 20 SRAMs: the command adds the locked 3.0
 and 1.5 mW per macro to the fakeram Liberty's own internal power. Power, the
 drop and every path through an SRAM rest on the SRAMs' typical-only views
 and are estimates.
 
-5. Not checked
+6. Not checked
 ==============
 
 The DRC deck ran on 152 of the die's 760 windows in each run. The SRAMs are
