@@ -443,32 +443,32 @@ shifted data inverts at every stage. The SRAMs are not wrapped for test.
 
 The outline is a rectangle of 2.2:1, the long side on the north and south
 edges, sized for 52% utilization at the start of placement (cells and
-macros over the core area) and frozen at RTL freeze. The cells are counted
-as they are after the scan swap, so each flop is counted at the area of
-the scan flop (0.365 um2, 0.073 um2 more than the plain flop). The core
-area is the cell and macro area divided by 0.52, the height is the square
-root of that area over 2.2, and both are rounded up to whole rows (0.27 um)
-and sites (0.054 um, 11 sites to a row so that the ratio stays exact). The
-following table gives the derivation from the synthesis at ``TRACKER_DEPTH``
-|depth| (run record R09 Count by Unit and Outline at 12).
+macros over the core area). It is frozen at RTL freeze (section 10.6). The
+cells are counted as they are after the scan swap, so each flop is counted
+at the area of the scan flop (0.365 um2, 0.073 um2 more than the plain
+flop). The core area is the cell and macro area divided by 0.52, the height
+is the square root of that area over 2.2, and both are rounded up to whole
+rows (0.27 um) and sites (0.054 um, 11 sites to a row so that the ratio
+stays exact). The following table gives the derivation from the synthesis
+at RTL freeze, with ``TRACKER_DEPTH`` at |depth|.
 
 =========================================  ============
 Item                                       Value
 =========================================  ============
 SRAMs, 16 data and 4 block-tag             23,916 um2
-Cells with plain flops                     10,631 um2
-Scan swap, 23,388 flops                    1,705 um2
-Cells and macros                           36,252 um2
-Core area at 52%                           69,715 um2
-Core height, 660 rows                      178.2 um
-Core width, 7,260 sites                    392.0 um
+Cells with plain flops, 57,224 cells       10,800 um2
+Scan swap, 23,904 flops                    1,743 um2
+Cells and macros                           36,459 um2
+Core area at 52%                           70,113 um2
+Core height, 662 rows                      178.74 um
+Core width, 7,282 sites                    393.23 um
 =========================================  ============
 
-Rounding up makes the core 69,862 um2, so placement starts at 51.9%. The
+Rounding up makes the core 70,286 um2, so placement starts at 51.9%. The
 die adds 44 sites on each side and 4 rows at the top and the bottom, which
-keeps it at 2.2:1 (396.8 x 180.4 um). The core must also be wide enough
-for the macro row with gaps of at least 3 um (section 9.3), 378.5 um,
-which it is. The synthesis at RTL freeze sets the final figure.
+keeps it at 2.2:1 (397.98 x 180.90 um, 71,995 um2). The core must also be
+wide enough for the macro row with gaps of at least 3 um (section 9.3),
+378.5 um, which it is.
 
 9.2 Bands
 ---------
@@ -770,6 +770,32 @@ which is within the sign-off ceiling of 100,000 cells.
 
 The static drop is estimated at 9.6 mV per rail against the block's share
 of 12 mV (1.7% of the supply, section 9.6).
+
+10.6 RTL freeze
+---------------
+
+The RTL is frozen at commit d3f4ec3, the last change to the RTL, the SRAM
+wrappers and the macro models. The frozen design is given in the following
+table, with the areas as the sign-off command reports them.
+
+=========================================  ===================
+Item                                       Value
+=========================================  ===================
+RTL commit                                 d3f4ec3
+``TRACKER_DEPTH``                          12
+Synthesized cells, without the SRAMs       57,224
+Core, 662 rows of 7,282 sites              393.23 x 178.74 um
+Core area                                  70,285.6 um2
+Die                                        397.98 x 180.90 um
+Die area                                   71,994.6 um2
+Utilization at the start of placement      51.9%
+=========================================  ===================
+
+The outline, macro row, pins and power grid stay as they are for both
+revisions. A later change to the RTL needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit and in
+the run records. The floorplan stage stops if a changed netlist no longer
+fits the frozen core at 52%.
 
 11. Protocol models
 ===================

@@ -67,7 +67,15 @@ set core_area   [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect)}]
 set least_width [expr {4 * $slice_width + 5 * $least_gap}]
 set core_height [expr {max($core_height, $least_width / $aspect)}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
+set sized_rows  [expr {int(ceil($core_height / $row_height))}]
+
+# The outline was frozen at RTL freeze on the 662 rows that the netlist of
+# that commit needed. A netlist that would now need more rows stops here,
+# because it no longer fits the frozen die at 52%.
+set rows        662
+if {$sized_rows > $rows} {
+  error "floorplan: the netlist needs $sized_rows rows at 52%, the frozen outline has $rows"
+}
 set sites       [expr {11 * $rows}]
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -84,7 +92,7 @@ initialize_floorplan -site $site_name \
 
 set figures [open [stage_report floorplan.rpt] w]
 foreach {name value} [list cell_area_um2 $cell_area scan_area_um2 $scan_area macro_area_um2 $macro_area \
-    core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height] {
+    sized_rows $sized_rows core_width_um $core_width core_height_um $core_height die_width_um $die_width die_height_um $die_height] {
   puts $figures [format "%-16s %.3f" $name $value]
 }
 close $figures

@@ -97,3 +97,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# =============================================================================
+# Frozen outline
+# =============================================================================
+
+# The outline was frozen at RTL freeze, 397.98 x 180.90 um.
+[[goal]]
+figure = "die_area_um2"
+min = 71994.0
+max = 71995.2
+
+[[goal]]
+figure = "core_area_um2"
+min = 70285.0
+max = 70286.2

@@ -60,10 +60,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, then
-the flow from synthesis through placement, the equivalence check of the
-placed netlist against the RTL, the early sign-off of the placed DEF and the
-floorplan and scan check, and ends on a pass and fail count.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, then the flow from synthesis through placement, the equivalence
+check of the placed netlist against the RTL, the early sign-off of the
+placed DEF and the floorplan and scan check, and ends on a pass and fail
+count.
 
 | Target | Result |
 |---|---|
@@ -76,6 +77,16 @@ floorplan and scan check, and ends on a pass and fail count.
 The design is flat, so the sign-off check of flat timing across levels does
 not apply.
 
+## RTL freeze
+
+The RTL is frozen at commit d3f4ec3, with `TRACKER_DEPTH` at 12. Its
+synthesis has 57,224 cells without the SRAMs. At 52% utilization this gives
+the frozen outline: a core of 393.23 x 178.74 um (70,285.6 um2) and a die
+of 397.98 x 180.90 um, whose area the sign-off command reports as
+`die_area_um2` 71,994.6 (S03). The sign-off configuration holds both areas
+as goals. A later RTL change needs a reason from a sign-off report, a review
+finding or a failing test (Tag Cache Specification, section 10.6).
+
 ## Open items
 
 Each check that fails stands in signoff/pending with its
@@ -83,7 +94,6 @@ figure. The open ones are the
 mutant score, the equivalence check of the placed netlist, the block's share
 of the static drop, and two locked limits that are looser than the
 specification (drop and cell ceiling), which checks/spec_figures.py holds to
-the specification's figures. RTL freeze has not been declared, so the
-outline is not yet frozen, and the 1.0 GHz ECO level has no configuration
+the specification's figures. The 1.0 GHz ECO level has no configuration
 yet. The figures above come from the runs named in the table on commit
 d9d66f1 (S02); runs/runs.rst lists every run.
