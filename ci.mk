@@ -4,8 +4,9 @@
 # =============================================================================
 
 CI_DIR     = build/ci
-CI_CORES   = 8
-CI_CHECKS ?= lock,design,bench,mutants
+# The function checks run alone, so they take all but one core.
+CI_CORES   = 14
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS   = function place eqcheck early check-floorplan
 
 # Each step runs even when an earlier one failed. A failure listed in
