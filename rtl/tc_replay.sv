@@ -75,6 +75,14 @@ module tc_replay
 
   assign join_list = {pending_entry, pending_request.address.bank[0]};
 
+  // The list count need not be a power of two, so a read at an index past
+  // the last list takes list 0 rather than an undefined value
+  logic [LIST_BITS-1:0] join_read;
+  logic [LIST_BITS-1:0] candidate_read;
+
+  assign join_read      = join_list < LIST_BITS'(LISTS) ? join_list : '0;
+  assign candidate_read = candidate_list < LIST_BITS'(LISTS) ? candidate_list : '0;
+
   always_comb begin
     new_slot = 5'd0;
     for (int slot = SLOTS - 1; slot >= 0; slot--) begin
@@ -118,7 +126,7 @@ module tc_replay
     assign slot_request[slot] = request_q;
 
     always_ff @(posedge clk) begin
-      if (join_append && list_tail[join_list] == 5'(slot)) begin
+      if (join_append && list_tail[join_read] == 5'(slot)) begin
         slot_next[slot] <= new_slot;
       end
     end
@@ -158,11 +166,11 @@ module tc_replay
   logic [4:0] taken_second_next;
   logic       taken_second_last;
 
-  assign taken_second      = list_second[candidate_list];
+  assign taken_second      = list_second[candidate_read];
   assign taken_second_next = slot_next[taken_second];
-  assign taken_second_last = taken_second == list_tail[candidate_list];
+  assign taken_second_last = taken_second == list_tail[candidate_read];
 
-  assign join_append = pending_valid && list_nonempty[join_list] && !taking_last[join_list];
+  assign join_append = pending_valid && list_nonempty[join_read] && !taking_last[join_read];
 
   for (genvar list = 0; list < LISTS; list++) begin : g_list
     logic joining;

@@ -251,7 +251,9 @@ module tc_slice
     assign buffer[row] = data_q;
   end
 
-  assign buffer_out = buffer[BUFFER_BITS'({install_entry, install_half})];
+  // A row past the last entry reads row 0 rather than an undefined value
+  assign buffer_out = {install_entry, install_half} < 6'(BUFFER_ROWS) ? buffer[BUFFER_BITS'({install_entry, install_half})]
+                                                                      : buffer[0];
 
   // The install target is set at least three cycles before its data write,
   // so the wide read mux ends in a register rather than at the SRAM pins

@@ -272,7 +272,8 @@ module tc_tracker
     taken_half <= fill_half;
   end
 
-  assign taken_slot = INDEX_BITS'(taken_tag);
+  // Tags past the depth read entry 0 rather than an undefined value
+  assign taken_slot = taken_tag < 5'(DEPTH) ? INDEX_BITS'(taken_tag) : '0;
   assign fill_known = taken_tag < 5'(DEPTH) && entry_valid[taken_slot] && !entry_fetch[taken_slot]
                    && !entry_returned[taken_slot][taken_half];
 
@@ -320,6 +321,7 @@ module tc_tracker
 
   install_state_t install_state;
   logic [4:0]     target_entry;
+  logic [INDEX_BITS-1:0] target_slot;
   logic           target_half;
   logic [1:0]     target_bank;
   logic [6:0]     target_set;
@@ -438,7 +440,8 @@ module tc_tracker
   assign install_write = install_state == INSTALL_DECIDE && choice_ok && port_free;
 
   // A held half that no request waits for is dropped
-  assign install_drop = decide_held && !waiting[INDEX_BITS'(target_entry)][target_half];
+  assign target_slot  = target_entry < 5'(DEPTH) ? INDEX_BITS'(target_entry) : '0;
+  assign install_drop = decide_held && !waiting[target_slot][target_half];
 
   assign tag_access = (install_state == INSTALL_READ && port_free) || install_write;
   assign tag_write  = install_state == INSTALL_DECIDE;
