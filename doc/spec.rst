@@ -456,10 +456,10 @@ at RTL freeze, with ``TRACKER_DEPTH`` at |depth|.
 Item                                       Value
 =========================================  ============
 SRAMs, 16 data and 4 block-tag             23,916 um2
-Cells with plain flops, 57,224 cells       10,800 um2
+Cells with plain flops, 57,702 cells       10,829 um2
 Scan swap, 23,904 flops                    1,743 um2
-Cells and macros                           36,459 um2
-Core area at 52%                           70,113 um2
+Cells and macros                           36,487 um2
+Core area at 52%                           70,168 um2
 Core height, 662 rows                      178.74 um
 Core width, 7,282 sites                    393.23 um
 =========================================  ============
@@ -774,16 +774,16 @@ of 12 mV (1.7% of the supply, section 9.6).
 10.6 RTL freeze
 ---------------
 
-The RTL is frozen at commit d3f4ec3, the last change to the RTL, the SRAM
+The RTL is frozen at commit 5484e30, the last change to the RTL, the SRAM
 wrappers and the macro models. The frozen design is given in the following
 table, with the areas as the sign-off command reports them.
 
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-RTL commit                                 d3f4ec3
+RTL commit                                 5484e30
 ``TRACKER_DEPTH``                          12
-Synthesized cells, without the SRAMs       57,224
+Synthesized cells, without the SRAMs       57,702
 Core, 662 rows of 7,282 sites              393.23 x 178.74 um
 Core area                                  70,285.6 um2
 Die                                        397.98 x 180.90 um

@@ -79,8 +79,8 @@ not apply.
 
 ## RTL freeze
 
-The RTL is frozen at commit d3f4ec3, with `TRACKER_DEPTH` at 12. Its
-synthesis has 57,224 cells without the SRAMs. At 52% utilization this gives
+The RTL is frozen at commit 5484e30, with `TRACKER_DEPTH` at 12. Its
+synthesis has 57,702 cells without the SRAMs. At 52% utilization this gives
 the frozen outline: a core of 393.23 x 178.74 um (70,285.6 um2) and a die
 of 397.98 x 180.90 um, whose area the sign-off command reports as
 `die_area_um2` 71,994.6 (S03). The sign-off configuration holds both areas
