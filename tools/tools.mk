@@ -35,8 +35,10 @@ export LAYOUT_REPAIR_SETTINGS = tools/layout_settings.tcl
 # The checker refuses links and inputs in its own folder, so it runs in the
 # real folder with the inputs one level below. scan_en is held low and the
 # scan outputs are off both sides. Both resets are held for 8 cycles, which
-# covers the two-flop synchronizers and the cross-domain copies. The two clocks need control_rule off, so
-# glitches and crossings are left to sign-off.
+# covers the two-flop synchronizers and the cross-domain copies. The two
+# clocks need control_rule off, so glitches and crossings are left to
+# sign-off. The proof takes under a minute, so a run that reaches the
+# 600 s budget stops CI early rather than holding it for half an hour.
 define EQUIVALENCE_JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -54,7 +56,7 @@ reset: {rst_n: 0, presetn: 0}
 reset_cycles: 8
 hints: ['in/stages']
 threads: 8
-budget_wall_s: 1800
+budget_wall_s: 600
 report_json: report.json
 log_file: eqcheck.log
 endef
