@@ -134,21 +134,21 @@ Cache Specification unless the Tag Cache Interface is named.
 | Id     | Severity | Failing case                       | Fix                                | Covered by             |
 +========+==========+====================================+====================================+========================+
 | DR-16  | medium   | Two tracker entries are free and   | The room rule is stated as an      | test=pressure for the  |
-|        |          | misses to new pairs are offered in | inequality over edges that counts  | tracker and the replay |
-|        |          | every cycle. The room count for    | the requests before their claim,   | queue, and make model  |
-|        |          | edge e+1 leaves out the request    | the one taken at edge e and the    | (pipeline_wide). No    |
-|        |          | taken at edge e, so req_ready is   | one that may follow (Tag Cache     | case yet for the drain |
-|        |          | high at three edges and the third  | Interface, section 9.3). The RTL   | queue.                 |
+|        |          | misses to new pairs are offered in | inequality over edges that counts  | tracker, the replay    |
+|        |          | every cycle. The room count for    | the requests before their claim,   | queue and the drain    |
+|        |          | edge e+1 leaves out the request    | the one taken at edge e and the    | queue, and make model  |
+|        |          | taken at edge e, so req_ready is   | one that may follow (Tag Cache     | (pipeline_wide).       |
+|        |          | high at three edges and the third  | Interface, section 9.3). The RTL   |                        |
 |        |          | miss reaches S2 with no entry      | already counted all four.          |                        |
 |        |          | free. The replay queue fails the   |                                    |                        |
 |        |          | same way, and so does the drain    |                                    |                        |
 |        |          | queue once the drain register is   |                                    |                        |
 |        |          | full and no drain credit is held.  |                                    |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-17  | medium   | A lookup misses on X and the       | An update that waits gives up both | No directed case yet.  |
-|        |          | updates to X that follow join its  | claims in S2. Its replay is issued | The pipeline model     |
-|        |          | entry. If each keeps its write     | only when the drain queue and the  | keeps the claims       |
-|        |          | queue row and drain queue entry    | write queues have room for it      | (section 11.4).        |
+| DR-17  | medium   | A lookup misses on X and the       | An update that waits gives up both | test=pressure. The     |
+|        |          | updates to X that follow join its  | claims in S2. Its replay is issued | pipeline model keeps   |
+|        |          | entry. If each keeps its write     | only when the drain queue and the  | the claims (section    |
+|        |          | queue row and drain queue entry    | write queues have room for it      | 11.4).                 |
 |        |          | while it waits, seven of them fill | (section 4.3, Tag Cache Interface, |                        |
 |        |          | the queue of their slice, and      | section 9.3). The RTL already did  |                        |
 |        |          | req_ready stays low for the whole  | so.                                |                        |
@@ -162,8 +162,8 @@ Cache Specification unless the Tag Cache Interface is named.
 |        |          | M9 straps, and the 25 mV in all    | limit is its share (section 9.6).  | run yet.               |
 |        |          | exceed the 21 mV of 3%.            | The estimate is 9.6 mV.            |                        |
 +--------+----------+------------------------------------+------------------------------------+------------------------+
-| DR-19  | low      | Updates to bank 0 blocks of all    | Queued writes to the drain's bank  | No directed case with  |
-|        |          | four slices arrive in every cycle, | count toward its bubble, and in    | a bound yet.           |
+| DR-19  | low      | Updates to bank 0 blocks of all    | Queued writes to the drain's bank  | test=starve            |
+|        |          | four slices arrive in every cycle, | count toward its bubble, and in    |                        |
 |        |          | and a drain of a bank 0 block      | the free cycle after it the slices |                        |
 |        |          | takes its bubble. In the free      | hold back queued rows of other     |                        |
 |        |          | cycle a queued row of another      | blocks on that bank for one cycle  |                        |

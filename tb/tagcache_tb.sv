@@ -307,6 +307,13 @@ module tagcache_tb;
       errors_seen[k] = 0;
   end
 
+  // Cycles with no request accepted and unanswered, counted between edges
+  longint   empty_cycles = 0;
+
+  always @(negedge clk)
+    if (outstanding == 0)
+      empty_cycles++;
+
   function automatic bit [21:0] set_key(bit [51:0] address);
     return {block_index(address), set_of(address)};
   endfunction
@@ -373,6 +380,26 @@ module tagcache_tb;
           clash = 1'b1;
     end while (clash);
     return tag;
+  endfunction
+
+  // Tag with all bits set but at most one, absent from the set, so that a
+  // stuck-at-zero bit of the row shows as a parity error.
+  function automatic bit [10:0] dense_tag(index_t index, int set);
+    bit [10:0] tag;
+    bit        clash;
+    block_t    block;
+
+    block = model.content(index);
+    for (int cleared = -1; cleared < 11; cleared++) begin
+      tag = (cleared < 0) ? 11'h7ff : 11'h7ff & ~(11'd1 << cleared);
+      clash = 1'b0;
+      for (int way = 0; way < 4; way++)
+        if (get_entry(block, set, way)[10:0] == tag)
+          clash = 1'b1;
+      if (!clash)
+        return tag;
+    end
+    return fresh_tag(index, set);
   endfunction
 
   // The request port changes three quarters of a period after the edge that
@@ -1275,6 +1302,8 @@ module tagcache_tb;
     index_t    a;
     index_t    b;
     index_t    y;
+    index_t    c;
+    index_t    d;
 
     // Chain on one missing block, mixed sets and ops
     x = fresh_block();
@@ -1419,6 +1448,63 @@ module tagcache_tb;
                            x, a, b));
     end
 
+    // Fills into one bank set whose other way is held by a queued block,
+    // while a slice keeps a row of another bank at the same row address in
+    // its write queue: lookups of that bank stop the row from retiring until
+    // the fill has replayed. Each slice takes eight rounds of one row each,
+    // so that the row meets every slot of the queue, first on way 1 and then
+    // on way 0. The held block is neither drained nor replaced.
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    write_reg(REG_WATERMARK, 0);
+    do
+      bank_set = urange(127);
+    while (group_pairs.exists({7'(bank_set), 1'b0}) || group_pairs.exists({7'(bank_set), 1'b1}));
+    a = fresh_block(0, bank_set);
+    c = fresh_block(2, bank_set);
+    d = fresh_block(2, bank_set);
+    make_resident(a);
+    make_resident(c);
+    make_resident(d);
+    b = a;
+    for (int way = 1; way >= 0; way--) begin
+      update_fresh(b, urange(7));
+      wait_quiet(1000, "update of the held block");
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int round = 0; round < 8; round++) begin
+          int drains_before;
+          int count;
+
+          drains_before = drains_of.exists(b) ? drains_of[b] : 0;
+          y = fresh_block(0, bank_set);
+          lookup_hit(y, urange(7));
+          seq_first = last_seq();
+          update_fresh((way == 1) ? d : c, 2 * slice + urange(1));
+          count = 0;
+          while (!response_cycle_of.exists(seq_first) && count < 400) begin
+            while (send_queue.size() >= 2)
+              @(negedge clk);
+            lookup_hit((count % 2 == 0) ? c : d, 2 * slice + urange(1));
+            count++;
+          end
+          wait_quiet(2000, "fill beside a queued row of another bank");
+          lookup_hit(b, urange(7));
+          wait_quiet(1000, "held block after a fill into its bank set");
+          if (response_cycle_of[last_seq()] - accept_cycle_of[last_seq()] != HIT_LATENCY)
+            tb_error($sformatf("held block %05h left the chip at a fill while slice %0d queued a row of bank 2 on way %0d",
+                               b, slice, way));
+          if ((drains_of.exists(b) ? drains_of[b] : 0) != drains_before)
+            tb_error($sformatf("held block %05h drained for a fill that had a free way", b));
+        end
+      end
+
+      // Hold way 1 instead, with the last block filled there
+      write_reg(REG_COMMAND, CMD_FLUSH);
+      wait_status((1 << ST_FLUSH) | (1 << ST_IDLE), 1 << ST_IDLE, 4000, "flush between the ways");
+      b = y;
+    end
+    write_reg(REG_DRAIN_DELAY, 256);
+    write_reg(REG_WATERMARK, 12);
+
     // Lookup after an update of its set, with every gap up to the write-queue drain
     x = fresh_block(3);
     make_resident(x);
@@ -1530,6 +1616,8 @@ module tagcache_tb;
     index_t      blocks [$];
     int          bank_set;
     int          low_before;
+    index_t      spare [$];
+    longint      seq;
 
     // Every tracker entry busy: the next misses wait at the port
     u_sched.fetch_hold = 1'b1;
@@ -1568,6 +1656,86 @@ module tagcache_tb;
       tb_error($sformatf("STATUS.REPLAY_USED is %0d with the replay queue full", status[21:16]));
     u_sched.fill_hold = 1'b0;
     wait_quiet(8000, "requests behind a full replay queue");
+
+    // Drain queue full behind a drain register that holds a block and no
+    // credit. Updates to on-chip blocks offered in every cycle stop at the
+    // queue's 16 entries.
+    blocks.delete();
+    for (int k = 0; k < 20; k++) begin
+      blocks.push_back(fresh_block());
+      lookup_hit(blocks[k], 0);
+    end
+    for (int k = 0; k < 9; k++) begin
+      spare.push_back(fresh_block());
+      lookup_hit(spare[k], 0);
+    end
+    wait_quiet(8000, "blocks for the drain queue");
+    u_sched.drain_slots = 2;
+    write_reg(REG_WATERMARK, 0);
+    write_reg(REG_DRAIN_DELAY, 4);
+    u_sched.drain_hold = 1'b1;
+    exhaust_drain_credits(spare);
+    update_fresh(spare[8], 0);
+    wait_quiet(1000, "update for the drain register");
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    read_status(status);
+    if (status[28:24] != 0 || (drains_of.exists(spare[8]) && drain_cycle_of[spare[8]] > accept_cycle_of[last_seq()]))
+      tb_error($sformatf("STATUS %08h: block not held in the drain register without a credit", status));
+    accepted_before = accepted_total;
+    foreach (blocks[k])
+      update_fresh(blocks[k], 1);
+    wait_cycles(200);
+    read_status(status);
+    if (accepted_total - accepted_before != 16)
+      tb_error($sformatf("%0d updates to new blocks accepted with the drain register held and 16 drain queue entries",
+                         accepted_total - accepted_before));
+    if (status[28:24] != 16)
+      tb_error($sformatf("STATUS.COALESCER_USED is %0d with the drain queue full", status[28:24]));
+    u_sched.drain_hold = 1'b0;
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_quiet(4000, "updates behind a full drain queue");
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_status((1 << ST_FLUSH) | (1 << ST_IDLE), 1 << ST_IDLE, 4000, "flush of the drain queue");
+
+    // Updates waiting on a fill give up their write queue rows and drain
+    // queue entries, so requests to on-chip blocks of the same slice go on
+    // at full rate until the fill arrives
+    x = fresh_block();
+    u_sched.fill_hold = 1'b1;
+    lookup_hit(x, 2);
+    for (int k = 0; k < 20; k++) begin
+      wait_quiet_queue();
+      update_fresh(x, 2 + k % 2);
+    end
+    wait_quiet_queue();
+    wait_cycles(20);
+    read_status(status);
+    if (status[21:16] != 21)
+      tb_error($sformatf("STATUS.REPLAY_USED is %0d with 21 requests waiting on a fill", status[21:16]));
+    low_before = ready_low_cycles;
+    for (int k = 0; k < 300; k++) begin
+      index_t target;
+      int     set;
+
+      while (send_queue.size() >= 3)
+        @(negedge clk);
+      target = blocks[urange(5)];
+      set = 2 + urange(1);
+      if (k % 2 == 0 && !(queued_updates.exists({target, 3'(set)}) && queued_updates[{target, 3'(set)}] > 0))
+        update_fresh(target, set);
+      else
+        lookup_hit(target, set);
+    end
+    seq = last_seq();
+    wait_answered(seq, 400, "requests to on-chip blocks with updates waiting on a fill");
+    if (ready_low_cycles != low_before)
+      tb_error($sformatf("req_ready low for %0d cycles under requests to on-chip blocks while updates waited on a fill",
+                         ready_low_cycles - low_before));
+    u_sched.fill_hold = 1'b0;
+    wait_quiet(4000, "replays of the waiting updates");
+    write_reg(REG_DRAIN_DELAY, 256);
+    write_reg(REG_WATERMARK, 12);
+    u_sched.drain_slots = 8;
 
     // Updates and lookups on one data SRAM in every cycle fill its write queue
     blocks.delete();
@@ -1894,6 +2062,13 @@ module tagcache_tb;
   // loose against the 16-cycle bubble rule and still catches starvation.
   localparam int STARVE_BOUND = 200;
 
+  // A drain whose SRAMs stay busy waits 16 cycles, takes a one-cycle bubble
+  // and claims its SRAMs two cycles later, when the bubble has passed S1 and
+  // S2. It then leaves 19 cycles later than on idle SRAMs, and the bound
+  // allows a few more. A drain that loses its claim to a queued row waits
+  // for the next bubble, about 20 cycles on.
+  localparam int DRAIN_BUBBLE_BOUND = 24;
+
   task automatic run_starve();
     index_t blocks [$];
     index_t x;
@@ -1903,6 +2078,9 @@ module tagcache_tb;
     int     bank_set;
     bit [31:0] status;
     longint flush_start;
+    longint accepted;
+    longint idle_time;
+    longint due [4];
 
     // Hit stream on one bank with a fill waiting for it
     for (int k = 0; k < 24; k++) begin
@@ -1993,6 +2171,57 @@ module tagcache_tb;
     wait_quiet(8000, "update stream on both ways");
     expect_answered_before(seq, accept_cycle_of[seq] + 600, "miss into a bank set under updates");
 
+    // Drains of bank 0 blocks while updates to other bank 0 blocks reach all
+    // four slices in every cycle, so that a queued row of some slice is
+    // ready for the free cycle after each bubble
+    wait_cycles(200);
+    write_reg(REG_COMMAND, CMD_FLUSH);
+    wait_status((1 << ST_FLUSH) | (1 << ST_IDLE), 1 << ST_IDLE, 4000, "flush before the bank 0 drains");
+    write_reg(REG_WATERMARK, 0);
+    blocks.delete();
+    for (int k = 0; k < 9; k++) begin
+      blocks.push_back(fresh_block(0));
+      lookup_hit(blocks[k], 0);
+    end
+    wait_quiet(8000, "blocks of bank 0");
+    write_reg(REG_DRAIN_DELAY, 40);
+    update_fresh(blocks[8], 0);
+    wait_quiet(1000, "update drained on idle SRAMs");
+    accepted = accept_cycle_of[last_seq()];
+    wait_cycles(100);
+    idle_time = 0;
+    if (drain_cycle_of.exists(blocks[8]))
+      idle_time = drain_cycle_of[blocks[8]] - accepted - 40;
+    else
+      tb_error("block not drained on idle SRAMs");
+    write_reg(REG_DRAIN_DELAY, 400);
+    for (int k = 0; k < 4; k++) begin
+      update_fresh(blocks[4 + k], 1);
+      wait_quiet(1000, "update of a block to drain");
+      due[k] = accept_cycle_of[last_seq()] + 400 + idle_time;
+      wait_cycles(40);
+    end
+    write_reg(REG_DRAIN_DELAY, 16'hffff);
+    for (int k = 0; cycle < due[3] + 100; k++) begin
+      index_t target;
+      int     set;
+
+      while (send_queue.size() >= 2)
+        @(negedge clk);
+      do begin
+        target = blocks[urange(3)];
+        set = 2 * (k % 4) + urange(1);
+      end while (queued_updates.exists({target, 3'(set)}) && queued_updates[{target, 3'(set)}] > 0);
+      update_fresh(target, set);
+    end
+    wait_quiet(4000, "update stream on bank 0");
+    for (int k = 0; k < 4; k++)
+      if (!drain_cycle_of.exists(blocks[4 + k]) || drain_cycle_of[blocks[4 + k]] > due[k] + DRAIN_BUBBLE_BOUND)
+        tb_error($sformatf("drain of block %05h left %0d cycles after it was due, under updates to its bank",
+                           blocks[4 + k], drain_cycle_of.exists(blocks[4 + k]) ? drain_cycle_of[blocks[4 + k]] - due[k] : -1));
+      else
+        $display("bank 0 drain %0d left %0d cycles after it was due", k, drain_cycle_of[blocks[4 + k]] - due[k]);
+
     settle_and_compare();
     check_counters();
   endtask
@@ -2069,6 +2298,35 @@ module tagcache_tb;
     expect_error_index(neighbour(e), "ERROR_INDEX after a bad neighbour");
     write_reg(REG_ERROR, 32'h1f);
 
+    // Update failing parity right behind an update of the other set of its
+    // row. The failing update reloads the queued row unchanged, and the
+    // lookups that follow keep the row from its SRAM meanwhile.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int half = 0; half < 2; half++) begin
+        int        good_set;
+        bit [10:0] tag;
+
+        good_set = 2 * slice + half;
+        e = fresh_block();
+        model.corrupt(e, good_set ^ 1, urange(3));
+        lookup_hit(e, good_set);
+        wait_quiet(2000, "block with a bad set");
+        wait_cycles(SETTLE_CYCLES);
+        tag = dense_tag(e, good_set);
+        update(e, good_set, tag, 2'd1, 1'b1, 1'b1);
+        update(e, good_set ^ 1, 11'(urand()), 2'(urange(3)), 1'b1, 1'b1);
+        for (int k = 0; k < 4; k++)
+          lookup(e, good_set, tag);
+        wait_quiet(2000, "update failing parity behind a queued row");
+        wait_cycles(SETTLE_CYCLES);
+        lookup(e, good_set, tag);
+        lookup_hit(e, good_set);
+        wait_quiet(2000, "row after a failed update");
+      end
+    end
+    expect_reg(REG_ERROR, 32'h2, 32'h1f, "ERROR after updates failing parity");
+    write_reg(REG_ERROR, 32'h1f);
+
     // Fill for an idle tag
     garbage = '1;
     u_sched.spurious.push_back('{tag: 5'd7, half: 1'b1, data: garbage});
@@ -2140,6 +2398,8 @@ module tagcache_tb;
     if (!write && read_data !== 0)
       tb_error($sformatf("%s: reads %08h", what, read_data));
   endtask
+
+  bit sparse_on = 1'b0;
 
   task automatic run_apb();
     bit [31:0]   data;
@@ -2280,6 +2540,28 @@ module tagcache_tb;
     write_reg(REG_COMMAND, CMD_FLUSH);
     wait_status((1 << ST_FLUSH) | (1 << ST_IDLE) | (32'h1f << 24), 1 << ST_IDLE, 2000,
                 "flush of three blocks");
+
+    // IDLE under a sparse stream of hits, one every fourth cycle, so that
+    // some cycles hold a request in S2 and nowhere else. A read counts only
+    // if a request was in flight in every cycle of its access.
+    sparse_on = 1'b1;
+    fork
+      while (sparse_on) begin
+        lookup_hit(pool[urange(7)], urange(7));
+        wait_cycles(4);
+      end
+    join_none
+    wait_cycles(20);
+    for (int k = 0; k < 24; k++) begin
+      longint empty_before;
+      empty_before = empty_cycles;
+      read_status(status);
+      if (status[ST_IDLE] && empty_cycles == empty_before)
+        tb_error($sformatf("STATUS %08h shows IDLE with a request in flight in every cycle of the read",
+                           status));
+    end
+    sparse_on = 1'b0;
+    wait_quiet(2000, "sparse stream");
 
     write_reg(REG_DRAIN_DELAY, 32'd20);
     write_reg(REG_WATERMARK, 32'd12);
