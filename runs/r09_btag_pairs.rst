@@ -147,8 +147,13 @@ search budget after 1,476 s and ended with exit 2:
 
 Up to R08 the check proved the placed netlist equal in under a minute. The
 same commit without the repair setting had not ended either when it was
-stopped after 11 minutes, so the setting is not the cause. Both suspects
-are datapath registers without a reset, which the checker names as the
-likely reason. Whether a real difference hides behind this was not found
-out. Until the check passes again, ``make ci-flow`` fails at equivalence,
-and it takes far more than 10 minutes while the check runs to its budget.
+stopped after 11 minutes, so the setting is not the cause. The checker
+named datapath registers without a reset as the likely reason, but that
+was not the cause either. Each revision was later synthesized and checked
+alone: the check first failed to decide at bc2dada, which set twelve
+tracker entries. At that depth nine reads index past the end of 12- and
+24-entry arrays (SV-276 in the reference's log), and the check had to show
+that none of those undefined values is ever seen. The netlist that
+synthesis writes behaved as the placed one, so the layout stages add
+nothing. With the reads given a defined value (5484e30) the placed netlist
+proves in under a minute. No difference was found in any run.
