@@ -32,11 +32,13 @@ ci-function:
 # command and the project's own checks of what it does not measure.
 SIGNOFF_DIR   = build/signoff/tagcache
 SIGNOFF_CORES = 8
+# --record writes the run's main figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 OWN_CHECKS    = check-floorplan clock-tree vt-share m7-stripes scan-shift reset_check
 
 .PHONY: signoff own-checks
 signoff: gds
-	signoff run signoff/tagcache.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR); \
+	signoff run signoff/tagcache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status | $$? ))
 
 own-checks:
