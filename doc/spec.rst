@@ -516,6 +516,15 @@ get no tap cells. The channels carry routing only. Each SRAM input is
 driven from a band. The SRAM clock pins are tapped about 60 ps ahead of the
 register tree, which eases hold into the SRAMs and setup out of them.
 
+Each SRAM clock pin is driven by a tap buffer of its own, placed beside the
+pin. Its input joins the register tree net that brings the pin's lead over
+the mean register arrival nearest 60 ps, and at most four taps join one
+tree net. The RVT, LVT and SLVT flavors of the tap share one footprint and
+move its delay in steps of about 10 ps. The tree net and flavor are chosen
+on the global routes, and after detailed routing each tap takes the flavor
+that brings its extracted lead nearest 60 ps. Every lead must lie within 40
+to 80 ps.
+
 The block-tag SRAMs of banks *b* and *b*\ ^1 are read together, so each
 such pair is placed on one side of the 20 um middle as [MY][channel][R0]
 around a pin channel of 12 um, with its inner macro 10 um from the middle.

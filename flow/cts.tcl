@@ -200,9 +200,8 @@ repair_timing -setup -setup_margin 0
 
 # Repair resizes tree buffers and loads tree nets, so the taps are tuned
 # after it.
-estimate_parasitics -placement
+tune_taps $sram_lead 8 {estimate_parasitics -placement}
 set register_mean [mean_clock_arrival clk slow]
-tune_taps [expr {$register_mean - $sram_lead}] 8 {estimate_parasitics -placement}
 
 # Fakeram inputs need about 50 ps of hold at every corner. No margin is kept
 # here, since every hold buffer counts against the cell budget and routing

@@ -64,18 +64,18 @@ global_route -end_incremental
 
 # Placement estimates price the long tap wires higher than routing does, and
 # the SRAMs came out about 20 ps earlier than meant, so the taps are chosen
-# again on the global routes, which foretell the routed lead within a few ps.
-# This comes after setup repair, which resizes tree buffers, and ahead of
-# hold repair, which then mends what the moved taps change.
+# again on the global routes. This comes after setup repair, which resizes
+# tree buffers, and ahead of hold repair, which then mends what the moved
+# taps change.
 source flow/sram_taps.tcl
 
-set register_mean [mean_clock_arrival clk slow]
 global_route -start_incremental
-tune_taps [expr {$register_mean - $sram_lead}] 8 {
+tune_taps $sram_lead 8 {
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+set register_mean [mean_clock_arrival clk slow]
 repair_timing -hold -hold_margin 5
 
 # =============================================================================
@@ -167,6 +167,18 @@ check_placement -verbose
 # ASAP7's technology LEF has no antenna rules, so the router's own cure is
 # all that runs.
 detailed_route -output_drc [stage_report route_drc.rpt] -verbose 1
+
+# =============================================================================
+# SRAM tap trim
+# =============================================================================
+
+# The global routes still price the tap paths apart from extraction by up
+# to 20 ps, most of it toward a late SRAM clock. A flavor swap keeps every
+# wire, so the taps are trimmed on the extracted routes.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set register_mean [mean_clock_arrival clk slow]
+trim_taps [expr {$register_mean - $sram_lead}]
+report_taps [stage_report route_trimmed_taps.rpt] $register_mean
 
 # =============================================================================
 # Save
