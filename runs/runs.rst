@@ -32,7 +32,7 @@ B03    backend_02_twelve_entries.rst   route       +88.8      0          +10.1  
 S01    s01_signoff.rst                 sign-off    -67.2      n/a        +0.9      0         91     n/a
 S02    s01_signoff.rst                 sign-off    +94.4      0          +8.8      0         108    37,970
 S03    s01_signoff.rst                 sign-off    +88.2      n/a        +11.1     n/a       0      n/a
-S04    s04_signoff.rst                 sign-off    pass       n/a        pass      0         0      n/a
+S04    s04_signoff.rst                 sign-off    +109.5     n/a        +9.0      0         0      n/a
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given

@@ -18,10 +18,10 @@ SRAM tap change of the next commit was not in this run.
 2. Results read
 ===============
 
-The lines below were read while the run went on. When the session ended,
-the checks clocks, sdc, constrained, exceptions, goals and record, the
-verdict, the own checks of ``make signoff`` and the new runs/signoff.csv
-had not been read, so they are not claimed here.
+The run ended with ``SIGNOFF PASS tagcache: 27 passed; not applicable:
+lock, frozen, antenna, rebuilt, levels, faults, record``. Its log was read
+to the end, after the session in which it started; runs/signoff.csv holds
+the 15 figures that it recorded. Excerpts:
 
 ::
 
@@ -37,9 +37,36 @@ had not been read, so they are not claimed here.
    PASS  ir           2 of 2 items passed, 3777 s
    PASS  drc          3 of 3 items passed, 4665 s
    PASS  mutants      2 of 2 items passed, 4791 s
+   PASS  exceptions   3 of 3 items passed, 5417 s
+   PASS  constrained  19 of 19 items passed, 5417 s
+   PASS  clocks       16 of 16 items passed, 5417 s
+   PASS  sdc          21 of 21 items passed, 5419 s
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: ... power_mw=122.58 period_ns=1.0416 setup_slack_ns=0.1095
+            hold_slack_ns=0.008965 timed_endpoints=1.0188e+05 ...
 
-Every other check read so far passed too (placement, design, size,
-structure, grid, macros, electrical, parasitics, corners, routing).
+Every other check passed too (placement, design, size, structure, grid,
+macros, electrical, parasitics, corners, routing). Setup slack is +109.5 ps
+and hold slack +9.0 ps. The drc check ran the deck on 152 of the die's 760
+windows, as the command chooses.
+
+The own checks of ``make signoff`` that followed:
+
+::
+
+   check-floorplan  pass
+   clock-tree       pass
+   vt-share         pass
+   m7-stripes       pass
+   scan-shift       pass
+   reset_check      pass
+   spec-figures     FAIL
+   ci: 6 passed, 1 failed
+
+spec-figures fails on the static drop (section 3), which signoff/pending
+lists. The clock-tree check read SRAM leads of 52.5 to 63.2 ps against the
+register mean, port registers within 32.8 ps of it, and an SLVT share of
+11.6%.
 
 3. Static drop
 ==============

@@ -9,12 +9,15 @@ follows on the routed database.
 
 ![Routed layout](runs/layout.png)
 
-The block is **not signed off**. The table gives the specification's targets
-against the latest measured figures, each with the run that made it.
+Level `tagcache` (960 MHz) got `SIGNOFF PASS` in S04, a whole run on commit
+2a91ef2. The block is not signed off as a whole: its static drop is over the
+block's share, and level `tagcache_1g` has not been run. The table gives the
+specification's targets against the latest measured figures, each with the
+run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func | 960 MHz (1.0416 ns) | setup +94.4 ps at SS, hold +8.8 ps at FF | S02 |
+| Core clock, func | 960 MHz (1.0416 ns) | setup +109.5 ps, hold +9.0 ps, extracted | S04 |
 | Setup and hold in every mode and corner | no negative slack | slack passes 36 of 36 items | S04 |
 | Hit throughput | 1.0 lookup a cycle | 1.000 | S02, test=workload |
 | Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | S02, test=workload |
@@ -22,10 +25,10 @@ against the latest measured figures, each with the run that made it.
 | Cells | about 50,000 | 57,702 synthesized at RTL freeze; 71,960 placed in S02 | S04, S02 |
 | TRACKER_DEPTH | 16 planned, 12 to 24 | 12, nearest to 50,000 cells | R01, R09 |
 | Outline | 2.2:1, 52% at the start | 397.98 x 180.90 um die, 51.9% at placement, 54.2% routed | R09, S02 |
-| Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | B03 |
-| SLVT share | at most 35% of cells | 11.1% | B03 |
+| Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | S04 |
+| SLVT share | at most 35% of cells | 11.6% | S04 |
 | Static drop | 3% per rail, 1.7% for the block | 2.84% (19.9 mV), estimate | S04 |
-| Power at 960 MHz, workload | none stated | 122.1 mW, estimate | S02 |
+| Power at 960 MHz, workload | none stated | 122.6 mW, estimate | S04 |
 | DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | S04 |
 | Coverage | 90% of lines and branches | 99.8% and 99.1% | S02 |
 | Mutants caught | 85% of all, 70% of control | 86.7% and 90.0% | S04 |
@@ -93,10 +96,8 @@ Each check that fails stands in signoff/pending with its figure. The open
 ones are the block's share of the static drop (2.84% against 1.7%) and
 three locked figures that misstate the specification (the drop limit, the
 cell ceiling and the macro power, which the command adds to the SRAMs' own
-Liberty power). S04, a whole run on 2a91ef2, passed every check read before
-the session ended, drc and mutants included; its verdict and its last
-checks were not read (runs/s04_signoff.rst). The SRAM tap tuning of the
-next commit has passed the clock tree check and sign-off's slack,
-electrical and routing checks on its own layout, but no whole run yet. The
-1.0 GHz ECO level has no configuration yet. Timing figures above come from
-S02 and S03; runs/runs.rst lists every run.
+Liberty power). S04, a whole run on 2a91ef2, ended in `SIGNOFF PASS` and
+its own checks passed but for the static drop (runs/s04_signoff.rst). The
+SRAM tap tuning of the next commit has passed the clock tree check and
+sign-off's slack, electrical and routing checks on its own layout, but no
+whole run yet. The 1.0 GHz ECO level has no configuration yet. runs/runs.rst lists every run.
