@@ -579,18 +579,21 @@ The grid is built of the straps of the following table. The straps of
 Layer      Direction   Width (um)  Pitch per net (um)           Role
 =========  ==========  ==========  ===========================  ============================
 M1, M2     horizontal  0.018       row (0.27)                   Cell rails
-M5         vertical    0.12        one pair per M7 column,      Rails up to M8
-                                   2 um apart, mid-gap
-M5 (SRAM)  vertical    0.12        2.16                         SRAM M4 pins up to M8
-M8         horizontal  1.6         21.6                         Grid
+M5         vertical    0.12        two pairs per M7 column,     Rails up to M8
+                                   2 um apart
+M5 (SRAM)  vertical    0.12        2.16 (data), 1.08 (tags)     SRAM M4 pins up to M8
+M8         horizontal  1.6         10.8                         Grid
 M9         vertical    1.6         21.6                         Grid and supply pins
 =========  ==========  ==========  ===========================  ============================
 
 The M9 straps are the block's supply pins, so the supply is taken to be
-present along their whole length. Each pair of M5 straps stands midway
-between two reserved M7 stripes, so no via stack from M5 to M8 lands on a
-reserved track. Over the SRAMs the stacks that would land in a stripe are
-left out.
+present along their whole length. The two pairs of M5 straps in each gap
+between reserved M7 stripes stand a quarter of the stripe pitch either side
+of the gap's middle, so the rails are fed every half pitch and no via stack
+from M5 to M8 lands on a reserved track. Over the SRAMs the stacks that
+would land in a stripe are left out. A block-tag SRAM draws two to three
+times the current of a data SRAM per unit area, so its M5 straps are twice
+as dense.
 
 The static drop is limited to 3% of the typical 0.7 V supply per rail,
 which is 21 mV from the chip's supply to a cell. The drop of the chip's
@@ -620,22 +623,28 @@ SRAM drop as given in the following table.
 Part                                       Length or   Logic (mV)   SRAM (mV)
                                            cuts
 =========================================  ==========  ===========  ===========
-Rails between M5 straps                    19.2 um     0.6
-Via stack M2 to M5                         1 cut       0.4
-M5 between M8 straps                       21.6 um     7.1          1.5
-Via stack M5 to M8                         20 cuts     1.0          0.3
-M8 between M9 straps                       21.6 um     0.4          0.8
+Rails between M5 straps                    9.6 um      0.2
+Via stack M2 to M5                         1 cut       0.2
+M5 between M8 straps                       10.8 um     0.9          0.4
+Via stack M5 to M8                         20 cuts     0.3          0.2
+M8 between M9 straps                       21.6 um     0.2          0.4
 Via M8 to M9                               196 cuts    0.1          0.1
-Total                                                  9.6          2.7
+Total                                                  1.9          1.1
 =========================================  ==========  ===========  ===========
 
-The M5 segment between M8 straps dominates and grows with the square of the
-M8 pitch. A pitch of 21.6 um (80 rows) keeps the worst spot at 9.6 mV
-(1.4%), which leaves 2.4 mV of the block's share of 12 mV for the error in
-the logic estimate. The M9 pitch is the same, and the drop along M8 between
-M9 straps is small at that pitch. These figures rest on the typical-only
-SRAM power and are estimates until the sign-off run measures the drop with
-the workload's power.
+The M5 segment between M8 straps grows with the square of the M8 pitch and
+dominated the first grid, which had one pair of M5 straps per column and M8
+straps every 21.6 um. That grid was estimated at 9.6 mV in the logic, but
+sign-off run S04 measured 19.9 mV (2.84%), worst at the supply pins of the
+block-tag SRAMs and in the top rows. The hand figures leave out the SRAMs'
+own M4 pins, and the run counts the macro power of this section on top of
+the 2.7 mW that each macro's Liberty already gives, about twice the SRAM
+current assumed here. The grid of the table halves the M8 pitch and doubles
+the M5 straps in the logic and over the block-tag SRAMs. Sign-off probe
+P01, on a layout rebuilt with it, measured 7.4 mV (1.06%) on ``VSS`` and
+6.1 mV (0.87%) on ``VDD``, still worst at the two inner block-tag SRAMs,
+which leaves 4.6 mV of the block's share. These figures rest on the
+typical-only SRAM power and are estimates.
 
 10. Budgets
 ===========
