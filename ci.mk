@@ -37,7 +37,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS    = check-floorplan clock-tree vt-share m7-stripes scan-shift reset_check
 
 .PHONY: signoff own-checks
-signoff: gds
+signoff: gds views
 	signoff run signoff/tagcache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status | $$? ))
 

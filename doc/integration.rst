@@ -165,18 +165,30 @@ the chains and their read data is unknown in capture.
 
 The block is delivered in two revisions: ``tagcache`` closed at 960 MHz and
 ``tagcache_1g`` closed at 1.0 GHz by a timing ECO on the same placement,
-grid and clock tree. Each revision comes with the views of the following
-table, built from a clean checkout by the project's Makefile.
+grid and clock tree. ``make views`` builds the views of the following table
+from the routed database into build/views.
 
-==============  ===========================================================
-View            Content
-==============  ===========================================================
-GDS             Merged layout with the macros
-LEF             Abstract with pins, M7 stripes and obstructions
-Liberty         Timing model of the ports at the slow and fast corners
-Netlist         Verilog of the routed design
-SPEF            Parasitics of the routed design
-SDC             Constraints of the ``func`` and ``shift`` modes
-==============  ===========================================================
+==============================  ===================================================
+File                            Content
+==============================  ===================================================
+tagcache.gds                    Merged layout, the SRAMs as empty cells
+tagcache.lef                    Abstract with pins, supply straps and obstructions
+tagcache_SS.lib, _TT, _FF       Timing model of the ports at each corner
+tagcache.v                      Verilog of the routed design, without fillers
+tagcache.spef                   Parasitics of the routed design
+tagcache_func_SS.sdc, _TT, _FF  ``func`` constraints with their values at the corner
+tagcache_shift.sdc              ``shift`` constraints as written
+==============================  ===================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because with several corners loaded the fast model takes the slow
+clock-to-output. The models are written from the constraints without their
+driving cell, so an input arc holds no driver delay and the top adds its
+own. They leave out the block's path exceptions that use ``-through`` or
+``-to``, so their arcs are pessimistic where such an exception applies. The
+kit has one set of extraction rules, so one SPEF serves every corner. The
+abstract shows the block's real M7 wires and leaves the reserved stripes of
+section 8 free. The port delays of the written ``func`` constraints count
+from the register whose clock arrival is nearest the mean at that corner.
 
 The sign-off state of each revision is given in the project's README.

@@ -10,7 +10,7 @@ BACKEND_PLACED  ?= build/flow/6_placed.odb
 BACKEND_COMMON  := flow/corners.tcl flow/sram_taps.tcl flow/scan_reorder.tcl flow/platform.tcl \
                    constraints/func.sdc tools/backend.mk
 
-.PHONY: cts route finish gds layout-images clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
+.PHONY: cts route finish gds views layout-images clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
 
 # =============================================================================
 # Stages
@@ -56,6 +56,29 @@ $(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
 	  > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
 
 gds: $(BACKEND)/final.gds
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# A timing model for each corner, each from a session of its own. The
+# typical session also writes the parasitics and the abstract.
+VIEWS        := build/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEWS)/tagcache_%.lib: $(BACKEND)/9_final.odb flow/views.tcl constraints/func.sdc
+	@mkdir -p $(BACKEND_LOGS)
+	VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) FLOW_IN=$< \
+	  $(BACKEND_LAYOUT) flow/views.tcl > $(BACKEND_LOGS)/views_$*.log 2>&1 || (tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1)
+
+$(VIEWS)/tagcache.lef $(VIEWS)/tagcache.spef: $(VIEWS)/tagcache_TT.lib
+	@test -f $@
+
+views: $(VIEW_CORNERS:%=$(VIEWS)/tagcache_%.lib) $(VIEWS)/tagcache.lef $(VIEWS)/tagcache.spef \
+       $(BACKEND)/final.gds $(BACKEND)/final.v
+	cp $(BACKEND)/final.gds $(VIEWS)/tagcache.gds
+	cp $(BACKEND)/final.v $(VIEWS)/tagcache.v
+	cp constraints/shift.sdc $(VIEWS)/tagcache_shift.sdc
 
 # =============================================================================
 # Pictures

@@ -73,9 +73,10 @@ count.
 |---|---|
 | `make synth`, `make place` | netlist and placed database under build/flow |
 | `make gds` | clock tree, routing, final DEF, netlist and GDS under build/backend |
+| `make views` | hand-off views under build/views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | rebuilds to GDS, runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds to GDS and the views, runs the whole sign-off and the project's own checks |
 
 The design is flat, so the sign-off check of flat timing across levels does
 not apply.
