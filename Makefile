@@ -21,7 +21,7 @@ SLOW_LIBS    := $(shell tclsh $(PLATFORM) slow_libs)
 SRAM_LIBS    := $(shell tclsh $(PLATFORM) sram_libs)
 
 .PHONY: all synth synth-units floorplan pdn scan-swap global-place scan-stitch place image \
-        check-floorplan eqcheck early ci-flow versions clean-flow FORCE
+        check-floorplan equivalence early ci-flow versions clean-flow FORCE
 
 all: place
 
@@ -106,9 +106,9 @@ check-floorplan: $(BUILD)/6_placed.def
 	  --floorplan flow/floorplan.tcl --reports $(REPORTS)
 
 # Equivalence of the placed, stitched netlist with the RTL.
-EQUIVALENCE_DIR := $(BUILD)/eqcheck
+EQUIVALENCE_DIR := $(BUILD)/equivalence
 
-eqcheck: $(BUILD)/6_placed.v $(BUILD)/synth/tagcache.v
+equivalence: $(BUILD)/6_placed.v $(BUILD)/synth/tagcache.v
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTH_REFERENCE) -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL) > $(LOGS)/reference.log 2>&1 \
 	  || (tail -20 $(LOGS)/reference.log; exit 1)
@@ -124,7 +124,7 @@ early: $(BUILD)/6_placed.def
 
 ci-flow:
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 

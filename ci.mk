@@ -7,7 +7,7 @@ CI_DIR     = build/ci
 # The function checks run alone, so they take all but one core.
 CI_CORES   = 14
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS   = function place eqcheck early check-floorplan
+CI_STEPS   = function place equivalence early check-floorplan
 
 # Each step runs even when an earlier one failed. A failure listed in
 # signoff/pending under the step's name is open, not failed.

@@ -10,7 +10,7 @@ R04 Equivalence Check
 ======
 
 The placed netlist, after the scan swap, stitching, design repair and setup
-repair, was compared with the RTL (``make eqcheck``). The scan outputs are
+repair, was compared with the RTL (``make equivalence``). The scan outputs are
 taken off both sides and ``scan_en`` is held at 0. The reference and the
 netlist come from the same RTL.
 
@@ -48,7 +48,7 @@ verdict                no answer (2)    equivalent (0)
 wall time              16 min 25 s      under 1 min
 =====================  ===============  ===============
 
-The whole of ``make eqcheck`` on a fresh build, synthesis and layout
+The whole of ``make equivalence`` on a fresh build, synthesis and layout
 included, took 1 min 25 s.
 
 4. Not checked

@@ -20,7 +20,7 @@ Run    Record                          Stage       WNS (ps)   TNS (ns)   Hold   
 R01    r01_synthesis_cells.rst         synthesis   n/a        n/a        n/a       n/a       n/a    35,802
 R02    r02_first_placement.rst         placement   -374.8     -134.3     +1.8      0.098     n/a    39,649
 R03    r02_first_placement.rst         placement   -68.7      -1.55      -6.7      0.099     n/a    39,335
-R04    r03_equivalence.rst             eqcheck     n/a        n/a        n/a       n/a       n/a    n/a
+R04    r03_equivalence.rst             formal      n/a        n/a        n/a       n/a       n/a    n/a
 R05    r04_early_signoff.rst           placement   n/a        n/a        n/a       n/a       n/a    39,335
 R06    r05_band_split.rst              placement   +19.9      0          -7.0      0.100     n/a    39,252
 R07    r06_outline.rst                 placement   +5.5       0          -3.5      0.100     n/a    39,115
