@@ -33,10 +33,12 @@ S01    s01_signoff.rst                 sign-off    -67.2      n/a        +0.9   
 S02    s01_signoff.rst                 sign-off    +94.4      0          +8.8      0         108    37,970
 S03    s01_signoff.rst                 sign-off    +88.2      n/a        +11.1     n/a       0      n/a
 S04    s04_signoff.rst                 sign-off    +109.5     n/a        +9.0      0         0      n/a
+P01    p01_power_grid.rst              sign-off    +113.8     n/a        +10.1     0         0      n/a
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
 for reference only. From B02 on, timing is extracted (setup at SS, hold at
 FF), overflow is that of global routing, the DRC column counts router
 markers for B runs and the kit deck's markers beyond those of stock blocks
-for S runs, and area is the cell area with the SRAMs.
+for S and P runs, and area is the cell area with the SRAMs. A P run is a
+sign-off probe with some checks only.
