@@ -121,9 +121,12 @@ The static drop limit of 3% of the 0.7 V supply per rail is shared between
 the levels, because the chip's drop down to the M9 straps adds to the drop
 inside the block. The block keeps its own drop within 1.7% (12 mV), and the
 chip's grid must deliver the supply to every M9 strap of the block within
-the remaining 1.3% (9 mV). The block draws about 94 mW at 1 GHz, 54 mW in
-the macros and an estimated 40 mW in the logic. The macro figure rests on
-typical-only SRAM data and is an estimate.
+the remaining 1.3% (9 mV). The plan gives the block about 94 mW at 1 GHz,
+54 mW in the macros and 40 mW in the logic. Sign-off probe P01 counted
+122.8 mW at 960 MHz in the testbench's workload, because it adds the
+plan's macro power to the 2.7 mW that each macro's Liberty already gives.
+The chip should plan for the larger figure until the SRAMs have real data.
+Both figures rest on typical-only SRAM data and are estimates.
 
 8. Routing over the block
 =========================
