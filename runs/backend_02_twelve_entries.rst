@@ -71,8 +71,9 @@ routed again and extracted for each try, was tried and not kept. It left
 three SRAMs under 40 ps of lead and hold at -5.3 ps, because it came after
 the last hold repair, and it added 1.5 minutes to the run.
 
-The pictures ``backend_routed.png`` and ``backend_congestion.png`` show
-B03. The busiest 2 um square of signal wire is 86% of its tracks.
+The pictures ``backend_routed.png`` and ``backend_congestion.png`` showed
+B03 (they now show S05). The busiest 2 um square of signal wire was 86% of
+its tracks.
 
 4. Not checked
 ==============

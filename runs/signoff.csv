@@ -1,16 +1,16 @@
 name,figure,value
 tagcache,bench_hit_throughput,1
 tagcache,bench_mixed_throughput,0.8
-tagcache,cell_area_um2,14265.6
+tagcache,cell_area_um2,14216.9
 tagcache,core_area_um2,70285.6
 tagcache,die_area_um2,71994.6
 tagcache,excepted_endpoints,252
 tagcache,exceptions,10
-tagcache,hold_slack_ns,0.008965
+tagcache,hold_slack_ns,0.010088
 tagcache,max_delays_ns,11.0416
 tagcache,period_ns,1.0416
-tagcache,power_mw,122.584
-tagcache,setup_slack_ns,0.109501
+tagcache,power_mw,122.826
+tagcache,setup_slack_ns,0.113829
 tagcache,synth_cells,57702
 tagcache,timed_endpoints,101882
-tagcache,wire_length_um,952780
+tagcache,wire_length_um,958077

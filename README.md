@@ -9,30 +9,30 @@ follows on the routed database.
 
 ![Routed layout](runs/layout.png)
 
-Level `tagcache` (960 MHz) got `SIGNOFF PASS` in S04, a whole run on commit
-2a91ef2. The block is not signed off as a whole: its static drop is over the
-block's share, and level `tagcache_1g` has not been run. The table gives the
-specification's targets against the latest measured figures, each with the
-run that made it.
+Level `tagcache` (960 MHz) got `SIGNOFF PASS` in S05, a whole `make signoff`
+on commit 8d464ba, and every own check of that run passed. The block is not
+signed off as a whole, because level `tagcache_1g` has no configuration yet.
+The table gives the specification's targets against the latest measured
+figures, each with the run that made it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func | 960 MHz (1.0416 ns) | setup +109.5 ps, hold +9.0 ps, extracted | S04 |
-| Setup and hold in every mode and corner | no negative slack | slack passes 36 of 36 items | S04 |
-| Hit throughput | 1.0 lookup a cycle | 1.000 | S02, test=workload |
-| Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | S02, test=workload |
+| Core clock, func | 960 MHz (1.0416 ns) | setup +113.8 ps, hold +10.1 ps, extracted | S05 |
+| Setup and hold in every mode and corner | no negative slack | slack passes 36 of 36 items | S05 |
+| Hit throughput | 1.0 lookup a cycle | 1.000 | S05, test=workload |
+| Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | S05, test=workload |
 | Hit latency | at most 6 cycles | 5 cycles | S02, bench assertion |
-| Cells | about 50,000 | 57,702 synthesized at RTL freeze; 71,960 placed in S02 | S04, S02 |
+| Cells | about 50,000 | 57,702 synthesized at RTL freeze; 73,562 in the routed netlist | S05 |
 | TRACKER_DEPTH | 16 planned, 12 to 24 | 12, nearest to 50,000 cells | R01, R09 |
-| Outline | 2.2:1, 52% at the start | 397.98 x 180.90 um die, 51.9% at placement, 54.2% routed | R09, S02 |
-| Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | S04 |
-| SLVT share | at most 35% of cells | 11.6% | S04 |
-| Static drop | 3% per rail, 1.7% for the block | 2.84% (19.9 mV), estimate | S04 |
-| Power at 960 MHz, workload | none stated | 122.6 mW, estimate | S04 |
-| DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | S04 |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% | S02 |
-| Mutants caught | 85% of all, 70% of control | 86.7% and 90.0% | S04 |
-| Equivalence of the placed netlist with the RTL | proved | proved in under a minute | CI trial on 2a91ef2's parent |
+| Outline | 2.2:1, 52% at the start | 397.98 x 180.90 um die, 51.9% at the start, 53.0% placed, 54% routed | S05 |
+| Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | S05 |
+| SLVT share | at most 35% of cells | 12.6% | S05 |
+| Static drop | 3% per rail, 1.7% for the block | 1.06% (7.4 mV) on VSS, 0.87% on VDD, estimate | S05 |
+| Power at 960 MHz, workload | none stated | 122.8 mW, estimate | S05 |
+| DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | S05 |
+| Coverage | 90% of lines and branches | 99.8% and 98.3% | S05 |
+| Mutants caught | 85% of all, 70% of control | 86.7% and 90.0% | S05 |
+| Equivalence of the placed netlist with the RTL | proved | proved by sign-off's equiv check, and by the placed-netlist check in under a minute | S05 |
 | 1.0 GHz ECO (`tagcache_1g`) | passes sign-off, at most 3% of instances changed | not started | |
 
 Figures that rest on the SRAMs' typical-only Liberty (every path into or out
@@ -94,11 +94,9 @@ finding or a failing test (Tag Cache Specification, section 10.6).
 ## Open items
 
 Each check that fails stands in signoff/pending with its figure. The open
-ones are the block's share of the static drop (2.84% against 1.7%) and
-three locked figures that misstate the specification (the drop limit, the
-cell ceiling and the macro power, which the command adds to the SRAMs' own
-Liberty power). S04, a whole run on 2a91ef2, ended in `SIGNOFF PASS` and
-its own checks passed but for the static drop (runs/s04_signoff.rst). The
-SRAM tap tuning of the next commit has passed the clock tree check and
-sign-off's slack, electrical and routing checks on its own layout, but no
-whole run yet. The 1.0 GHz ECO level has no configuration yet. runs/runs.rst lists every run.
+rows are three locked figures that misstate the specification: the drop
+limit, which gives the block the chip's whole 3% where the specification
+gives it 1.7% (checks/spec_figures.py holds the share), the cell ceiling,
+and the macro power, which the command adds to the SRAMs' own Liberty
+power. The 1.0 GHz ECO level has no configuration yet, because its limits
+file is not in signoff/. runs/runs.rst lists every run.
