@@ -35,6 +35,7 @@ S03    s01_signoff.rst                 sign-off    +88.2      n/a        +11.1  
 S04    s04_signoff.rst                 sign-off    +109.5     n/a        +9.0      0         0      n/a
 P01    p01_power_grid.rst              sign-off    +113.8     n/a        +10.1     0         0      n/a
 S05    s05_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
+S06    s05_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given

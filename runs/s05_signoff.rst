@@ -89,3 +89,12 @@ runs/signoff.csv holds the 15 figures that S05 recorded, and the pictures
 ``layout.png``, ``backend_routed.png`` and ``backend_congestion.png`` show
 its layout. The tightest 2 um square of global routing asks for 119% of
 what detailed routing can fill, over 0.3% of the die, and routed clean.
+
+5. Repeat on the views commit
+=============================
+
+S06 repeated ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+364457b, which adds the hand-off views to ``make signoff``. It built the
+14 files of build/views, ended in ``SIGNOFF PASS tagcache: 27 passed``,
+passed all seven own checks, and recorded figures equal to those of S05 to
+the last digit, so runs/signoff.csv is unchanged.

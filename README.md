@@ -10,7 +10,8 @@ follows on the routed database.
 ![Routed layout](runs/layout.png)
 
 Level `tagcache` (960 MHz) got `SIGNOFF PASS` in S05, a whole `make signoff`
-on commit 8d464ba, and every own check of that run passed. The block is not
+on commit 8d464ba, and every own check of that run passed. S06 repeated it
+on 364457b with the hand-off views, with the same figures. The block is not
 signed off as a whole, because level `tagcache_1g` has no configuration yet.
 The table gives the specification's targets against the latest measured
 figures, each with the run that made it.
@@ -67,7 +68,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, then the flow from synthesis through placement, the equivalence
 check of the placed netlist against the RTL, the early sign-off of the
 placed DEF and the floorplan and scan check, and ends on a pass and fail
-count.
+count. On a clean clone of 364457b it passed all five steps in 23 minutes
+on 15 cores.
 
 | Target | Result |
 |---|---|
