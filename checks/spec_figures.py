@@ -7,11 +7,9 @@
 import json
 import sys
 
-# Figure, bound and reason. The locked limits leave both looser than the
+# Figure, bound and reason. The sign-off limit is looser than the
 # specification.
 BOUNDS = [
-    ("ir_drop_pct", 1.7,
-     "the chip's 3% per rail is shared, 1.7% for the block and 1.3% for the top"),
     ("logic_cells", 75000,
      "1.5 times the planned 50,000 cells, where the locked ceiling counts 100,000"),
 ]

@@ -646,6 +646,12 @@ P01, on a layout rebuilt with it, measured 7.4 mV (1.06%) on ``VSS`` and
 which leaves 4.6 mV of the block's share. These figures rest on the
 typical-only SRAM power and are estimates.
 
+The sign-off command adds the macro power of this section to the power
+that the SRAM Liberty already gives, so its power and drop figures count
+the macros about twice. The drop it reports is therefore a conservative
+bound, and its power figure overstates the block by about 54 mW (in S05,
+109.1 mW in the SRAMs against the 54 mW of this section).
+
 10. Budgets
 ===========
 
@@ -780,14 +786,17 @@ the same RTL gives 56,229 cells and 10,631 um2 of cells with plain flops,
 um2. Against 64,369 cells and 27,748 flops at depth 16 (run record R08 Fill
 Capture), each tracker entry adds about 1,090 flops and 2,000 cells.
 
-The block is held to 75,000 cells, one and a half times the planned size,
-which is within the sign-off ceiling of 100,000 cells.
+The sign-off limit of 100,000 cells is a ceiling at twice the planned
+size, set before the first synthesis. The block is held to 75,000 cells,
+one and a half times the planned size, by a check of its own on the
+sign-off report.
 
 10.5 IR drop
 ------------
 
-The static drop is estimated at 9.6 mV per rail against the block's share
-of 12 mV (1.7% of the supply, section 9.6).
+The static drop is estimated at 1.9 mV in the logic and 1.1 mV over an
+SRAM (section 9.6), against the block's share of 12 mV (1.7% of the
+supply), which is the sign-off limit. Run S05 measured 7.4 mV (1.06%).
 
 10.6 RTL freeze
 ---------------

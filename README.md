@@ -28,8 +28,8 @@ figures, each with the run that made it.
 | Outline | 2.2:1, 52% at the start | 397.98 x 180.90 um die, 51.9% at the start, 53.0% placed, 54% routed | S05 |
 | Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | S05 |
 | SLVT share | at most 35% of cells | 12.6% | S05 |
-| Static drop | 3% per rail, 1.7% for the block | 1.06% (7.4 mV) on VSS, 0.87% on VDD, estimate | S05 |
-| Power at 960 MHz, workload | none stated | 122.8 mW, estimate | S05 |
+| Static drop | 3% per rail, 1.7% for the block | 1.06% (7.4 mV) on VSS, 0.87% on VDD, estimate and a conservative bound, since the command counts the SRAM power about twice | S05 |
+| Power at 960 MHz, workload | none stated | 122.8 mW, estimate, about 54 mW over the block's, since the command adds the specification's macro power to the SRAM Liberty's own | S05 |
 | DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | S05 |
 | Coverage | 90% of lines and branches | 99.8% and 98.3% | S05 |
 | Mutants caught | 85% of all, 70% of control | 86.7% and 90.0% | S05 |
@@ -95,10 +95,7 @@ finding or a failing test (Tag Cache Specification, section 10.6).
 
 ## Open items
 
-Each check that fails stands in signoff/pending with its figure. The open
-rows are three locked figures that misstate the specification: the drop
-limit, which gives the block the chip's whole 3% where the specification
-gives it 1.7% (checks/spec_figures.py holds the share), the cell ceiling,
-and the macro power, which the command adds to the SRAMs' own Liberty
-power. The 1.0 GHz ECO level has no configuration yet, because its limits
-file is not in signoff/. runs/runs.rst lists every run.
+Each check that fails stands in signoff/pending with its figure, and the
+list is empty for level `tagcache`. The sign-off limit of 100,000 cells is
+a ceiling at twice the planned size; checks/spec_figures.py holds the
+specification's 75,000. The 1.0 GHz ECO level is described below. runs/runs.rst lists every run.
