@@ -119,8 +119,10 @@ equivalence: $(BUILD)/6_placed.v $(BUILD)/synth/tagcache.v
 	  status=$$?; tail -5 run.log; exit $$status
 
 # Constraints and taps of the placed DEF in every mode and corner.
+EARLY_CORES ?= 4
+
 early: $(BUILD)/6_placed.def
-	signoff run signoff/tagcache.toml --early $<
+	signoff run signoff/tagcache.toml -j $(EARLY_CORES) --early $<
 
 ci-flow:
 	$(MAKE) place

@@ -4,22 +4,30 @@
 # =============================================================================
 
 CI_DIR     = build/ci
-# The function checks run alone, so they take all but one core.
-CI_CORES   = 14
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS   = function place equivalence early check-floorplan
+CI_STEPS   = place equivalence early check-floorplan
+
+# The function checks and the flow run side by side. The flow's layout runs
+# take 8 threads for a few minutes, so the function checks get 11.
+CI_CORES   = 11
 
 # Each step runs even when an earlier one failed. A failure listed in
 # signoff/pending under the step's name is open, not failed.
-.PHONY: ci ci-function
+.PHONY: ci ci-function ci-flow-steps
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/results
-	@for step in $(CI_STEPS); do \
-	  target=$$step; test $$step = function && target=ci-function; \
-	  $(MAKE) --no-print-directory $$target; echo "$$step $$?" >> $(CI_DIR)/results; \
-	done
+	@rm -f $(CI_DIR)/results $(CI_DIR)/flow_results
+	@$(MAKE) --no-print-directory ci-flow-steps > $(CI_DIR)/flow.log 2>&1 & \
+	  flow=$$!; \
+	  $(MAKE) --no-print-directory ci-function; echo "function $$?" >> $(CI_DIR)/results; \
+	  wait $$flow; \
+	  cat $(CI_DIR)/flow.log; cat $(CI_DIR)/flow_results >> $(CI_DIR)/results
 	@python3 checks/summary.py $(CI_DIR)/results signoff/pending
+
+ci-flow-steps:
+	@for step in $(CI_STEPS); do \
+	  $(MAKE) --no-print-directory $$step; echo "$$step $$?" >> $(CI_DIR)/flow_results; \
+	done
 
 ci-function:
 	signoff run signoff/tagcache.toml -j $(CI_CORES) --only $(CI_CHECKS) --out $(CI_DIR)/function
