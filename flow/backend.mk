@@ -84,11 +84,12 @@ views: $(VIEW_CORNERS:%=$(VIEWS)/tagcache_%.lib) $(VIEWS)/tagcache.lef $(VIEWS)/
 # Pictures
 # =============================================================================
 
-# The routed layout from the GDS, and the track occupancy from the DEF. The
-# small picture of the layout is the README's and goes to runs/.
+# The routed layout from the GDS, and the track occupancy and the cells by
+# unit from the DEF. The picture by unit is the README's and goes to runs/.
 layout-images: $(BACKEND)/final.gds $(BACKEND)/final.def flow/layout_image.py
 	klayout -zz -r flow/layout_image.py -rd gds=$(BACKEND)/final.gds -rd design=$(BACKEND)/final.def \
-	  -rd folder=$(BACKEND)/images > $(BACKEND_LOGS)/images.log 2>&1 || (tail -20 $(BACKEND_LOGS)/images.log; exit 1)
+	  -rd lefs="$(GDS_LEFS)" -rd folder=$(BACKEND)/images \
+	  > $(BACKEND_LOGS)/images.log 2>&1 || (tail -20 $(BACKEND_LOGS)/images.log; exit 1)
 	cp $(BACKEND)/images/layout.png runs/layout.png
 
 # =============================================================================
