@@ -10,7 +10,7 @@ BACKEND_PLACED  ?= build/flow/6_placed.odb
 BACKEND_COMMON  := flow/corners.tcl flow/sram_taps.tcl flow/scan_reorder.tcl flow/platform.tcl \
                    constraints/func.sdc tools/backend.mk
 
-.PHONY: cts route finish gds views layout-images clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
+.PHONY: cts route finish gds views layout-images worst-paths clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
 
 # =============================================================================
 # Stages
@@ -91,6 +91,31 @@ layout-images: $(BACKEND)/final.gds $(BACKEND)/final.def flow/layout_image.py
 	  -rd lefs="$(GDS_LEFS)" -rd folder=$(BACKEND)/images \
 	  > $(BACKEND_LOGS)/images.log 2>&1 || (tail -20 $(BACKEND_LOGS)/images.log; exit 1)
 	cp $(BACKEND)/images/layout.png runs/layout.png
+
+# =============================================================================
+# Worst paths
+# =============================================================================
+
+# The ten worst setup endpoints of func at SS and the five worst hold
+# endpoints of each mode at FF, each from a session of its own. CLK_PERIOD
+# (ps) times func at another core period from the same constraints, with
+# its tables in a folder of their own.
+CLK_PERIOD ?=
+PATHS      := $(BACKEND_REPORTS)/worst_paths$(if $(CLK_PERIOD),_$(CLK_PERIOD))
+PATHS_RUNS := func_SS_max_10 func_FF_min_5 shift_FF_min_5
+
+$(PATHS)/%.tsv: $(BACKEND)/9_final.odb $(VIEWS)/tagcache.spef flow/worst_paths.tcl constraints/func.sdc \
+                constraints/shift.sdc
+	@mkdir -p $(PATHS)
+	set -- $(subst _, ,$*); \
+	  FLOW_IN=$(BACKEND)/9_final.odb PATHS_SPEF=$(VIEWS)/tagcache.spef CLK_PERIOD=$(CLK_PERIOD) \
+	  PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_CHECK=$$3 PATHS_COUNT=$$4 PATHS_OUT=$@ \
+	  $(PATHS_TIMER) flow/worst_paths.tcl > $(PATHS)/$*.log 2>&1 || (tail -20 $(PATHS)/$*.log; exit 1)
+
+worst-paths: $(PATHS_RUNS:%=$(PATHS)/%.tsv) flow/worst_paths.py
+	python3 flow/worst_paths.py $(PATHS_RUNS:%=$(PATHS)/%.tsv) --finish $(BACKEND_REPORTS)/final_wns.rpt \
+	  > $(PATHS)/worst_paths.rst
+	cat $(PATHS)/worst_paths.rst
 
 # =============================================================================
 # Checks
