@@ -36,8 +36,9 @@ ci-function:
 # Full sign-off
 # =============================================================================
 
-# Rebuilds the layout to GDS from the committed files, then runs the sign-off
-# command and the project's own checks of what it does not measure.
+# Rebuilds the layout to GDS from the committed files and writes the worst
+# path tables for the run's record, then runs the sign-off command and the
+# project's own checks of what it does not measure.
 SIGNOFF_DIR   = build/signoff/tagcache
 SIGNOFF_CORES = 8
 # --record writes the run's main figures to runs/signoff.csv.
@@ -45,7 +46,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS    = check-floorplan clock-tree vt-share m7-stripes scan-shift reset_check
 
 .PHONY: signoff own-checks
-signoff: gds views
+signoff: gds views worst-paths
 	signoff run signoff/tagcache.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
 	  status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status | $$? ))
 
