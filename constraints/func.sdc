@@ -9,7 +9,14 @@
 # Clocks
 # =============================================================================
 
+# The 1.0 GHz revision passes its period in ps as clk_period_ps, a Tcl or
+# environment variable. Without one the core runs at 960 MHz.
 set clk_period  1041.6
+if {[info exists ::clk_period_ps]} {
+  set clk_period $::clk_period_ps
+} elseif {[info exists ::env(clk_period_ps)]} {
+  set clk_period $::env(clk_period_ps)
+}
 set pclk_period 10000.0
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
