@@ -169,7 +169,8 @@ the chains and their read data is unknown in capture.
 The block is delivered in two revisions: ``tagcache`` closed at 960 MHz and
 ``tagcache_1g`` closed at 1.0 GHz by a timing ECO on the same placement,
 grid and clock tree. ``make views`` builds the views of the following table
-from the routed database into build/views.
+from the routed database into build/views, and ``make eco-views`` builds the
+same set for ``tagcache_1g`` from the last ECO round into build/views_1g.
 
 ==============================  ===================================================
 File                            Content
@@ -178,7 +179,7 @@ tagcache.gds                    Merged layout, the SRAMs as empty cells
 tagcache.lef                    Abstract with pins, supply straps and obstructions
 tagcache_SS.lib, _TT, _FF       Timing model of the ports at each corner
 tagcache.v                      Verilog of the routed design, without fillers
-tagcache.spef                   Parasitics of the routed design
+tagcache_SS.spef, _TT, _FF      Parasitics of the routed design at each corner
 tagcache_func_SS.sdc, _TT, _FF  ``func`` constraints with their values at the corner
 tagcache_shift.sdc              ``shift`` constraints as written
 ==============================  ===================================================
@@ -189,7 +190,8 @@ clock-to-output. The models are written from the constraints without their
 driving cell, so an input arc holds no driver delay and the top adds its
 own. They leave out the block's path exceptions that use ``-through`` or
 ``-to``, so their arcs are pessimistic where such an exception applies. The
-kit has one set of extraction rules, so one SPEF serves every corner. The
+kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics, but each is written in its corner's session. The
 abstract shows the block's real M7 wires and leaves the reserved stripes of
 section 8 free. The port delays of the written ``func`` constraints count
 from the register whose clock arrival is nearest the mean at that corner.

@@ -50,10 +50,13 @@ GDS_LEFS       = $(shell tclsh flow/platform.tcl tech_lef) $(shell tclsh flow/pl
 GDS_CELLS      = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[RL]_*.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_*.gds)
 
 # The kit ships no layout of the fakeram macros, so they stay empty cells.
+# Arguments: DEF, GDS, log.
+GDS_MERGE = klayout -zz -r flow/gds.py -rd design=$(1) -rd out=$(2) -rd platform=$(PLATFORM_DIR) \
+            -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fakeram.*' \
+            > $(3) 2>&1 || (tail -20 $(3); exit 1)
+
 $(BACKEND)/final.gds: $(BACKEND)/final.def flow/gds.py
-	klayout -zz -r flow/gds.py -rd design=$< -rd out=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd allow_empty='fakeram.*' \
-	  > $(BACKEND_LOGS)/gds.log 2>&1 || (tail -20 $(BACKEND_LOGS)/gds.log; exit 1)
+	$(call GDS_MERGE,$<,$@,$(BACKEND_LOGS)/gds.log)
 
 gds: $(BACKEND)/final.gds
 
@@ -61,21 +64,29 @@ gds: $(BACKEND)/final.gds
 # Hand-off views
 # =============================================================================
 
-# A timing model for each corner, each from a session of its own. The
-# typical session also writes the parasitics and the abstract.
+# A timing model and parasitics for each corner, each from a session of its
+# own. The typical session also writes the abstract.
 VIEWS        := build/views
 VIEW_CORNERS := SS TT FF
+VIEW_FILES    = $(VIEW_CORNERS:%=$(1)/tagcache_%.lib) $(VIEW_CORNERS:%=$(1)/tagcache_%.spef) $(1)/tagcache.lef
 
-$(VIEWS)/tagcache_%.lib: $(BACKEND)/9_final.odb flow/views.tcl constraints/func.sdc
-	@mkdir -p $(BACKEND_LOGS)
-	VIEW_CORNER=$* VIEW_FOLDER=$(VIEWS) FLOW_IN=$< \
-	  $(BACKEND_LAYOUT) flow/views.tcl > $(BACKEND_LOGS)/views_$*.log 2>&1 || (tail -20 $(BACKEND_LOGS)/views_$*.log; exit 1)
+# view_rules FOLDER, database, logs, environment
+define view_rules
+$(1)/tagcache_%.lib: $(2) flow/views.tcl constraints/func.sdc
+	@mkdir -p $(3)
+	$(4) VIEW_CORNER=$$* VIEW_FOLDER=$(1) FLOW_IN=$$< \
+	  $$(BACKEND_LAYOUT) flow/views.tcl > $(3)/views_$$*.log 2>&1 || (tail -20 $(3)/views_$$*.log; exit 1)
 
-$(VIEWS)/tagcache.lef $(VIEWS)/tagcache.spef: $(VIEWS)/tagcache_TT.lib
-	@test -f $@
+$(1)/tagcache_%.spef: $(1)/tagcache_%.lib
+	@test -f $$@
 
-views: $(VIEW_CORNERS:%=$(VIEWS)/tagcache_%.lib) $(VIEWS)/tagcache.lef $(VIEWS)/tagcache.spef \
-       $(BACKEND)/final.gds $(BACKEND)/final.v
+$(1)/tagcache.lef: $(1)/tagcache_TT.lib
+	@test -f $$@
+endef
+
+$(eval $(call view_rules,$(VIEWS),$(BACKEND)/9_final.odb,$(BACKEND_LOGS)))
+
+views: $(call VIEW_FILES,$(VIEWS)) $(BACKEND)/final.gds $(BACKEND)/final.v
 	cp $(BACKEND)/final.gds $(VIEWS)/tagcache.gds
 	cp $(BACKEND)/final.v $(VIEWS)/tagcache.v
 	cp constraints/shift.sdc $(VIEWS)/tagcache_shift.sdc

@@ -44,11 +44,14 @@ write_timing_model -library_name tagcache_$corner -cell_name tagcache $folder/ta
 # the constraints are written out with their values.
 write_sdc $folder/tagcache_func_$corner.sdc
 
-# The kit has one set of extraction rules, so the parasitics and the
-# abstract are the same at every corner and are written with the typical one.
-if {$corner eq "TT"} {
-  write_spef $folder/tagcache.spef
+# The kit has one set of extraction rules, so the parasitics are alike at
+# every corner. Each corner still gets its own file, so that a top reads
+# them by corner as for a kit with several sets.
+write_spef $folder/tagcache_$corner.spef
 
+# The abstract is the same at every corner and is written with the typical
+# one.
+if {$corner eq "TT"} {
   # The M7 stripes are held free by routing obstructions of the block's own.
   # They are left out of the abstract, so that the top may route in them.
   foreach obstruction [[ord::get_db_block] getObstructions] {
