@@ -26,6 +26,7 @@ SRAM_LIBS    := $(shell tclsh $(PLATFORM) sram_libs)
 all: place
 
 -include tb/tb.mk model/model.mk flow/backend.mk ci.mk
+include flow/eco.mk
 include $(wildcard tools/*.mk)
 
 # =============================================================================
