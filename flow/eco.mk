@@ -16,7 +16,7 @@ ECO_CHAIN    := $(BACKEND)/9_final.odb $(ECO_ROUNDS:%=$(ECO)/%/9_final.odb)
 ECO_LAST     := $(ECO)/$(lastword $(ECO_ROUNDS))
 ECO_VIEWS    := build/views_1g
 
-.PHONY: eco eco-gds eco-views eco-equivalence eco-frozen clean-eco
+.PHONY: eco eco-gds eco-views eco-equivalence eco-frozen eco-vt-share eco-m7-stripes eco-checks clean-eco
 
 # The period reaches the constraints through the environment of each session
 # and never through make's own, so the 960 MHz stages are not touched.
@@ -90,6 +90,14 @@ eco-equivalence: $(ECO_LAST)/final.v $(BACKEND)/final.v
 # frozen.
 eco-frozen: $(ECO_LAST)/final.def $(BACKEND)/final.def
 	python3 checks/eco_frozen.py $(BACKEND)/final.def $<
+
+eco-vt-share: $(ECO_LAST)/final.v
+	python3 checks/vt_share.py $<
+
+eco-m7-stripes: $(ECO_LAST)/final.def
+	python3 checks/m7_stripes.py $<
+
+eco-checks: eco-frozen eco-equivalence eco-vt-share eco-m7-stripes
 
 clean-eco:
 	rm -rf $(ECO) $(ECO_VIEWS)
