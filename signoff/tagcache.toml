@@ -23,6 +23,13 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # =============================================================================
+# Power
+# =============================================================================
+
+[power]
+workload = "test=workload"
+
+# =============================================================================
 # Frozen outline
 # =============================================================================
 

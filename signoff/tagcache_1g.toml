@@ -24,6 +24,14 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # =============================================================================
+# Power
+# =============================================================================
+
+# The bench's clock period follows the mode signed off.
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# =============================================================================
 # Frozen design
 # =============================================================================
 

@@ -72,10 +72,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# =============================================================================
-# Power
-# =============================================================================
-
-[power]
-workload = "test=workload"
