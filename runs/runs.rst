@@ -36,11 +36,13 @@ S04    s04_signoff.rst                 sign-off    +109.5     n/a        +9.0   
 P01    p01_power_grid.rst              sign-off    +113.8     n/a        +10.1     0         0      n/a
 S05    s05_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 S06    s05_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
+E01    e01_eco_round.rst               sign-off    +79.7      0          +10.1     0         0      38,234
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
 for reference only. From B02 on, timing is extracted (setup at SS, hold at
 FF), overflow is that of global routing, the DRC column counts router
 markers for B runs and the kit deck's markers beyond those of stock blocks
-for S and P runs, and area is the cell area with the SRAMs. A P run is a
-sign-off probe with some checks only.
+for S, P and E runs, and area is the cell area with the SRAMs. A P run is a
+sign-off probe with some checks only. An E run is a timing ECO round of the
+1.0 GHz revision, timed at 1.000 ns.
