@@ -16,7 +16,7 @@ BACKEND_LAYOUT = laypnr -threads 4 -exit
 # =============================================================================
 
 # Runs a check script on a saved database: CHECK_DB names it.
-BACKEND_TIMER  = CHECK_DB=$(BACKEND)/9_final.odb laypnr -threads 4 -exit
+BACKEND_TIMER  = CHECK_DB=$(CHECK_DB) laypnr -threads 4 -exit
 
 # Scan shift simulation of the final netlist with the kit's cell models.
 SCAN_SIMULATE  = poppy sim --threads 4 --build-threads 4 -timescale 1ns/1ps -nospecify
