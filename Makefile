@@ -21,7 +21,7 @@ SLOW_LIBS    := $(shell tclsh $(PLATFORM) slow_libs)
 SRAM_LIBS    := $(shell tclsh $(PLATFORM) sram_libs)
 
 .PHONY: all synth synth-units floorplan pdn scan-swap global-place scan-stitch place image \
-        check-floorplan equivalence early ci-flow versions clean-flow FORCE
+        check-floorplan equivalence early early-1g versions clean-flow FORCE
 
 all: place
 
@@ -125,11 +125,9 @@ EARLY_CORES ?= 4
 early: $(BUILD)/6_placed.def
 	signoff run signoff/tagcache.toml -j $(EARLY_CORES) --early $<
 
-ci-flow:
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
+# The 1.0 GHz revision's constraints on the same placement.
+early-1g: $(BUILD)/6_placed.def
+	signoff run signoff/tagcache_1g.toml -j $(EARLY_CORES) --early $<
 
 versions:
 	$(TOOL_VERSIONS)

@@ -14,6 +14,9 @@ set block [ord::get_db_block]
 # =============================================================================
 
 set period          1041.6
+if {[info exists ::env(clk_period_ps)]} {
+  set period $::env(clk_period_ps)
+}
 set register_skew   80.0
 set sram_lead_low   40.0
 set sram_lead_high  80.0

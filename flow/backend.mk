@@ -108,18 +108,21 @@ layout-images: $(BACKEND)/final.gds $(BACKEND)/final.def flow/layout_image.py
 # =============================================================================
 
 # The ten worst setup endpoints of func at SS and the five worst hold
-# endpoints of each mode at FF, each from a session of its own. CLK_PERIOD
-# (ps) times func at another core period from the same constraints, with
-# its tables in a folder of their own.
-CLK_PERIOD ?=
-PATHS      := $(BACKEND_REPORTS)/worst_paths$(if $(CLK_PERIOD),_$(CLK_PERIOD))
-PATHS_RUNS := func_SS_max_10 func_FF_min_5 shift_FF_min_5
+# endpoints of each mode at FF, each from a session of its own with that
+# corner's parasitics. CLK_PERIOD (ps) times func at another core period
+# from the same constraints, and PATHS_DB and PATHS_VIEWS name another
+# revision's database and views, with the tables in a folder of their own.
+CLK_PERIOD  ?=
+PATHS_DB    ?= $(BACKEND)/9_final.odb
+PATHS_VIEWS ?= $(VIEWS)
+PATHS       := $(BACKEND_REPORTS)/worst_paths$(if $(CLK_PERIOD),_$(CLK_PERIOD))
+PATHS_RUNS  := func_SS_max_10 func_FF_min_5 shift_FF_min_5
 
-$(PATHS)/%.tsv: $(BACKEND)/9_final.odb $(VIEWS)/tagcache.spef flow/worst_paths.tcl constraints/func.sdc \
-                constraints/shift.sdc
+$(PATHS)/%.tsv: $(PATHS_DB) $(VIEW_CORNERS:%=$(PATHS_VIEWS)/tagcache_%.spef) flow/worst_paths.tcl \
+                constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(PATHS)
 	set -- $(subst _, ,$*); \
-	  FLOW_IN=$(BACKEND)/9_final.odb PATHS_SPEF=$(VIEWS)/tagcache.spef CLK_PERIOD=$(CLK_PERIOD) \
+	  FLOW_IN=$(PATHS_DB) PATHS_SPEF=$(PATHS_VIEWS)/tagcache_$$2.spef CLK_PERIOD=$(CLK_PERIOD) \
 	  PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_CHECK=$$3 PATHS_COUNT=$$4 PATHS_OUT=$@ \
 	  $(PATHS_TIMER) flow/worst_paths.tcl > $(PATHS)/$*.log 2>&1 || (tail -20 $(PATHS)/$*.log; exit 1)
 
@@ -132,9 +135,14 @@ worst-paths: $(PATHS_RUNS:%=$(PATHS)/%.tsv) flow/worst_paths.py
 # Checks
 # =============================================================================
 
-clock-tree: $(BACKEND)/final.def
-	$(BACKEND_TIMER) checks/clock_tree.tcl > $(BACKEND_LOGS)/clock_tree.log 2>&1; \
-	  status=$$?; grep '^clock_tree' $(BACKEND_LOGS)/clock_tree.log; exit $$status
+# CHECK_DB and the log name let the same checks judge another revision.
+CHECK_DB       ?= $(BACKEND)/9_final.odb
+CLOCK_TREE_LOG ?= $(BACKEND_LOGS)/clock_tree.log
+
+clock-tree: $(CHECK_DB)
+	@mkdir -p $(dir $(CLOCK_TREE_LOG))
+	$(BACKEND_TIMER) checks/clock_tree.tcl > $(CLOCK_TREE_LOG) 2>&1; \
+	  status=$$?; grep '^clock_tree' $(CLOCK_TREE_LOG); exit $$status
 
 vt-share: $(BACKEND)/final.v
 	python3 checks/vt_share.py $<
@@ -145,11 +153,12 @@ m7-stripes: $(BACKEND)/final.def
 # The kit ships cell models of its RVT flavor only. Every flavor of a cell
 # has the same function, so the simulated copy of the netlist names the RVT
 # twin of each LVT and SLVT cell. The models are read where they lie.
-SCAN_SHIFT_DIR  = $(BACKEND)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(BACKEND)/final.v
+SCAN_SHIFT_DIR     ?= $(BACKEND)/scan_shift
 STDCELL_MODELS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SRAM_MODELS     = macros/fakeram_256x128.sv macros/fakeram7_128x64.sv
 
-scan-shift: $(BACKEND)/final.v checks/scan_shift/scan_shift_tb.sv
+scan-shift: $(SCAN_SHIFT_NETLIST) checks/scan_shift/scan_shift_tb.sv
 	@test -n "$(STDCELL_MODELS)" || { echo "scan-shift: no cell models under $(PLATFORM_DIR)"; exit 1; }
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	sed -e 's/_ASAP7_75t_SL /_ASAP7_75t_R /' -e 's/_ASAP7_75t_L /_ASAP7_75t_R /' $< > $(SCAN_SHIFT_DIR)/netlist.v

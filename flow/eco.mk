@@ -16,7 +16,8 @@ ECO_CHAIN    := $(BACKEND)/9_final.odb $(ECO_ROUNDS:%=$(ECO)/%/9_final.odb)
 ECO_LAST     := $(ECO)/$(lastword $(ECO_ROUNDS))
 ECO_VIEWS    := build/views_1g
 
-.PHONY: eco eco-gds eco-views eco-equivalence eco-frozen eco-vt-share eco-m7-stripes eco-checks clean-eco
+.PHONY: eco eco-gds eco-views eco-equivalence eco-frozen eco-vt-share eco-m7-stripes eco-clock-tree eco-scan-shift \
+        eco-checks clean-eco
 
 # The period reaches the constraints through the environment of each session
 # and never through make's own, so the 960 MHz stages are not touched.
@@ -97,7 +98,15 @@ eco-vt-share: $(ECO_LAST)/final.v
 eco-m7-stripes: $(ECO_LAST)/final.def
 	python3 checks/m7_stripes.py $<
 
-eco-checks: eco-frozen eco-equivalence eco-vt-share eco-m7-stripes
+# The clock tree at the revision's period, and the scan chains of its netlist.
+eco-clock-tree: $(ECO_LAST)/9_final.odb
+	clk_period_ps=$(ECO_PERIOD) $(MAKE) --no-print-directory clock-tree CHECK_DB=$< \
+	  CLOCK_TREE_LOG=$(ECO_LAST)/clock_tree.log
+
+eco-scan-shift: $(ECO_LAST)/final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_NETLIST=$< SCAN_SHIFT_DIR=$(ECO_LAST)/scan_shift
+
+eco-checks: eco-frozen eco-equivalence eco-vt-share eco-m7-stripes eco-clock-tree eco-scan-shift
 
 clean-eco:
 	rm -rf $(ECO) $(ECO_VIEWS)
