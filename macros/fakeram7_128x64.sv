@@ -3,6 +3,20 @@
 // Behavioural model of the 128 x 64 SRAM macro
 // ============================================================================
 
+// Upset hook
+// A testbench stands for a soft error by setting the fields and then raising
+// request by one. At the next falling clock edge each instance whose row
+// matches value under mask flips the bits of flip and counts it in flips.
+// While request stays at zero the hook changes nothing in the model.
+package fakeram7_128x64_upset;
+  int unsigned request = 0;
+  int unsigned row     = 0;
+  bit [63:0]   mask    = '0;
+  bit [63:0]   value   = '0;
+  bit [63:0]   flip    = '0;
+  int unsigned flips   = 0;
+endpackage
+
 module fakeram7_128x64 (
   output logic [63:0] rd_out,
   input  logic [6:0]  addr_in,
@@ -48,6 +62,20 @@ module fakeram7_128x64 (
         storage[addr_in] <= wd_in;
       end else begin
         storage[addr_in] <= 'x;
+      end
+    end
+  end
+
+  // Upset hook
+  int unsigned upset_seen = 0;
+
+  always @(negedge clk) begin
+    if (fakeram7_128x64_upset::request != upset_seen) begin
+      upset_seen = fakeram7_128x64_upset::request;
+      if ((storage[fakeram7_128x64_upset::row] & fakeram7_128x64_upset::mask)
+          == fakeram7_128x64_upset::value) begin
+        storage[fakeram7_128x64_upset::row] <= storage[fakeram7_128x64_upset::row] ^ fakeram7_128x64_upset::flip;
+        fakeram7_128x64_upset::flips++;
       end
     end
   end

@@ -3,6 +3,20 @@
 // Behavioural model of the 256 x 128 SRAM macro
 // ============================================================================
 
+// Upset hook
+// A testbench stands for a soft error by setting the fields and then raising
+// request by one. At the next falling clock edge each instance whose row
+// matches value under mask flips the bits of flip and counts it in flips.
+// While request stays at zero the hook changes nothing in the model.
+package fakeram_256x128_upset;
+  int unsigned request = 0;
+  int unsigned row     = 0;
+  bit [127:0]  mask    = '0;
+  bit [127:0]  value   = '0;
+  bit [127:0]  flip    = '0;
+  int unsigned flips   = 0;
+endpackage
+
 module fakeram_256x128 (
   output logic [127:0] rd_out,
   input  logic [7:0]   addr_in,
@@ -48,6 +62,20 @@ module fakeram_256x128 (
         storage[addr_in] <= wd_in;
       end else begin
         storage[addr_in] <= 'x;
+      end
+    end
+  end
+
+  // Upset hook
+  int unsigned upset_seen = 0;
+
+  always @(negedge clk) begin
+    if (fakeram_256x128_upset::request != upset_seen) begin
+      upset_seen = fakeram_256x128_upset::request;
+      if ((storage[fakeram_256x128_upset::row] & fakeram_256x128_upset::mask)
+          == fakeram_256x128_upset::value) begin
+        storage[fakeram_256x128_upset::row] <= storage[fakeram_256x128_upset::row] ^ fakeram_256x128_upset::flip;
+        fakeram_256x128_upset::flips++;
       end
     end
   end
