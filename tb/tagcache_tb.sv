@@ -2241,6 +2241,7 @@ module tagcache_tb;
     bit [4:0]  tag;
     block_t    garbage;
 
+    run_soft_errors();
     write_reg(REG_ERROR, 32'h1f);
     expect_reg(REG_ERROR, 0, 32'h1f, "ERROR after clearing");
 
@@ -2380,6 +2381,132 @@ module tagcache_tb;
 
     settle_and_compare();
     check_counters();
+  endtask
+
+  // ==========================================================================
+  // Soft errors
+  // ==========================================================================
+
+  // Block-tag upset
+  // The row is found by its contents, in either way, because instance names
+  // differ between RTL and netlists. Exactly one instance must take the flip.
+  task automatic upset_block_tag(index_t index, int tag_bit);
+    int unsigned earlier;
+
+    earlier = fakeram7_128x64_upset::flips;
+    for (int way = 0; way < 2 && fakeram7_128x64_upset::flips == earlier; way++) begin
+      fakeram7_128x64_upset::row   = int'(bank_set_of(index));
+      fakeram7_128x64_upset::mask  = 64'h7ff << (12 * way);
+      fakeram7_128x64_upset::value = 64'({1'b1, index[18:9]}) << (12 * way);
+      fakeram7_128x64_upset::flip  = 64'd1 << (12 * way + tag_bit);
+      fakeram7_128x64_upset::request++;
+      @(negedge clk);
+      @(posedge clk);
+    end
+    if (fakeram7_128x64_upset::flips != earlier + 1)
+      tb_error($sformatf("block-tag upset of block %05h flipped %0d rows", index,
+                         fakeram7_128x64_upset::flips - earlier));
+    model.upset_tag_row(index);
+  endtask
+
+  // Entry upset
+  task automatic upset_entry(index_t index, int set, int way, int entry_bit);
+    int unsigned earlier;
+    block_t      block;
+    int          slice;
+
+    block = model.content(index);
+    slice = set / 2;
+    earlier = fakeram_256x128_upset::flips;
+    for (int block_way = 0; block_way < 2 && fakeram_256x128_upset::flips == earlier;
+         block_way++) begin
+      fakeram_256x128_upset::row   = {bank_set_of(index), 1'(block_way)};
+      fakeram_256x128_upset::mask  = '1;
+      fakeram_256x128_upset::value = block[128 * slice +: 128];
+      fakeram_256x128_upset::flip  = 128'd1 << (64 * (set % 2) + 16 * way + entry_bit);
+      fakeram_256x128_upset::request++;
+      @(negedge clk);
+      @(posedge clk);
+    end
+    if (fakeram_256x128_upset::flips != earlier + 1)
+      tb_error($sformatf("entry upset of block %05h flipped %0d rows", index,
+                         fakeram_256x128_upset::flips - earlier));
+    model.upset_entry(index, set);
+  endtask
+
+  // Invalidate and wait
+  task automatic invalidate_all();
+    residency_open = 1'b0;
+    forget_residency();
+    epoch_start = cycle;
+    write_reg(REG_COMMAND, CMD_INVALIDATE);
+    wait_status(1 << ST_INVALIDATE, 0, 6000, "invalidate");
+    forget_residency(1'b0);
+    residency_open = 1'b1;
+  endtask
+
+  // CTRL.NEIGHBOR is cleared so that a fetch places only the demanded half,
+  // and a block-tag row then matches in one bank alone.
+  task automatic run_soft_errors();
+    index_t x;
+    index_t e;
+    int     set;
+
+    write_reg(REG_CTRL, 32'h1);
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Block-tag row
+    x = fresh_block();
+    make_resident(x);
+    upset_block_tag(x, urange(9));
+    lookup_hit(x, 0);
+    update_fresh(x, 5);
+    lookup_hit(x, 5);
+    wait_quiet(200, "block-tag upset");
+    expect_reg(REG_ERROR, 32'h1, 32'h1f, "ERROR after a block-tag upset");
+    expect_error_index(x, "ERROR_INDEX after a block-tag upset");
+
+    // Neighbour fetched past the bad row, which counts as present
+    lookup_hit(neighbour(x), 2);
+    wait_quiet(2000, "neighbour of a bad block-tag row");
+    wait_cycles(SETTLE_CYCLES);
+    lookup_hit(x, 2);
+    lookup_hit(neighbour(x), 2);
+    wait_quiet(200, "block-tag upset after the neighbour's fill");
+
+    // Later error of another block
+    send(OP_LOOKUP, {13'h0002, 11'h7, fresh_block(), 3'd4, 6'd0});
+    wait_quiet(200, "range error behind a block-tag error");
+    expect_reg(REG_ERROR, 32'h5, 32'h1f, "ERROR after the neighbour's fill and a range error");
+    expect_error_index(x, "ERROR_INDEX keeps a block-tag error");
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Entry of a data row
+    e = fresh_block();
+    make_resident(e);
+    set = urange(7);
+    upset_entry(e, set, urange(3), urange(15));
+    lookup_hit(e, set);
+    update_fresh(e, set);
+    lookup_hit(e, set ^ 1);
+    lookup_hit(e, set);
+    wait_quiet(200, "entry upset");
+    expect_reg(REG_ERROR, 32'h2, 32'h1f, "ERROR after an entry upset");
+    expect_error_index(e, "ERROR_INDEX after an entry upset");
+    send(2'd3, make_address(fresh_block(), 3'd1, 11'h9));
+    wait_quiet(200, "opcode error behind an entry error");
+    expect_reg(REG_ERROR, 32'ha, 32'h1f, "ERROR after an entry upset and an opcode error");
+    expect_error_index(e, "ERROR_INDEX keeps an entry error");
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Blocks fetched whole after an invalidate
+    invalidate_all();
+    model.clear_upsets();
+    write_reg(REG_CTRL, 32'h3);
+    lookup_hit(x, 0);
+    lookup_hit(e, set);
+    wait_quiet(2000, "blocks fetched again after soft errors");
+    expect_reg(REG_ERROR, 32'h0, 32'h1f, "ERROR after the blocks were fetched again");
   endtask
 
   // ==========================================================================
@@ -2984,6 +3111,7 @@ module tagcache_tb;
       "drain":      run_drain();
       "starve":     run_starve();
       "errors":     run_errors();
+      "softerror":  run_soft_errors();
       "apb":        run_apb();
       "reset_core": run_reset_core();
       "reset_apb":  run_reset_apb();

@@ -278,6 +278,11 @@ package tc_ref_pkg;
     block_t    versions [index_t][$];
     block_t    history  [index_t][$];
 
+    // On-chip rows whose stored bits were flipped, keyed by index[8:0] for a
+    // block-tag row and by {index, set} for an entry
+    bit        bad_tag_row [bit [8:0]];
+    bit        bad_entry   [bit [21:0]];
+
     function new(bit [31:0] seed_value);
       seed = seed_value;
     endfunction
@@ -311,6 +316,10 @@ package tc_ref_pkg;
         return result;
 
       index = block_index(address);
+      if (bad_tag_row.exists(index[8:0]) || bad_entry.exists({index, set_of(address)})) begin
+        result.error = ERR_PARITY;
+        return result;
+      end
       block = content(index);
       result = lookup(block, set_of(address), tag_of(address));
       if (result.error != ERR_NONE || op != OP_UPDATE)
@@ -387,6 +396,23 @@ package tc_ref_pkg;
       current.delete();
       versions.delete();
       history.delete();
+      clear_upsets();
+    endfunction
+
+    // Soft errors in the on-chip copy. A flipped block-tag row fails every
+    // block of its bank and bank set, and a flipped entry its own set.
+    function void upset_tag_row(index_t index);
+      bad_tag_row[index[8:0]] = 1'b1;
+    endfunction
+
+    function void upset_entry(index_t index, int set);
+      bad_entry[{index, 3'(set)}] = 1'b1;
+    endfunction
+
+    // An invalidate or a core reset removes every flipped copy.
+    function void clear_upsets();
+      bad_tag_row.delete();
+      bad_entry.delete();
     endfunction
 
     // Flip the parity bit of one entry in DRAM, for a block that is not on chip.
