@@ -227,7 +227,7 @@ module tagcache_tb;
   // ==========================================================================
 
   localparam int RESET_TAKES    = 5;        // clk edges until outputs must be low
-  localparam int LINK_UP_LATEST = 141;      // clk edges from rst_n rising to dram_link_up
+  localparam int LINK_UP_LATEST = 140;      // clk edge after rst_n rises by which the link is up
 
   int     reset_edges = 0;
   bit     reset_acted = 1'b0;               // outputs mean nothing before this
@@ -745,7 +745,8 @@ module tagcache_tb;
       if (dram_link_up === 1'b1 && !link_was_up && cycle < init_end_cycle)
         tb_error($sformatf("dram_link_up rose %0d cycles after reset, before initialization ended",
                            cycle - reset_release_cycle));
-      if (!link_checked && dram_link_up !== 1'b1 && cycle > reset_release_cycle + LINK_UP_LATEST) begin
+      if (!link_checked && dram_link_up !== 1'b1
+          && cycle - reset_release_cycle + 1 >= LINK_UP_LATEST) begin
         tb_error("dram_link_up did not rise after initialization");
         link_checked = 1'b1;
       end
