@@ -48,7 +48,7 @@ OWN_CHECKS    = check-floorplan clock-tree vt-share m7-stripes scan-shift reset_
                 eco-frozen eco-equivalence eco-vt-share eco-m7-stripes eco-clock-tree eco-scan-shift
 
 .PHONY: signoff signoff-levels own-checks
-signoff: gds views worst-paths eco-gds eco-views
+signoff: gds views worst-paths eco-gds eco-views eco-worst-paths
 	$(MAKE) --no-print-directory signoff-levels; \
 	  status=$$?; $(MAKE) --no-print-directory own-checks; exit $$(( status | $$? ))
 

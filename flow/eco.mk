@@ -17,7 +17,7 @@ ECO_LAST     := $(ECO)/$(lastword $(ECO_ROUNDS))
 ECO_VIEWS    := build/views_1g
 
 .PHONY: eco eco-gds eco-views eco-equivalence eco-frozen eco-vt-share eco-m7-stripes eco-clock-tree eco-scan-shift \
-        eco-checks clean-eco
+        eco-worst-paths eco-checks clean-eco
 
 # The period reaches the constraints through the environment of each session
 # and never through make's own, so the 960 MHz stages are not touched.
@@ -97,6 +97,10 @@ eco-vt-share: $(ECO_LAST)/final.v
 
 eco-m7-stripes: $(ECO_LAST)/final.def
 	python3 checks/m7_stripes.py $<
+
+# The worst endpoints of the last round at the revision's period.
+eco-worst-paths: $(ECO_LAST)/9_final.odb $(call VIEW_FILES,$(ECO_VIEWS))
+	$(MAKE) --no-print-directory worst-paths CLK_PERIOD=$(ECO_PERIOD) PATHS_DB=$< PATHS_VIEWS=$(ECO_VIEWS)
 
 # The clock tree at the revision's period, and the scan chains of its netlist.
 eco-clock-tree: $(ECO_LAST)/9_final.odb
