@@ -48,6 +48,28 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
 report_design_area > [stage_report placed_area.rpt]
 
 # =============================================================================
+# Supply pins
+# =============================================================================
+
+# The placed database goes to CI's checks, none of which traces supplies, and
+# its DEF joins every supply pin by name. So a pin off its net stops the
+# stage here.
+set loose {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $loose]} {
+  error "detail_place: [llength $loose] supply pins off their nets, such as [lindex $loose 0]"
+}
+
+# =============================================================================
 # Save
 # =============================================================================
 
