@@ -160,21 +160,21 @@ command = "make reset_check"
 says    = "dram_link_up unknown"
 
 [[fault]]
-name    = "drop_over_share"
-patch   = "tests/faults/drop_over_share.patch"
+name    = "cells_over_hold"
+patch   = "tests/faults/cells_over_hold.patch"
 command = "python3 checks/spec_figures.py tests/cases/spec_figures/within_bounds.json"
-says    = "spec_figures: FAIL ir_drop_pct"
+says    = "spec_figures: FAIL logic_cells"
 
-# Timing checks of a whole run take most of its length, so these two run
-# only with --release.
+# CI's early run holds the constraints of the placed layout, so these two
+# rebuild the placement in the copy with the patched constraints.
 [[fault]]
 name    = "pslverr_unconstrained"
 patch   = "tests/faults/pslverr_unconstrained.patch"
-fails   = "constrained"
-release = true
+command = "make early"
+says    = "FAIL  constrained"
 
 [[fault]]
 name    = "scan_enable_misspelt"
 patch   = "tests/faults/scan_enable_misspelt.patch"
-fails   = "sdc"
-release = true
+command = "make early"
+says    = "FAIL  sdc"
