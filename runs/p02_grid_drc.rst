@@ -149,9 +149,16 @@ The rebuilt layout of 69147d0, built the same way, passed it.
            the synthesised netlist: u_slice_0.install_data[32]
 
 The grid stage changes no logic, so the fault arises in a later stage of
-this build, which placed and repaired differently. It was not found. The
-grid of 8d464ba, rebuilt the same way on four threads, passed equiv in 42
-s, so the fault follows the fix's layout and not the thread count. In
+this build, which placed and repaired differently. The grid of 8d464ba,
+rebuilt the same way on four threads, passed equiv in 42 s, so the fault
+follows the fix's layout and not the thread count. A second build of the
+fix with the main build's eight threads gave the same layout (the same
+wire length) and the same equiv failure on ``u_slice_0.install_data[32]``,
+while the project's equivalence check proved its placed netlist equal to
+the RTL. The fault therefore arises in the clock tree, routing or
+finishing stage. The same checker on the final netlist stopped
+inconclusive after its 485 s budget, pointing at the data input of
+``u_csr.cmd_flush``. The cause was not found. In
 place of the ir check, the router's own drop analysis was run on the three
 layouts with one script (slow Liberty, default activity, M8 and M9 at the
 extraction rules' resistance). It reads higher than sign-off, and its
