@@ -126,8 +126,22 @@ $(PATHS)/%.tsv: $(PATHS_DB) $(VIEW_CORNERS:%=$(PATHS_VIEWS)/tagcache_%.spef) flo
 	  PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_CHECK=$$3 PATHS_COUNT=$$4 PATHS_OUT=$@ \
 	  $(PATHS_TIMER) flow/worst_paths.tcl > $(PATHS)/$*.log 2>&1 || (tail -20 $(PATHS)/$*.log; exit 1)
 
-worst-paths: $(PATHS_RUNS:%=$(PATHS)/%.tsv) flow/worst_paths.py
-	python3 flow/worst_paths.py $(PATHS_RUNS:%=$(PATHS)/%.tsv) --finish $(BACKEND_REPORTS)/final_wns.rpt \
+# The same sessions for the worst path of each port group against its
+# budget.
+PORT_GROUPS := front=req_*,rsp_* dram=fetch_*,fill_*,drain_*,dram_link_up \
+               apb=psel,penable,pwrite,paddr*,pwdata*,prdata*,pready,pslverr
+PORT_RUNS   := func_SS_max_ports func_FF_min_ports
+
+$(PATHS)/%_ports.tsv: $(PATHS_DB) $(VIEW_CORNERS:%=$(PATHS_VIEWS)/tagcache_%.spef) flow/worst_paths.tcl \
+                      constraints/func.sdc
+	@mkdir -p $(PATHS)
+	set -- $(subst _, ,$*); \
+	  FLOW_IN=$(PATHS_DB) PATHS_SPEF=$(PATHS_VIEWS)/tagcache_$$2.spef CLK_PERIOD=$(CLK_PERIOD) \
+	  PATHS_MODE=$$1 PATHS_CORNER=$$2 PATHS_CHECK=$$3 PATHS_COUNT=1 PATHS_PORTS="$(PORT_GROUPS)" PATHS_OUT=$@ \
+	  $(PATHS_TIMER) flow/worst_paths.tcl > $(PATHS)/$*_ports.log 2>&1 || (tail -20 $(PATHS)/$*_ports.log; exit 1)
+
+worst-paths: $(PATHS_RUNS:%=$(PATHS)/%.tsv) $(PORT_RUNS:%=$(PATHS)/%.tsv) flow/worst_paths.py
+	python3 flow/worst_paths.py $(PATHS_RUNS:%=$(PATHS)/%.tsv) $(PORT_RUNS:%=$(PATHS)/%.tsv) --finish $(BACKEND_REPORTS)/final_wns.rpt \
 	  > $(PATHS)/worst_paths.rst
 	cat $(PATHS)/worst_paths.rst
 

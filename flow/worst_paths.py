@@ -94,6 +94,23 @@ def finish_slack(path):
     return found
 
 
+def port_table(rows):
+    """One row for each port group and direction."""
+    first = rows[0]
+    kind = "setup" if first["check"] == "max" else "hold"
+    print(f"The worst {kind} path from the inputs and to the outputs of each port group, "
+          f"{first['mode']} at {first['corner']} (clk period {first['period']:.1f} ps), "
+          "is given in the following table.")
+    print()
+    cells = []
+    for row in rows:
+        group, direction = row["group"].split()
+        _, _, limit = describe(row)
+        cells.append((group, direction, f"{row['slack']:+.1f}", short(row["start"]), short(row["end"]), limit))
+    print(table(("Ports", "Direction", "Slack (ps)", "Start point", "End point", "Limited by"), cells))
+    print()
+
+
 def main(argv):
     finish = None
     if "--finish" in argv:
@@ -110,6 +127,9 @@ def main(argv):
         if not rows:
             sys.exit(f"worst_paths: no endpoints in {path}")
         first = rows[0]
+        if first.get("group"):
+            port_table(rows)
+            continue
         kind = "setup" if first["check"] == "max" else "hold"
         print(f"The {len(rows)} worst {kind} endpoints of {first['mode']} at {first['corner']} "
               f"(clk period {first['period']:.1f} ps) are given in the following table.")

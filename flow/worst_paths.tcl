@@ -63,9 +63,37 @@ proc master_of {pin} {
   get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name
 }
 
-set ends [find_timing_paths -path_delay $check -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+# With PATHS_PORTS, the worst path from the inputs and the worst path to
+# the outputs of each port group, given as NAME=PATTERN,PATTERN.
+set ends {}
+set groups {}
+if {[info exists ::env(PATHS_PORTS)]} {
+  foreach entry $::env(PATHS_PORTS) {
+    lassign [split $entry =] group patterns
+    foreach direction {input output} from_to {-from -to} {
+      set selected [get_ports -quiet -filter "direction == $direction" [split $patterns ,]]
+      if {[llength $selected] == 0} {
+        continue
+      }
+      set found [find_timing_paths -path_delay $check $from_to $selected -group_path_count 1]
+      if {[llength $found] == 0} {
+        puts "worst_paths: no timed path $from_to the $direction ports of $group"
+        exit 1
+      }
+      lappend ends [lindex $found 0]
+      lappend groups "$group $direction"
+    }
+  }
+} else {
+  set found [find_timing_paths -path_delay $check -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+  foreach end [lrange $found 0 [expr {$count - 1}]] {
+    lappend ends $end
+    lappend groups ""
+  }
+}
+
 set rows {}
-foreach end [lrange $ends 0 [expr {$count - 1}]] {
+foreach end $ends group $groups {
   set points [$end points]
   set start [[lindex $points 0] pin]
   set finish [$end pin]
@@ -99,7 +127,7 @@ foreach end [lrange $ends 0 [expr {$count - 1}]] {
   lappend rows [list $mode $corner $check [$end check_role] [format %.1f $period] [picoseconds [$end slack]] \
     [get_full_name $start] [master_of $start] [get_full_name $finish] [master_of $finish] \
     $launch $capture [picoseconds [$end check_crpr]] [picoseconds [$end margin]] \
-    $first $arrival $cells [picoseconds $cell_delay] [picoseconds $wire_delay]]
+    $first $arrival $cells [picoseconds $cell_delay] [picoseconds $wire_delay] $group]
 }
 
 # =============================================================================
@@ -107,7 +135,7 @@ foreach end [lrange $ends 0 [expr {$count - 1}]] {
 # =============================================================================
 
 set columns {mode corner check role period slack start start_cell end end_cell launch capture crpr margin
-             first arrival cells cell_delay wire_delay}
+             first arrival cells cell_delay wire_delay group}
 set out [open $::env(PATHS_OUT) w]
 puts $out [join $columns \t]
 foreach row $rows {
