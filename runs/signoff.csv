@@ -14,3 +14,18 @@ tagcache,setup_slack_ns,0.113829
 tagcache,synth_cells,57702
 tagcache,timed_endpoints,101882
 tagcache,wire_length_um,958077
+tagcache_1g,bench_hit_throughput,1
+tagcache_1g,bench_mixed_throughput,0.8
+tagcache_1g,cell_area_um2,14216.9
+tagcache_1g,core_area_um2,70285.6
+tagcache_1g,die_area_um2,71994.6
+tagcache_1g,excepted_endpoints,252
+tagcache_1g,exceptions,10
+tagcache_1g,hold_slack_ns,0.010088
+tagcache_1g,max_delays_ns,11
+tagcache_1g,period_ns,1
+tagcache_1g,power_mw,125.589
+tagcache_1g,setup_slack_ns,0.079663
+tagcache_1g,synth_cells,57702
+tagcache_1g,timed_endpoints,101882
+tagcache_1g,wire_length_um,958077
