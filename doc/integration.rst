@@ -196,4 +196,56 @@ abstract shows the block's real M7 wires and leaves the reserved stripes of
 section 8 free. The port delays of the written ``func`` constraints count
 from the register whose clock arrival is nearest the mean at that corner.
 
-The sign-off state of each revision is given in the project's README.
+10.1 Revisions
+--------------
+
+Each revision's views come from the database and run given in the
+following table. The clock latency is the mean arrival at the registers
+from the ``clk`` port, which the chip's tree must balance against its own
+registers at each corner. The figures are sign-off's, extracted.
+
+==========================================  ====================  ====================
+Item                                        ``tagcache``          ``tagcache_1g``
+==========================================  ====================  ====================
+Core period in ``func``                     1.0416 ns             1.000 ns
+Database                                    build/backend,        build/eco/e01, ECO
+                                            routed                round E01
+Whole sign-off run                          S07                   S07
+``clk`` latency, SS / TT / FF               353 / 266 / 217 ps    353 / 266 / 217 ps
+``pclk`` latency, SS / TT / FF              62 / 46 / 37 ps       62 / 46 / 37 ps
+Worst setup slack, ``func`` at SS           +113.8 ps             +79.7 ps
+Worst hold slack, FF                        +10.1 ps              +10.1 ps
+Power, workload, estimate                   122.8 mW at 960 MHz   125.6 mW at 1.0 GHz
+Static drop, worst rail, estimate           1.06%                 1.08%
+==========================================  ====================  ====================
+
+Round E01 found no failing endpoint at 1.000 ns and changed no cell, so
+both revisions have the same layout, netlist and clock tree (run record
+E01). Hold inside a block read 4 to 6 ps worse in flat timing at a top
+than in the block's own run, so the 10.1 ps of hold slack leaves the chip
+about 4 ps for its flat timing of the block. The power and drop figures
+count the SRAM power about twice (section 7), so they bound the block's
+from above.
+
+The worst path of each port group against its budget of section 5 is
+given in the following table, with setup at SS and hold at FF in
+``func``. The slack is what the block leaves inside the budget, so a chip
+path that uses its whole budget still meets timing.
+
+==================================  ===========  ===========  ===========
+Ports                               Setup,       Setup,       Hold, both
+                                    960 MHz      1.0 GHz
+==================================  ===========  ===========  ===========
+Front end, inputs                   +129.2 ps    +104.2 ps    +40.9 ps
+Front end, outputs                  +300.7 ps    +275.8 ps    +48.9 ps
+DRAM side, inputs                   +127.6 ps    +104.7 ps    +22.3 ps
+DRAM side, outputs                  +157.8 ps    +134.9 ps    +31.5 ps
+APB, inputs                         +4,635.5 ps  +4,635.5 ps  +20.8 ps
+APB, outputs                        +4,757.4 ps  +4,757.4 ps  +58.3 ps
+==================================  ===========  ===========  ===========
+
+These come from ``make worst-paths`` on the routed database with each
+corner's parasitics, whose worst setup slack reads 8 to 15 ps under
+sign-off's (+105.9 against +113.8 ps at 960 MHz, +64.3 against +79.7 ps
+at 1.0 GHz). The sign-off state of each revision is given in the
+project's README.

@@ -9,32 +9,44 @@ follows on the routed database.
 
 ![Routed layout](runs/layout.png)
 
-Level `tagcache` (960 MHz) got `SIGNOFF PASS` in S05, a whole `make signoff`
-on commit 8d464ba, and every own check of that run passed. S06 repeated it
-on 364457b with the hand-off views, with the same figures. The block is not
-signed off as a whole, because level `tagcache_1g` has no configuration yet.
-The table gives the specification's targets against the latest measured
-figures, each with the run that made it.
+Both revisions were rebuilt from a clean checkout and put through the whole
+sign-off in S07, a `make signoff` on commit 31eb5d3 beside the locked
+limits. Level `tagcache` (960 MHz) got `SIGNOFF PASS` with the lock, the
+die-area goal and the planted faults judged. Level `tagcache_1g` (1.0 GHz)
+ended `SIGNOFF OPEN`: 29 checks passed, and only the `frozen` check stands
+open, because the command refuses a start database equal to the final one
+(see Open items), so the 1.0 GHz revision is not signed off yet. ECO round
+E01 found no failing endpoint at 1.000 ns and changed no cell, so both
+revisions share one layout. Every own check of both passed. The table gives
+the specification's targets against the measured figures, all from S07
+unless another run is named.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | `tagcache`, 960 MHz | `tagcache_1g`, 1.0 GHz |
 |---|---|---|---|
-| Core clock, func | 960 MHz (1.0416 ns) | setup +113.8 ps, hold +10.1 ps, extracted | S05 |
-| Setup and hold in every mode and corner | no negative slack | slack passes 36 of 36 items | S05 |
-| Hit throughput | 1.0 lookup a cycle | 1.000 | S05, test=workload |
-| Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | S05, test=workload |
-| Hit latency | at most 6 cycles | 5 cycles | S02, bench assertion |
-| Cells | about 50,000 | 57,702 synthesized at RTL freeze; 73,562 in the routed netlist | S05 |
-| TRACKER_DEPTH | 16 planned, 12 to 24 | 12, nearest to 50,000 cells | R01, R09 |
-| Outline | 2.2:1, 52% at the start | 397.98 x 180.90 um die, 51.9% at the start, 53.0% placed, 54% routed | S05 |
-| Scan | full scan, 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | S05 |
-| SLVT share | at most 35% of cells | 12.6% | S05 |
-| Static drop | 3% per rail, 1.7% for the block | 1.06% (7.4 mV) on VSS, 0.87% on VDD, estimate and a conservative bound, since the command counts the SRAM power about twice | S05 |
-| Power at 960 MHz, workload | none stated | 122.8 mW, estimate, about 54 mW over the block's, since the command adds the specification's macro power to the SRAM Liberty's own | S05 |
-| DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | S05 |
-| Coverage | 90% of lines and branches | 99.8% and 98.3% | S05 |
-| Mutants caught | 85% of all, 70% of control | 86.7% and 90.0% | S05 |
-| Equivalence of the placed netlist with the RTL | proved | proved by sign-off's equiv check, and by the placed-netlist check in under a minute | S05 |
-| 1.0 GHz ECO (`tagcache_1g`) | passes sign-off, at most 3% of instances changed | not started | |
+| Core clock, func | 1.0416 ns, then 1.000 ns | setup +113.8 ps, extracted | setup +79.7 ps, extracted |
+| Hold, every mode at FF | no negative slack | +10.1 ps | +10.1 ps |
+| Setup TNS | 0 | 0 | 0 |
+| Every mode and corner | no negative slack | slack passes 36 of 36 items | slack passes 36 of 36 items |
+| SLVT share | at most 35% of cells | 12.6% | 12.6% |
+| ECO instances changed | at most 3% | | 0 of 73,582 (E01) |
+| Static drop, worst rail | 1.7% for the block | 1.06% (7.4 mV) | 1.08% (7.6 mV) |
+| Power, workload | none stated | 122.8 mW | 125.6 mW |
+| Cells | about 50,000 | 57,702 synthesized at RTL freeze, 73,562 placed | the same |
+| Die area | frozen at 71,995 um2 | 71,994.6 um2, 397.98 x 180.90 um | the same |
+| Hit throughput | 1.0 lookup a cycle | 1.000 | 1.000 |
+| Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | 0.800 |
+| Hit latency | at most 6 cycles | 5 cycles, bench assertion | 5 cycles |
+| Outline | 2.2:1, 52% at the start | 51.9% at the start, 53.0% placed, 54% routed | the same |
+| Scan | 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | 16 chains flushed |
+| DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | the same |
+| Coverage | 90% of lines and branches | 99.8% and 98.3% | 99.8% and 98.3% |
+| Mutants caught | 85% of all, 70% of control | 90.0% and 90.0% | 90.0% and 90.0% |
+| Equivalence | proved | with the RTL, in sign-off | with the frozen netlist, and in sign-off |
+
+The power and drop figures are estimates, and the sign-off command adds the
+specification's macro power to the power that the SRAM Liberty already
+gives, so it counts the SRAMs about twice. The drop is therefore a
+conservative bound, and the power overstates the block by about 54 mW.
 
 Figures that rest on the SRAMs' typical-only Liberty (every path into or out
 of a macro, and the macro power) are estimates.
@@ -65,20 +77,24 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, then the flow from synthesis through placement, the equivalence
-check of the placed netlist against the RTL, the early sign-off of the
-placed DEF and the floorplan and scan check, and ends on a pass and fail
-count. On a clean clone of 364457b it passed all five steps in 23 minutes
-on 15 cores.
+checks on 11 cores and, beside them, the flow from synthesis through
+placement, the equivalence check of the placed netlist against the RTL, the
+early sign-off of the placed DEF at 960 MHz and at 1.0 GHz, and the
+floorplan and scan check. It ends on a pass and fail count. On a clean clone
+of 31eb5d3 it passed all six steps in 10.5 minutes, while a whole sign-off
+ran beside it on 8 of the 15 cores.
 
 | Target | Result |
 |---|---|
 | `make synth`, `make place` | netlist and placed database under build/flow |
 | `make gds` | clock tree, routing, final DEF, netlist and GDS under build/backend |
-| `make views` | hand-off views under build/views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of `tagcache` under build/views: GDS, LEF, Liberty and SPEF by corner, netlist, SDC by mode |
+| `make eco`, `make eco-gds` | the ECO rounds of `tagcache_1g` on the routed database, under build/eco |
+| `make eco-views` | the same views of `tagcache_1g` under build/views_1g |
+| `make worst-paths` | the worst setup and hold endpoints and the worst path of each port group |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make model` | the two Murphi models (outside CI) |
-| `make signoff` | rebuilds to GDS and the views, runs the whole sign-off and the project's own checks |
+| `make signoff` | rebuilds both revisions, runs the whole sign-off of each and the project's own checks |
 
 The design is flat, so the sign-off check of flat timing across levels does
 not apply.
@@ -93,9 +109,27 @@ of 397.98 x 180.90 um, whose area the sign-off command reports as
 as goals. A later RTL change needs a reason from a sign-off report, a review
 finding or a failing test (Tag Cache Specification, section 10.6).
 
+## Timing ECO to 1.0 GHz
+
+The 1.0 GHz revision is made by ECO rounds on the routed 960 MHz database,
+which make rebuilds from the frozen RTL and scripts. Both revisions read the
+same constraint files, the core period being a variable of the `func` mode.
+Each round (flow/eco.mk) times both modes at 1.000 ns with extracted
+parasitics and repairs only failing endpoints and nets, by sizing, flavor
+swaps, buffers and local moves, with the other cells locked. Its netlist is
+proved equal to the frozen one, and checks/eco_frozen.py holds the changed
+instances to 3% (fill, decaps and taps left out) and the macros and supply
+wiring to the frozen ones. Round E01 found setup +64.3 ps and hold +10.3 ps
+in the flow's own timing and changed nothing (run record E01).
+
 ## Open items
 
-Each check that fails stands in signoff/pending with its figure, and the
-list is empty for level `tagcache`. The sign-off limit of 100,000 cells is
-a ceiling at twice the planned size; checks/spec_figures.py holds the
-specification's 75,000. The 1.0 GHz ECO level is described below. runs/runs.rst lists every run.
+The sign-off command's `frozen` check stops on a start database equal to
+the final one, which a round that changes nothing gives, so it stands open
+for `tagcache_1g` in signoff/pending with a reason that begins with
+`tool:`. The project's own `eco-frozen` and `eco-equivalence` checks stand
+in for it and passed in S07. Nothing else is pending. The sign-off limit of
+100,000 cells is a ceiling at twice the planned size, and
+checks/spec_figures.py holds the specification's 75,000. Release 1.0 has
+not been declared: it needs `signoff run --release` on both levels after a
+passing whole run. runs/runs.rst lists every run.
