@@ -242,8 +242,25 @@ as it does in the kit's own grid. The V2 marker of each stack from the
 rails is not needed, but the grid change that removes it gave a layout
 whose final netlist failed equivalence, so it did not land.
 
-9. Figures
-==========
+9. Release Run of ``tagcache``
+==============================
+
+After S07, ``signoff run signoff/tagcache.toml --release -j 8`` ran on the
+same build (commit 31eb5d3) in 52 minutes and applied the release bars, in
+which nothing may be open. It ended in ``SIGNOFF PASS``, with the record
+check now comparing the figures with the rows that S07 wrote:
+
+::
+
+   PASS  faults       15 of 15 items passed, 682 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tagcache: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run of ``tagcache_1g`` was not made. With its ``frozen`` check
+open it cannot pass the release bars.
+
+10. Figures
+===========
 
 The figures of both revisions are given in the following table, against
 S05.
@@ -274,15 +291,15 @@ the SRAM power about twice (Tag Cache Specification, section 9.6) and are
 estimates. CI on a clean clone of 31eb5d3, run while S07 was building,
 passed all six steps in 10.5 minutes.
 
-10. Open Items
+11. Open Items
 ==============
 
 The following items stay open or were not run.
 
 - ``tagcache_1g`` is not signed off while the ``frozen`` check refuses a
   round that changes nothing. It will judge any round that changes a cell.
-- The release runs (``signoff run --release``) of both levels were not
-  part of S07.
+- The release run of ``tagcache_1g`` was not made (section 9), so
+  release 1.0 is not declared.
 - The grid change that removes the V2 markers (P02) gave a final netlist
   that failed equivalence, and the stage that breaks it was not found.
 - Survivors 4, 7, 11, 95 and 108 stay, with the reasons of section 7.

@@ -130,6 +130,7 @@ for `tagcache_1g` in signoff/pending with a reason that begins with
 `tool:`. The project's own `eco-frozen` and `eco-equivalence` checks stand
 in for it and passed in S07. Nothing else is pending. The sign-off limit of
 100,000 cells is a ceiling at twice the planned size, and
-checks/spec_figures.py holds the specification's 75,000. Release 1.0 has
-not been declared: it needs `signoff run --release` on both levels after a
-passing whole run. runs/runs.rst lists every run.
+checks/spec_figures.py holds the specification's 75,000. The release run of
+`tagcache` (`signoff run --release` on the S07 build) ended in `SIGNOFF
+PASS` with 30 checks. Release 1.0 is not declared, because `tagcache_1g`
+is open on the `frozen` check and its release run was not made. runs/runs.rst lists every run.
