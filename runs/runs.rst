@@ -40,6 +40,7 @@ P02    p02_grid_drc.rst                sign-off    n/a        n/a        n/a    
 E01    e01_eco_round.rst               sign-off    +79.7      0          +10.1     0         0      38,234
 S07    s07_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 S07E   s07_signoff.rst                 sign-off    +79.7      0          +10.1     0         0      38,234
+S07R   s07_signoff.rst                 release     +113.8     0          +10.1     0         0      38,234
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -49,4 +50,5 @@ markers for B runs and the kit deck's markers beyond those of stock blocks
 for S, P and E runs, and area is the cell area with the SRAMs. A P run is a
 sign-off probe with some checks only. An E run is a timing ECO round of the
 1.0 GHz revision, timed at 1.000 ns. S07E is the 1.0 GHz revision's
-sign-off within run S07.
+sign-off within run S07, and S07R the release run of ``tagcache`` on
+S07's build.
