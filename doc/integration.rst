@@ -244,8 +244,8 @@ APB, inputs                         +4,635.5 ps  +4,635.5 ps  +20.8 ps
 APB, outputs                        +4,757.4 ps  +4,757.4 ps  +58.3 ps
 ==================================  ===========  ===========  ===========
 
-These come from ``make worst-paths`` on the routed databases of S07 with each
-corner's parasitics, whose worst setup slack reads 8 to 15 ps under
+These come from ``make worst-paths`` with each corner's parasitics, on a
+rebuild whose final DEF equals S07's byte for byte, whose worst setup slack reads 8 to 15 ps under
 sign-off's (+105.9 against +113.8 ps at 960 MHz, +64.3 against +79.7 ps
 at 1.0 GHz). The sign-off state of each revision is given in the
 project's README.
