@@ -130,12 +130,25 @@ proc remove_unloaded {net} {
   remove_unloaded $input
 }
 
+# Whether a net feeds one pin or port alone.
+proc sole_load {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  expr {$count == 1}
+}
+
 # The port itself, or the input of the first cell on the way to it, that
-# sits on the last flop's output net.
+# sits on the last flop's output net. Placement repair may hang logic on a
+# net of that way, so the walk stops at such a net, which keeps its driver:
+# only the cells between it and the port move to the new last flop.
 proc port_load {port tail} {
   set load $port
   set net [$port getNet]
-  while {$net ne $tail} {
+  while {$net ne $tail && [sole_load $net]} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
