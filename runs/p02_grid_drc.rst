@@ -158,8 +158,9 @@ while the project's equivalence check proved its placed netlist equal to
 the RTL. The fault therefore arises in the clock tree, routing or
 finishing stage. The same checker on the final netlist stopped
 inconclusive after its 485 s budget, pointing at the data input of
-``u_csr.cmd_flush``. The cause was not found. In
-place of the ir check, the router's own drop analysis was run on the three
+``u_csr.cmd_flush``. The cause was not found in P02. Run record P03
+traced it to the scan reorder of the clock tree stage, which was then
+fixed. In place of the ir check, the router's own drop analysis was run on the three
 layouts with one script (slow Liberty, default activity, M8 and M9 at the
 extraction rules' resistance). It reads higher than sign-off, and its
 figures are given in the following table only to compare the grids.
@@ -180,8 +181,10 @@ with no violation.
 6. Estimates and Gaps
 =====================
 
-The change is not landed. Its layout fails equiv and the workload, as
-section 5 gives, and its static drop was not measured by sign-off. Both
+The change is not landed. Its layout failed equiv and the workload, as
+section 5 gives, and its static drop was not measured by sign-off. With the
+reorder fixed (P03), its final netlist is equivalent, but sign-off was not
+run on it. Both
 must pass on a fresh build before the grid takes it. The drc check was not
 run on the fixed layout, because it takes 22 minutes at four jobs. Its
 counts in section 2 come from the 24 windows only, and in those windows no

@@ -37,6 +37,7 @@ P01    p01_power_grid.rst              sign-off    +113.8     n/a        +10.1  
 S05    s05_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 S06    s05_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 P02    p02_grid_drc.rst                sign-off    n/a        n/a        n/a       n/a       n/a    n/a
+P03    p03_scan_reorder.rst            formal      n/a        n/a        n/a       n/a       n/a    n/a
 E01    e01_eco_round.rst               sign-off    +79.7      0          +10.1     0         0      38,234
 S07    s07_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 S07E   s07_signoff.rst                 sign-off    +79.7      0          +10.1     0         0      38,234
