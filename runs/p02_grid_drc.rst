@@ -196,3 +196,29 @@ of both rebuilt layouts and of the fix ran on four threads instead of
 eight, so their placement and routing differ slightly from the main build,
 which moves the signal and cell rows of the table by a few hundred. Slack,
 power and the other checks were not run on the fix.
+
+7. Probe with the Reorder Fix
+=============================
+
+Once the scan reorder was fixed (P03), the same grid change was applied
+to 2038afd and built through make gds, and ``signoff run
+signoff/tagcache.toml --only equiv,slack,ir,grid,lvs,routing,electrical``
+ran with 4 jobs. All seven checks passed. The figures are given in the
+following table, against S09.
+
+=========================  ==============  ==============
+Figure                     S09             Grid change
+=========================  ==============  ==============
+Worst setup slack, SS      +113.8 ps       +100.8 ps
+Worst hold slack, FF       +10.1 ps        +2.8 ps
+Static drop, worst rail    1.06% (7.4 mV)  1.06% (7.4 mV)
+Wire length                958,077 um      956,792 um
+Router markers             0               0
+=========================  ==============  ==============
+
+The worst hold path is a scan link (``SI`` of ``u_lookup.err_kind[1]``)
+in both modes at FF. The new placement leaves 2.8 ps of hold, under
+the 4 to 6 ps that flat timing at a top can take from a block, so the
+change would cost the chip's hold margin for about 4,800 markers that
+sign-off does not judge. It stays out of release 1.0. The drc, power and
+the remaining checks were not run on this layout.
