@@ -42,6 +42,10 @@ E01    e01_eco_round.rst               sign-off    +79.7      0          +10.1  
 S07    s07_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
 S07E   s07_signoff.rst                 sign-off    +79.7      0          +10.1     0         0      38,234
 S07R   s07_signoff.rst                 release     +113.8     0          +10.1     0         0      38,234
+S09    s09_signoff.rst                 sign-off    +113.8     0          +10.1     0         0      38,234
+S09E   s09_signoff.rst                 sign-off    +79.7      0          +10.1     0         0      38,234
+S09R   s09_signoff.rst                 release     +113.8     0          +10.1     0         0      38,234
+S09R1  s09_signoff.rst                 release     +79.7      0          +10.1     0         0      38,234
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -50,6 +54,7 @@ FF), overflow is that of global routing, the DRC column counts router
 markers for B runs and the kit deck's markers beyond those of stock blocks
 for S, P and E runs, and area is the cell area with the SRAMs. A P run is a
 sign-off probe with some checks only. An E run is a timing ECO round of the
-1.0 GHz revision, timed at 1.000 ns. S07E is the 1.0 GHz revision's
-sign-off within run S07, and S07R the release run of ``tagcache`` on
-S07's build.
+1.0 GHz revision, timed at 1.000 ns. S07E and S09E are the 1.0 GHz
+revision's sign-off within runs S07 and S09, S07R the release run of
+``tagcache`` on S07's build, and S09R and S09R1 the release runs of
+``tagcache`` and ``tagcache_1g`` on S09's build.
