@@ -210,7 +210,7 @@ Item                                        ``tagcache``          ``tagcache_1g`
 Core period in ``func``                     1.0416 ns             1.000 ns
 Database                                    build/backend,        build/eco/e01, ECO
                                             routed                round E01
-Whole sign-off run                          S07                   S07
+Whole sign-off run                          S09                   S09
 ``clk`` latency, SS / TT / FF               353 / 266 / 217 ps    353 / 266 / 217 ps
 ``pclk`` latency, SS / TT / FF              62 / 46 / 37 ps       62 / 46 / 37 ps
 Worst setup slack, ``func`` at SS           +113.8 ps             +79.7 ps
@@ -244,8 +244,8 @@ APB, inputs                         +4,635.5 ps  +4,635.5 ps  +20.8 ps
 APB, outputs                        +4,757.4 ps  +4,757.4 ps  +58.3 ps
 ==================================  ===========  ===========  ===========
 
-These come from ``make worst-paths`` with each corner's parasitics, on a
-rebuild whose final DEF equals S07's byte for byte, whose worst setup slack reads 8 to 15 ps under
+These come from ``make worst-paths`` in S09, one session a corner with
+that corner's parasitics. Its worst setup slack reads 8 to 15 ps under
 sign-off's (+105.9 against +113.8 ps at 960 MHz, +64.3 against +79.7 ps
 at 1.0 GHz). The sign-off state of each revision is given in the
 project's README.
