@@ -86,9 +86,9 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on 11 cores and, beside them, the flow from synthesis through
 placement, the equivalence check of the placed netlist against the RTL, the
 early sign-off of the placed DEF at 960 MHz and at 1.0 GHz, and the
-floorplan and scan check. It ends on a pass and fail count. On a clean clone
-of 31eb5d3 it passed all six steps in 10.5 minutes, while a whole sign-off
-ran beside it on 8 of the 15 cores.
+floorplan and scan check. It ends on a pass and fail count. Through the
+CI entry point, with an empty home folder, on a clean clone of e7ac82e it
+passed all six steps in 11.7 minutes.
 
 | Target | Result |
 |---|---|
