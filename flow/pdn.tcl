@@ -49,7 +49,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 3.800 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.6 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -min_width_layers {M3}
 
 # The stacked V6 cuts stand too close at the default pitch, and so do the
 # M8 to M9 cuts, so both connections get a wider cut pitch. M6 is drawn no
