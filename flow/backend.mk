@@ -7,8 +7,8 @@ BACKEND         := build/backend
 BACKEND_LOGS    := $(BACKEND)/logs
 BACKEND_REPORTS := $(BACKEND)/reports
 BACKEND_PLACED  ?= build/flow/6_placed.odb
-BACKEND_COMMON  := flow/corners.tcl flow/sram_taps.tcl flow/scan_reorder.tcl flow/platform.tcl \
-                   constraints/func.sdc tools/backend.mk
+BACKEND_COMMON   = flow/corners.tcl flow/sram_taps.tcl flow/scan_reorder.tcl flow/routed_repair.tcl flow/platform.tcl \
+                   constraints/func.sdc tools/backend.mk tools/eco.mk $(ECO_REPAIR_SETTINGS)
 
 .PHONY: cts route finish gds views layout-images worst-paths clock-tree vt-share m7-stripes scan-shift backend-checks clean-backend
 
@@ -19,7 +19,7 @@ BACKEND_COMMON  := flow/corners.tcl flow/sram_taps.tcl flow/scan_reorder.tcl flo
 # backend_stage NAME, input database, script, output database
 define backend_stage
 $(BACKEND)/$(1).stamp: $(2) FORCE
-	@python3 flow/stamp.py $$@ $(2) $(3) $(BACKEND_COMMON)
+	@python3 flow/stamp.py $$@ $(2) $(3) $$(BACKEND_COMMON)
 
 $(4): $(BACKEND)/$(1).stamp
 	@mkdir -p $(BACKEND_LOGS) $(BACKEND_REPORTS)

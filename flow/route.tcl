@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/corners.tcl
+source flow/routed_repair.tcl
 set ::clock_tree_built 1
 load_stage $::env(FLOW_IN)
 
@@ -179,6 +180,40 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set register_mean [mean_clock_arrival clk slow]
 trim_taps [expr {$register_mean - $sram_lead}]
 report_taps [stage_report route_trimmed_taps.rpt] $register_mean
+write_db [file rootname $::env(FLOW_OUT)]_detailed.odb
+
+# =============================================================================
+# Hold on the extracted routes
+# =============================================================================
+
+# Global routes price some branches of the tree up to 20 ps apart from
+# extraction at the fast corner, so a path between two branches can lose
+# that much of the hold that was repaired on them. Hold is repaired again
+# here on the extracted routes, which read within a ps of sign-off, with
+# the margin that the chip is promised.
+set eco_hold_options {}
+if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne ""} {
+  source $::env(ECO_REPAIR_SETTINGS)
+}
+set routed_hold_margin 12.0
+
+report_worst_slack -min -digits 1 > [stage_report route_extracted_wns.rpt]
+set snapshot [cell_snapshot]
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+  {*}$eco_hold_options
+set changed [place_repaired $snapshot]
+puts "route: hold on the extracted routes changed [dict size $changed] cells and [unroute_changed $changed] nets"
+global_route -end_incremental
+detailed_route -output_drc [stage_report route_hold_drc.rpt] -verbose 1
+
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -min -digits 1 >> [stage_report route_extracted_wns.rpt]
 
 # =============================================================================
 # Save

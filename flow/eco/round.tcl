@@ -4,6 +4,7 @@
 # =============================================================================
 
 source flow/corners.tcl
+source flow/routed_repair.tcl
 set ::clock_tree_built 1
 
 set round  $::env(ECO_ROUND)
@@ -74,10 +75,7 @@ if {$failures == 0} {
     read_spef -corner $corner $folder/round.spef
   }
 
-  # Cells as frozen
-  foreach inst [$block getInsts] {
-    set frozen([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  set frozen [cell_snapshot]
 
   # Only sizing, flavor swaps and buffers are allowed, each repair only
   # where its check fails. Pin swaps, cloning and buffer removal would
@@ -106,44 +104,9 @@ if {$failures == 0} {
     set_case_analysis 0 [get_ports scan_en]
   }
 
-  # Legalize the new and resized cells only. Every other cell is locked
-  # for the placer and set back to placed after it.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists frozen($name)] || [lindex $frozen($name) 0] ne [[$inst getMaster] getName]} {
-      set changed($name) $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists frozen($name)] && ![info exists changed($name)]
-        && [lrange $frozen($name) 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
-      set changed($name) $inst
-    }
-  }
-  puts "eco $round: [array size changed] cells added, resized or moved"
-
-  # Nets whose pins changed lose their wires and are routed again.
-  foreach {name inst} [array get changed] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [info exists touched($net)]} continue
-      set touched($net) 1
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-  }
-  puts "eco $round: [array size touched] nets routed again"
+  set changed [place_repaired $frozen]
+  puts "eco $round: [dict size $changed] cells added, resized or moved"
+  puts "eco $round: [unroute_changed $changed] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc [stage_report eco_${round}_drc.rpt] -verbose 1
 
