@@ -27,6 +27,7 @@ all: place
 
 -include tb/tb.mk model/model.mk flow/backend.mk ci.mk
 include flow/eco.mk
+include flow/view_timing.mk
 include $(wildcard tools/*.mk)
 
 # =============================================================================

@@ -1,0 +1,43 @@
+# =============================================================================
+# view_timing.mk
+# Flat block against its timing model, both revisions
+# =============================================================================
+
+# Each revision's final netlist and parasitics are timed beside its timing
+# model in one harness, setup at SS and hold at FF, one session a corner.
+# TIMING_VIEWS and TIMING_ECO_VIEWS name other view folders, which are then
+# read as they stand and never rebuilt.
+VIEW_TIMING      := build/view_timing
+TIMING_VIEWS     ?= $(VIEWS)
+TIMING_ECO_VIEWS ?= $(ECO_VIEWS)
+VIEW_MARGIN_PS   ?= 5
+VIEW_CHECKS      := SS=max FF=min
+VIEW_SCRIPTS     := flow/view_harness.py flow/view_timing.tcl flow/platform.tcl constraints/func.sdc
+
+.PHONY: view-timing
+
+# view_timing_run OUTPUT, views folder, corner, check
+define view_timing_run
+$(1).tsv: $(2)/tagcache.v $(2)/tagcache_$(3).lib $(2)/tagcache_$(3).spef $(2)/tagcache_func_$(3).sdc \
+          $(VIEW_SCRIPTS)
+	@mkdir -p $(1)
+	python3 flow/view_harness.py $(2) $(3) $(1) > $(1).log 2>&1 || (cat $(1).log; exit 1)
+	VIEW_FOLDER=$(2) VIEW_CORNER=$(3) VIEW_CHECK=$(4) HARNESS_FOLDER=$(1) VIEW_TIMING_OUT=$(1) \
+	  $$(VIEW_TIMER) flow/view_timing.tcl >> $(1).log 2>&1 || (tail -20 $(1).log; exit 1)
+	@grep '^view_timing:' $(1).log
+endef
+
+corner_of = $(word 1,$(subst =, ,$(1)))
+check_of  = $(word 2,$(subst =, ,$(1)))
+
+$(foreach entry,$(VIEW_CHECKS), \
+  $(eval $(call view_timing_run,$(VIEW_TIMING)/tagcache_$(call corner_of,$(entry)),$(TIMING_VIEWS),$(call corner_of,$(entry)),$(call check_of,$(entry)))) \
+  $(eval $(call view_timing_run,$(VIEW_TIMING)/tagcache_1g_$(call corner_of,$(entry)),$(TIMING_ECO_VIEWS),$(call corner_of,$(entry)),$(call check_of,$(entry)))))
+
+VIEW_TIMING_RUNS := $(foreach revision,tagcache tagcache_1g,$(foreach entry,$(VIEW_CHECKS),$(VIEW_TIMING)/$(revision)_$(call corner_of,$(entry))))
+
+# The sessions take 4 threads each, so they run one at a time.
+.NOTPARALLEL: view-timing
+
+view-timing: $(VIEW_TIMING_RUNS:%=%.tsv) flow/view_timing.py
+	python3 flow/view_timing.py --margin $(VIEW_MARGIN_PS) --out $(VIEW_TIMING)/summary.txt $(VIEW_TIMING_RUNS)
