@@ -14,7 +14,7 @@ VIEW_MARGIN_PS   ?= 5
 VIEW_CHECKS      := SS=max FF=min
 VIEW_SCRIPTS     := flow/view_harness.py flow/view_timing.tcl flow/platform.tcl constraints/func.sdc
 
-.PHONY: view-timing
+.PHONY: view-timing view-timing-fault
 
 # view_timing_run OUTPUT, views folder, corner, check
 define view_timing_run
@@ -37,7 +37,34 @@ $(foreach entry,$(VIEW_CHECKS), \
 VIEW_TIMING_RUNS := $(foreach revision,tagcache tagcache_1g,$(foreach entry,$(VIEW_CHECKS),$(VIEW_TIMING)/$(revision)_$(call corner_of,$(entry))))
 
 # The sessions take 4 threads each, so they run one at a time.
-.NOTPARALLEL: view-timing
+.NOTPARALLEL: view-timing view-timing-fault
 
 view-timing: $(VIEW_TIMING_RUNS:%=%.tsv) flow/view_timing.py
 	python3 flow/view_timing.py --margin $(VIEW_MARGIN_PS) --out $(VIEW_TIMING)/summary.txt $(VIEW_TIMING_RUNS)
+
+# =============================================================================
+# Fault
+# =============================================================================
+
+# The hold arcs of fill_valid are taken out of a copy of the FF model. The
+# check must then fail on that port, timed through the flat instance only.
+VIEW_FAULT       := build/view_timing_fault
+VIEW_FAULT_CASE  := tests/cases/view_timing/drop_arcs.py
+
+$(VIEW_FAULT)/views/tagcache_FF.lib: $(TIMING_VIEWS)/tagcache_FF.lib $(VIEW_FAULT_CASE)
+	@mkdir -p $(VIEW_FAULT)/views
+	python3 $(VIEW_FAULT_CASE) $(TIMING_VIEWS) $(VIEW_FAULT)/views fill_valid hold_rising
+
+$(VIEW_FAULT)/views/tagcache.v $(VIEW_FAULT)/views/tagcache_FF.spef $(VIEW_FAULT)/views/tagcache_func_FF.sdc: \
+  $(VIEW_FAULT)/views/tagcache_FF.lib
+	@test -f $@
+
+$(eval $(call view_timing_run,$(VIEW_FAULT)/tagcache_FF,$(VIEW_FAULT)/views,FF,min))
+
+view-timing-fault: $(VIEW_FAULT)/tagcache_FF.tsv flow/view_timing.py
+	python3 flow/view_timing.py --margin $(VIEW_MARGIN_PS) --out $(VIEW_FAULT)/summary.txt \
+	  $(VIEW_FAULT)/tagcache_FF > $(VIEW_FAULT)/summary.log; \
+	  status=$$?; grep '^view_timing: FAIL' $(VIEW_FAULT)/summary.log; \
+	  if [ $$status -ne 0 ] && grep -q '^view_timing: FAIL .*fill_valid is timed through the flat instance only' \
+	    $(VIEW_FAULT)/summary.log; then echo "view-timing-fault: PASS, the dropped arcs were caught"; \
+	  else echo "view-timing-fault: FAIL, the dropped arcs of fill_valid went unseen"; exit 1; fi
