@@ -27,12 +27,15 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
+
+# The port delays count from the register nearest the mean clock arrival,
+# which must be found on the extracted routes, as sign-off finds it. Read
+# before extraction, the constraints took another register than sign-off.
+source $platform_dir/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $folder/model_$corner.sdc
 set_propagated_clock [all_clocks]
-
-source $platform_dir/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # =============================================================================
 # Views
