@@ -45,7 +45,7 @@ SIGNOFF_CORES = 8
 SIGNOFF_FLAGS ?=
 LEVELS        = tagcache tagcache_1g
 OWN_CHECKS    = check-floorplan clock-tree vt-share m7-stripes scan-shift reset_check \
-                eco-frozen eco-equivalence eco-vt-share eco-m7-stripes eco-clock-tree eco-scan-shift
+                eco-frozen eco-equivalence eco-vt-share eco-m7-stripes eco-clock-tree eco-scan-shift view-timing
 
 .PHONY: signoff signoff-levels own-checks
 signoff: gds views worst-paths eco-gds eco-views eco-worst-paths

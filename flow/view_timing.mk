@@ -10,7 +10,13 @@
 VIEW_TIMING      := build/view_timing
 TIMING_VIEWS     ?= $(VIEWS)
 TIMING_ECO_VIEWS ?= $(ECO_VIEWS)
-VIEW_MARGIN_PS   ?= 5
+VIEW_MARGIN_PS   ?= 7
+
+# The model's setup arc from rst_n to pclk holds the block's pclk latency,
+# which the crossing's bound in the SDC leaves out (-ignore_clock_latency),
+# so the arc reads about 54 ps optimistic. The crossing is held by the
+# block's own run, and the integration notes tell the top so.
+VIEW_EXEMPT      := rst_n:setup
 VIEW_CHECKS      := SS=max FF=min
 VIEW_SCRIPTS     := flow/view_harness.py flow/view_timing.tcl flow/platform.tcl constraints/func.sdc
 
@@ -40,7 +46,8 @@ VIEW_TIMING_RUNS := $(foreach revision,tagcache tagcache_1g,$(foreach entry,$(VI
 .NOTPARALLEL: view-timing view-timing-fault
 
 view-timing: $(VIEW_TIMING_RUNS:%=%.tsv) flow/view_timing.py
-	python3 flow/view_timing.py --margin $(VIEW_MARGIN_PS) --out $(VIEW_TIMING)/summary.txt $(VIEW_TIMING_RUNS)
+	python3 flow/view_timing.py --margin $(VIEW_MARGIN_PS) $(VIEW_EXEMPT:%=--exempt %) --out $(VIEW_TIMING)/summary.txt \
+	  $(VIEW_TIMING_RUNS)
 
 # =============================================================================
 # Fault

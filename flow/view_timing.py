@@ -3,11 +3,13 @@
 # view_timing.py
 # Flat against model port slacks by group, with verdict
 # =============================================================================
-"""usage: view_timing.py --margin PS --out SUMMARY RUN...
+"""usage: view_timing.py --margin PS [--exempt PORT:CHECK]... --out SUMMARY RUN...
 
 RUN is the output prefix of one session of flow/view_timing.tcl, named
 REVISION_CORNER. A difference is the model's slack less the flat
-instance's, so a positive one is optimism that the top must keep as margin."""
+instance's, so a positive one is optimism that the top must keep as margin.
+An exempt port and check (setup or hold) is still timed and listed, but is
+left out of its group's differences and verdict."""
 
 import argparse
 import math
@@ -145,11 +147,16 @@ def signed(value):
 # Groups
 # =============================================================================
 
-def judge(run, margin):
+def judge(run, margin, exempt):
     rows = []
     members = {}
+    check = CHECKS.get(run.check, "?")
     for port, direction, flat, view in run.ports:
         if port in HELD:
+            continue
+        if (port, check) in exempt:
+            run.notes.append(f"{check} {port}: exempt, flat {signed(flat)} ps, model {signed(view)} ps, "
+                             f"difference {signed(view - flat)} ps")
             continue
         group = group_of(port)
         if group is None:
@@ -157,7 +164,6 @@ def judge(run, margin):
             continue
         members.setdefault((group, direction), []).append((port, flat, view))
 
-    check = CHECKS.get(run.check, "?")
     for group in GROUP_ORDER:
         for direction in ("input", "output"):
             entries = members.get((group, direction))
@@ -211,15 +217,22 @@ def table(run, rows):
 def main():
     parser = argparse.ArgumentParser(usage=__doc__)
     parser.add_argument("--margin", type=float, required=True)
+    parser.add_argument("--exempt", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
+    exempt = set()
+    for entry in arguments.exempt:
+        port, _, check = entry.partition(":")
+        if not port or check not in CHECKS.values():
+            parser.error(f"--exempt takes PORT:setup or PORT:hold, not {entry!r}")
+        exempt.add((port, check))
 
     lines = ["Slacks in ps. A difference is the model's slack less the flat instance's.", ""]
     faults = []
     for prefix in arguments.runs:
         run = Run(prefix)
-        rows = judge(run, arguments.margin) if run.ports else []
+        rows = judge(run, arguments.margin, exempt) if run.ports else []
         if rows:
             lines += table(run, rows)
         else:
@@ -232,8 +245,9 @@ def main():
     if faults:
         lines.append(f"view_timing: FAIL, {len(faults)} faults in {len(arguments.runs)} sessions")
     else:
+        exempted = "".join(f", {port} {check} exempt" for port, check in sorted(exempt))
         lines.append(f"view_timing: PASS, {len(arguments.runs)} sessions, every group within "
-                     f"{arguments.margin:g} ps")
+                     f"{arguments.margin:g} ps{exempted}")
 
     text = "\n".join(lines) + "\n"
     with open(arguments.out, "w") as handle:
