@@ -25,7 +25,7 @@ SRAM_LIBS    := $(shell tclsh $(PLATFORM) sram_libs)
 
 all: place
 
--include tb/tb.mk model/model.mk flow/backend.mk ci.mk
+-include tb/tb.mk model/model.mk flow/backend.mk flow/drc_markers.mk ci.mk
 include flow/eco.mk
 include flow/view_timing.mk
 include $(wildcard tools/*.mk)
