@@ -118,12 +118,20 @@ def scan_flops_swapped():
     text = read(NETLIST)
     flops = scan_flops(text)
     by_output = {flop[4]: flop for flop in flops}
-    first = next(flop for flop in flops if flop[3] in by_output)
-    second = first
-    for _ in range(10):
-        if second[3] not in by_output:
-            sys.exit("plant: the chain leaves the flops within ten links")
-        second = by_output[second[3]]
+
+    # A hold buffer on a scan link ends the walk, so the pair is taken from
+    # the first flop whose next ten links run from flop to flop.
+    def tenth_link(flop):
+        for _ in range(10):
+            if flop[3] not in by_output:
+                return None
+            flop = by_output[flop[3]]
+        return flop
+
+    pairs = ((flop, tenth_link(flop)) for flop in flops)
+    first, second = next(((flop, other) for flop, other in pairs if other is not None), (None, None))
+    if first is None:
+        sys.exit("plant: no chain runs ten links from flop to flop")
     later, earlier = sorted((first, second), key=lambda flop: flop[0], reverse=True)
     text = set_scan_input(text, later, earlier[3])
     text = set_scan_input(text, earlier, later[3])
