@@ -153,3 +153,23 @@ The following items stay open or unchecked.
   at 930 ps left two endpoints at -0.73 ps.
 - The three SPEF files of a revision differ in 141 lines in the last
   digits, because each corner's session extracts anew.
+
+7. Release 1.1
+==============
+
+In S11, make ran the round again on the routed database of release 1.1
+(design commit 1767366). It again found no failing endpoint and no
+broken limit, and its DEF equals the database's byte for byte:
+
+::
+
+   eco e01: func before the round: mode func period_ps 1000.000000 setup_wns_ps 53.46
+            setup_tns_ps 0.00 setup_failing 0 hold_wns_ps 12.13 hold_tns_ps 0.00 hold_failing 0
+            slew_violations 0 capacitance_violations 0 fanout_violations 0
+   eco e01: shift before the round: mode shift period_ps 10000.000000 setup_wns_ps 4633.17 ...
+   eco e01: no endpoint fails and no net breaks a limit, so the round changes nothing
+   eco_frozen changed 0 of 72733 logic instances, 0.00% (limit 3.0%)
+
+Sign-off of ``tagcache_1g`` in S11 read setup +59.2 ps in ``func`` at SS
+and hold +11.5 ps at FF, with an SLVT share of 10.9%. Its ``frozen`` check
+stayed open for the reason of section 5.

@@ -222,3 +222,6 @@ the 4 to 6 ps that flat timing at a top can take from a block, so the
 change would cost the chip's hold margin for about 4,800 markers that
 sign-off does not judge. It stays out of release 1.0. The drc, power and
 the remaining checks were not run on this layout.
+
+Release 1.1 takes the change, with hold repaired again on the extracted
+routes (run record P04).

@@ -46,6 +46,10 @@ S09    s09_signoff.rst                 sign-off    +113.8     0          +10.1  
 S09E   s09_signoff.rst                 sign-off    +79.7      0          +10.1     0         0      38,234
 S09R   s09_signoff.rst                 release     +113.8     0          +10.1     0         0      38,234
 S09R1  s09_signoff.rst                 release     +79.7      0          +10.1     0         0      38,234
+P04    p04_grid_hold.rst               route       +65.4      0          +12.1     0         0      38,131
+S10    s11_signoff.rst                 sign-off    +100.8     0          +11.5     0         0      38,131
+S11    s11_signoff.rst                 sign-off    +100.8     0          +11.5     0         0      38,131
+S11E   s11_signoff.rst                 sign-off    +59.2      0          +11.5     0         0      38,131
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -57,4 +61,7 @@ sign-off probe with some checks only. An E run is a timing ECO round of the
 1.0 GHz revision, timed at 1.000 ns. S07E and S09E are the 1.0 GHz
 revision's sign-off within runs S07 and S09, S07R the release run of
 ``tagcache`` on S07's build, and S09R and S09R1 the release runs of
-``tagcache`` and ``tagcache_1g`` on S09's build.
+``tagcache`` and ``tagcache_1g`` on S09's build. P04 gives the flow's own
+extracted timing of the release 1.1 layout. S10 failed on a planted fault
+that its plant could not apply, and S11 is the whole run of release 1.1,
+with S11E its 1.0 GHz revision.
