@@ -122,8 +122,9 @@ the levels, because the chip's drop down to the M9 straps adds to the drop
 inside the block. The block keeps its own drop within 1.7% (12 mV), and the
 chip's grid must deliver the supply to every M9 strap of the block within
 the remaining 1.3% (9 mV). The plan gives the block about 94 mW at 1 GHz,
-54 mW in the macros and 40 mW in the logic. Sign-off probe P01 counted
-122.8 mW at 960 MHz in the testbench's workload, because it adds the
+54 mW in the macros and 40 mW in the logic. Sign-off run S11 counted
+122.7 mW at 960 MHz and 125.5 mW at 1.0 GHz in the testbench's workload.
+Both count the SRAM power about twice, because the command adds the
 plan's macro power to the 2.7 mW that each macro's Liberty already gives.
 The chip should plan for the larger figure until the SRAMs have real data.
 Both figures rest on typical-only SRAM data and are estimates.
@@ -194,7 +195,10 @@ kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics, but each is written in its corner's session. The
 abstract shows the block's real M7 wires and leaves the reserved stripes of
 section 8 free. The port delays of the written ``func`` constraints count
-from the register whose clock arrival is nearest the mean at that corner.
+from the register whose extracted clock arrival is nearest the mean at
+that corner, the register that sign-off takes. In release 1.0 they were
+written before extraction and counted from another register, which put
+the front-end input budgets up to 13 ps apart from sign-off's.
 
 10.1 Revisions
 --------------
@@ -210,22 +214,20 @@ Item                                        ``tagcache``          ``tagcache_1g`
 Core period in ``func``                     1.0416 ns             1.000 ns
 Database                                    build/backend,        build/eco/e01, ECO
                                             routed                round E01
-Whole sign-off run                          S09                   S09
-``clk`` latency, SS / TT / FF               353 / 266 / 217 ps    353 / 266 / 217 ps
-``pclk`` latency, SS / TT / FF              62 / 46 / 37 ps       62 / 46 / 37 ps
-Worst setup slack, ``func`` at SS           +113.8 ps             +79.7 ps
-Worst hold slack, FF                        +10.1 ps              +10.1 ps
-Power, workload, estimate                   122.8 mW at 960 MHz   125.6 mW at 1.0 GHz
+Whole sign-off run                          S11                   S11
+``clk`` latency, SS / TT / FF               354 / 267 / 217 ps    354 / 267 / 217 ps
+``pclk`` latency, SS / TT / FF              63 / 46 / 37 ps       63 / 46 / 37 ps
+Worst setup slack, ``func`` at SS           +100.8 ps             +59.2 ps
+Worst hold slack, FF                        +11.5 ps              +11.5 ps
+Power, workload, SRAMs counted about twice  122.7 mW at 960 MHz   125.5 mW at 1.0 GHz
 Static drop, worst rail, estimate           1.06%                 1.08%
 ==========================================  ====================  ====================
 
 Round E01 found no failing endpoint at 1.000 ns and changed no cell, so
 both revisions have the same layout, netlist and clock tree (run record
-E01). Hold inside a block read 4 to 6 ps worse in flat timing at a top
-than in the block's own run, so the 10.1 ps of hold slack leaves the chip
-about 4 ps for its flat timing of the block. The power and drop figures
-count the SRAM power about twice (section 7), so they bound the block's
-from above.
+E01). The power figures count the SRAM power about twice (section 7), so
+they bound the block's power and drop from above. Section 10.2 gives the
+margin that a top timed with the models must keep at the ports.
 
 The worst path of each port group against its budget of section 5 is
 given in the following table, with setup at SS and hold at FF in
@@ -236,16 +238,63 @@ path that uses its whole budget still meets timing.
 Ports                               Setup,       Setup,       Hold, both
                                     960 MHz      1.0 GHz
 ==================================  ===========  ===========  ===========
-Front end, inputs                   +129.2 ps    +104.2 ps    +40.9 ps
-Front end, outputs                  +300.7 ps    +275.8 ps    +48.9 ps
-DRAM side, inputs                   +127.6 ps    +104.7 ps    +22.3 ps
-DRAM side, outputs                  +157.8 ps    +134.9 ps    +31.5 ps
-APB, inputs                         +4,635.5 ps  +4,635.5 ps  +20.8 ps
-APB, outputs                        +4,757.4 ps  +4,757.4 ps  +58.3 ps
+Front end, inputs                   +134.0 ps    +109.0 ps    +25.1 ps
+Front end, outputs                  +329.1 ps    +304.2 ps    +44.5 ps
+DRAM side, inputs                   +132.4 ps    +109.6 ps    +14.2 ps
+DRAM side, outputs                  +127.9 ps    +105.0 ps    +29.0 ps
+APB, inputs                         +4,632.8 ps  +4,632.8 ps  +20.1 ps
+APB, outputs                        +4,757.1 ps  +4,757.1 ps  +57.5 ps
 ==================================  ===========  ===========  ===========
 
-These come from ``make worst-paths`` in S09, one session a corner with
-that corner's parasitics. Its worst setup slack reads 8 to 15 ps under
-sign-off's (+105.9 against +113.8 ps at 960 MHz, +64.3 against +79.7 ps
-at 1.0 GHz). The sign-off state of each revision is given in the
-project's README.
+These come from ``make worst-paths`` in S11, one session a corner with
+that corner's parasitics. Their worst setup slack reads under sign-off's (+95.1 against +100.8 ps
+at 960 MHz, +53.5 against +59.2 ps at 1.0 GHz). The sign-off state of each revision is
+given in the project's README.
+
+10.2 Timing models against the flat block
+-----------------------------------------
+
+``make view-timing`` times each revision's final netlist, with the SPEF of
+the corner, beside the timing model of the same corner. Both are
+instances of one harness in one timer session, under the written ``func``
+constraints with the driver and load of section 5 and the block's
+derates. Setup is timed at SS and hold at FF. At each port, the model's
+slack less the flat block's slack is what a top timed with the model
+gains over the real block. The largest gain at any port of each group is
+given in the following table, and it is the margin that a top timed with
+the models must keep on that group. A negative figure means that the
+model is pessimistic at every port of the group. Both revisions give the
+same figures, which come from S11.
+
+==================================  ===========  ===========
+Ports                               Setup, SS    Hold, FF
+==================================  ===========  ===========
+Front end, inputs                   +0.02 ps     +6.11 ps
+Front end, outputs                  -13.71 ps    -8.04 ps
+DRAM side, inputs                   +0.03 ps     +1.52 ps
+DRAM side, outputs                  -12.97 ps    -8.02 ps
+``scan_in[0]`` to ``[14]``          +0.00 ps     +3.87 ps
+``scan_out[0]`` to ``[14]``         -13.95 ps    -8.04 ps
+APB, inputs                         +0.07 ps     0.00 ps
+APB, outputs                        -8.34 ps     -3.95 ps
+``presetn``, ``scan_in[15]``        +0.04 ps     +1.15 ps
+``scan_out[15]``                    -8.07 ps     -4.04 ps
+``rst_n``                           +55.45 ps    +0.44 ps
+==================================  ===========  ===========
+
+The input hold gain comes mostly from the driver, which sees a model pin
+as a lumped capacitance and drives it more slowly than the real net, so
+the model's input arrives later. Outputs read pessimistic in the model,
+because no clock reconvergence credit crosses its boundary. The model's
+arcs carry no derate, so a top must apply the block's derates to them, as
+the check does. The setup arc from ``rst_n`` to ``pclk`` includes the
+block's ``pclk`` latency, which the bound on that crossing in the block's
+constraints leaves out (``set_max_delay -ignore_clock_latency``). The arc
+is therefore 55 ps optimistic, and a top that bounds the crossing must
+take the block's own figure for it. The check leaves that arc out of its
+verdict and holds every other group within 7 ps.
+
+Paths inside the block are not in the models, and the check does not time
+them. Twenty-five inputs that drive nothing (``req_addr[5:0]``,
+``paddr[1:0]``, ``pwdata[31:16]`` and ``penable``) have neither arcs nor
+paths, and ``scan_en`` is held by case analysis.

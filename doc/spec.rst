@@ -595,6 +595,11 @@ would land in a stripe are left out. A block-tag SRAM draws two to three
 times the current of a data SRAM per unit area, so its M5 straps are twice
 as dense.
 
+The via stacks from the rails to the M5 straps keep their M3 at the
+minimum width, so each has one V2 cut, one V3 cut and two V4 cuts. A wider
+M3 pad takes three V2 cuts, and the kit's deck marks the middle one at
+every stack (run record P04).
+
 The static drop is limited to 3% of the typical 0.7 V supply per rail,
 which is 21 mV from the chip's supply to a cell. The drop of the chip's
 grid down to the block's M9 straps adds to the drop inside the block, so
@@ -753,8 +758,13 @@ feeds the room count and the replay choice, and in the candidate search of
 the coalescer (run record R10 Block-Tag SRAM Pairs). The routed layout at twelve entries
 meets 1,042 ps by 88.8 ps after extraction (run record B03 Routed Layout at
 Twelve Entries).
-The spare latency cycle stays in reserve, and the ECO to 1.0 GHz relies on
-SLVT swaps on these paths within the 35% cap. These figures are estimates.
+The spare latency cycle stays in reserve. The ECO round to 1.0 GHz (run
+record E01) found no endpoint failing at 1.000 ns on the routed database
+of either release, with the worst setup slack at +64.3 ps on that of
+release 1.0 and +53.5 ps on that of release 1.1 in the flow's extracted
+timing. It changed no cell, so no SLVT swap was made on these paths, and
+the SLVT share is what placement and routing repair left. These figures
+are estimates.
 
 10.4 Area
 ---------
