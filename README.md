@@ -9,47 +9,64 @@ follows on the routed database.
 
 ![Routed layout](runs/layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 ships both revisions from one whole sign-off, S09, a `make
-signoff` on commit 2038afd beside the locked limits, and is tagged `v1.0`.
-Level `tagcache` (960 MHz) is signed off. S09 gave `SIGNOFF PASS` with the
-lock, the die-area goal and the planted faults judged, and the release run
-on its build gave `SIGNOFF PASS` with 30 checks, the record check
-comparing the figures with those that S09 wrote. Level `tagcache_1g`
-(1.0 GHz) is released from the same routed database but is not signed
-off. S09 gave `SIGNOFF OPEN`, with 29 checks passed and only the `frozen`
-check open, because the command refuses a start database equal to the
-final one (see Open items). Its release run, in which nothing may be open,
-ended in `SIGNOFF FAIL` on that check alone, with 30 checks passed. ECO
-round E01 found no failing endpoint at 1.000 ns and changed no cell, so
-both revisions share one layout. Every own check of both passed. The
-table gives the specification's targets against the measured figures, all
-from S09. Run record S09 holds the excerpts.
+Each release is named by the design commit that builds it and the whole
+sign-off run that judged it. No git tag marks a release. The releases are
+listed in the following table.
+
+| Release | Design commit | Whole run | `tagcache`, 960 MHz | `tagcache_1g`, 1.0 GHz |
+|---|---|---|---|---|
+| 1.0 | 2038afd | S09 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
+| 1.1 | 1767366 | S11 | signed off: `SIGNOFF PASS`, release run not yet recorded | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run not yet recorded |
+
+## Release 1.1
+
+Release 1.1 keeps the frozen RTL and changes the layout scripts of
+release 1.0. The grid's via stacks from the rails to M5 draw one V2 cut
+instead of three, which removes the 4,813 deck markers of their middle
+cut, and the route stage repairs hold a second time on the extracted
+routes, which keeps the worst hold at +11.5 ps at FF (run record P04). The
+views' constraints are written after extraction, so that their port
+delays count from the register that sign-off takes, and `make signoff`
+times each revision's timing models against its flat netlist
+(`view-timing`, Tag Cache Integration Notes, section 10.2).
+
+S11 is `make signoff` on commit 1767366 beside the locked limits. Level
+`tagcache` is signed off. S11 gave `SIGNOFF PASS` with 29 checks, the
+lock, the die-area goal and the planted faults judged. Level `tagcache_1g`
+is released from the same routed database but is not signed off. S11 gave
+`SIGNOFF OPEN`, with 29 checks passed and only the `frozen` check open,
+because the command refuses a start database equal to the final one (see
+Open items). ECO round E01 found no failing endpoint at 1.000 ns and
+changed no cell, so both revisions share one layout. Every own check of
+both passed. The table gives the specification's targets against the
+measured figures, all from S11. Run record S11 holds the excerpts and the
+figures of release 1.0 beside them.
 
 | Target | Specification | `tagcache`, 960 MHz | `tagcache_1g`, 1.0 GHz |
 |---|---|---|---|
-| Core clock, func | 1.0416 ns, then 1.000 ns | setup +113.8 ps, extracted | setup +79.7 ps, extracted |
-| Hold, every mode at FF | no negative slack | +10.1 ps | +10.1 ps |
+| Core clock, func | 1.0416 ns, then 1.000 ns | setup +100.8 ps, extracted | setup +59.2 ps, extracted |
+| Hold, every mode at FF | no negative slack | +11.5 ps | +11.5 ps |
 | Setup TNS | 0 | 0 | 0 |
 | Every mode and corner | no negative slack | slack passes 36 of 36 items | slack passes 36 of 36 items |
-| SLVT share | at most 35% of cells | 12.6% | 12.6% |
-| ECO instances changed | at most 3% | n/a, the frozen layout | 0 of 73,582 (E01) |
-| Static drop, worst rail | 1.7% for the block | 1.06% (7.4 mV) | 1.08% (7.6 mV) |
-| Power, workload | none stated | 122.8 mW | 125.6 mW |
-| Cells | about 50,000 | 57,702 synthesized at RTL freeze, 73,562 placed | the same |
+| SLVT share | at most 35% of cells | 10.9% | 10.9% |
+| ECO instances changed | at most 3% | n/a, the frozen layout | 0 of 72,733 (E01) |
+| Static drop, worst rail | 1.7% for the block | 1.06% (7.4 mV), SRAMs counted about twice | 1.08% (7.6 mV), SRAMs counted about twice |
+| Power, workload | none stated | 122.7 mW, SRAMs counted about twice | 125.5 mW, SRAMs counted about twice |
+| Cells | about 50,000 | 57,702 synthesized at RTL freeze, 72,713 placed | the same |
 | Die area | frozen at 71,995 um2 | 71,994.6 um2, 397.98 x 180.90 um | the same |
 | Hit throughput | 1.0 lookup a cycle | 1.000 | 1.000 |
 | Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | 0.800 |
 | Hit latency | at most 6 cycles | 5 cycles, bench assertion | 5 cycles |
-| Outline | 2.2:1, 52% at the start | 51.9% at the start, 53.0% placed, 54% routed | the same |
+| Outline | 2.2:1, 52% at the start | 51.9% at the start, 54.3% routed | the same |
 | Scan | 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | 16 chains flushed |
 | DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | the same |
 | Coverage | 90% of lines and branches | 99.8% and 98.3% | 99.8% and 98.3% |
 | Mutants caught | 85% of all, 70% of control | 90.0% and 90.0% | 90.0% and 90.0% |
 | Equivalence | proved | with the RTL, in sign-off | with the frozen netlist, and in sign-off |
 
-The power and drop figures are estimates, and the sign-off command adds the
+The power and drop figures are estimates. The sign-off command adds the
 specification's macro power to the power that the SRAM Liberty already
 gives, so it counts the SRAMs about twice. The drop is therefore a
 conservative bound, and the power overstates the block by about 54 mW.
@@ -98,6 +115,8 @@ passed all six steps in 11.7 minutes.
 | `make eco`, `make eco-gds` | the ECO rounds of `tagcache_1g` on the routed database, under build/eco |
 | `make eco-views` | the same views of `tagcache_1g` under build/views_1g |
 | `make worst-paths` | the worst setup and hold endpoints and the worst path of each port group |
+| `make view-timing` | each revision's timing models timed against its flat netlist, by port group, under build/view_timing |
+| `make drc-markers` | the sign-off deck's markers counted by rule and by the layout shape they lie on |
 | `make bench` | the testbench's twelve runs in Verilator |
 | `make model` | the two Murphi models (outside CI) |
 | `make signoff` | rebuilds both revisions, runs the whole sign-off of each and the project's own checks |
@@ -125,8 +144,9 @@ parasitics and repairs only failing endpoints and nets, by sizing, flavor
 swaps, buffers and local moves, with the other cells locked. Its netlist is
 proved equal to the frozen one, and checks/eco_frozen.py holds the changed
 instances to 3% (fill, decaps and taps left out) and the macros and supply
-wiring to the frozen ones. Round E01 found setup +64.3 ps and hold +10.3 ps
-in the flow's own timing and changed nothing (run record E01).
+wiring to the frozen ones. On the database of release 1.1, round E01 found
+setup +53.5 ps and hold +12.1 ps in the flow's own timing and changed
+nothing (run record E01).
 
 ## Open items
 
@@ -138,13 +158,16 @@ signoff/pending with a reason that begins with `tool:`, and the 1.0 GHz
 revision is not signed off. The project's own `eco-frozen` check
 (changed instances, macros and supply wiring against the frozen layout)
 and `eco-equivalence` check (the ECO netlist against the frozen one) stand
-in for it and passed in S09. Nothing else is pending. The sign-off limit
+in for it and passed in S11. Nothing else is pending. The sign-off limit
 of 100,000 cells is a ceiling at twice the planned size, and
 checks/spec_figures.py holds the specification's 75,000.
 
-The deck marks 53,507 shapes in rules that stock blocks break too, most of
-them on the grid's via stacks. A grid change that removes about 4,800 of
-them was probed (run record P02) and is not in this release, because its
-layout leaves only +2.8 ps of hold. Five mutants
+The deck marks 48,278 shapes in 13 rules that stock blocks break too. They
+lie on the V4 cuts of the grid's stacks, the cuts of the stacks from M5
+to M8, the router's V5 cuts and pads, and inside the kit's cells, which a
+stock grid and stock cells carry as well (run records P02 and P04). The
+timing model's setup arc from `rst_n` to `pclk` reads 55 ps optimistic and
+is left out of the `view-timing` verdict, since the block's own run holds
+that crossing (Tag Cache Integration Notes, section 10.2). Five mutants
 survive, each with the reason given in run record S07. runs/runs.rst lists
 every run.
