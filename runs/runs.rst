@@ -50,6 +50,8 @@ P04    p04_grid_hold.rst               route       +65.4      0          +12.1  
 S10    s11_signoff.rst                 sign-off    +100.8     0          +11.5     0         0      38,131
 S11    s11_signoff.rst                 sign-off    +100.8     0          +11.5     0         0      38,131
 S11E   s11_signoff.rst                 sign-off    +59.2      0          +11.5     0         0      38,131
+S11R   s11_signoff.rst                 release     +100.8     0          +11.5     0         0      38,131
+S11R1  s11_signoff.rst                 release     +59.2      0          +11.5     0         0      38,131
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -64,4 +66,5 @@ revision's sign-off within runs S07 and S09, S07R the release run of
 ``tagcache`` and ``tagcache_1g`` on S09's build. P04 gives the flow's own
 extracted timing of the release 1.1 layout. S10 failed on a planted fault
 that its plant could not apply, and S11 is the whole run of release 1.1,
-with S11E its 1.0 GHz revision.
+with S11E its 1.0 GHz revision and S11R and S11R1 the release runs of
+``tagcache`` and ``tagcache_1g`` on its build.

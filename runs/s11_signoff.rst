@@ -128,8 +128,30 @@ grid did not change.
 5. Release Runs
 ===============
 
-The release bars are applied to S11's build one run at a time, as for
-S09. Their verdicts are not in this record yet.
+After S11, the release bars were applied to its build, one run at a time
+with 8 jobs. ``signoff run signoff/tagcache.toml --release`` took 68
+minutes and ended in ``SIGNOFF PASS``, the record check comparing the
+figures with the rows that S11 wrote:
+
+::
+
+   PASS  faults       15 of 15 items passed, 860 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tagcache: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``signoff run signoff/tagcache_1g.toml --release`` took 51 minutes. Under
+the release bars nothing may be open, so its ``frozen`` check, open in S11,
+failed there, and every other check passed:
+
+::
+
+   ERROR frozen       0 of 1 items passed, 18 s
+   PASS  faults       2 of 2 items passed, 12 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL tagcache_1g (not signed off): 30 passed; failed: frozen; not applicable: antenna, rebuilt, levels
+
+Release 1.1 ships ``tagcache`` signed off and ``tagcache_1g`` from the
+same routed database, not signed off, for the reason of section 2.
 
 6. Gaps
 =======

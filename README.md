@@ -18,7 +18,7 @@ listed in the following table.
 | Release | Design commit | Whole run | `tagcache`, 960 MHz | `tagcache_1g`, 1.0 GHz |
 |---|---|---|---|---|
 | 1.0 | 2038afd | S09 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
-| 1.1 | 1767366 | S11 | signed off: `SIGNOFF PASS`, release run not yet recorded | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run not yet recorded |
+| 1.1 | 1767366 | S11 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
 
 ## Release 1.1
 
@@ -34,11 +34,14 @@ times each revision's timing models against its flat netlist
 
 S11 is `make signoff` on commit 1767366 beside the locked limits. Level
 `tagcache` is signed off. S11 gave `SIGNOFF PASS` with 29 checks, the
-lock, the die-area goal and the planted faults judged. Level `tagcache_1g`
+lock, the die-area goal and the planted faults judged, and the release run
+on its build gave `SIGNOFF PASS` with 30 checks, the record check comparing
+the figures with those that S11 wrote. Level `tagcache_1g`
 is released from the same routed database but is not signed off. S11 gave
 `SIGNOFF OPEN`, with 29 checks passed and only the `frozen` check open,
 because the command refuses a start database equal to the final one (see
-Open items). ECO round E01 found no failing endpoint at 1.000 ns and
+Open items). Its release run, in which nothing may be open, ended in
+`SIGNOFF FAIL` on that check alone, with 30 checks passed. ECO round E01 found no failing endpoint at 1.000 ns and
 changed no cell, so both revisions share one layout. Every own check of
 both passed. The table gives the specification's targets against the
 measured figures, all from S11. Run record S11 holds the excerpts and the
