@@ -166,7 +166,8 @@ same routed database, not signed off, for the reason of section 2.
 - ``view-timing`` times the ports only. The paths inside the block are not
   in the models and were not compared, and the ``rst_n`` setup arc is left
   out of its verdict.
-- The CI entry point was not run on the design commit of release 1.1. The
-  README's CI figure is that of e7ac82e.
+- The CI entry point ran on a clean clone of 0df98db, a documents-only
+  descendant of the design commit, with an empty home folder (``ci: 6
+  passed, 0 failed``, 778 s). It does not run the layout after placement.
 - Mutant survivors 4, 7, 11, 95 and 108 stay, with the reasons of run
   record S07.
