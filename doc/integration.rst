@@ -46,7 +46,8 @@ Channel scheduler      Discards the returns of fetches sent before a core reset.
 =========
 
 The block has two clock inputs, given in the following table. Both must run
-during every reset.
+during every reset. Outside a reset ``pclk`` may stop, and the core runs on
+without it.
 
 =========  =========================  ================  =======================
 Clock      Function                   Shift             Pin
@@ -94,8 +95,8 @@ Ports                               Clock   Share        960 MHz     1.0 GHz
 ``req_*``, ``rsp_*``                clk     40%          417 ps      400 ps
 ``fetch_*``, ``fill_*``,            clk     45%          469 ps      450 ps
 ``drain_*``, ``dram_link_up``
-APB3                                pclk    50%          5,000 ps    5,000 ps
-Every port, ``shift`` mode          both    40%          4,000 ps    4,000 ps
+APB3, both modes                    pclk    50%          5,000 ps    5,000 ps
+All but APB3, ``shift`` mode        both    40%          4,000 ps    4,000 ps
 ==================================  ======  ===========  ==========  =========
 
 6. Pins

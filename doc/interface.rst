@@ -190,9 +190,9 @@ A request taken at edge *n* is answered with ``rsp_valid`` high at edge
 
 * its response is error 1 or error 2
 * its block is on chip (section 5.6) and no earlier request to the block is
-  waiting for a fill
+  waiting for a fill or for its replay
 * the block-tag row of its bank set fails parity (error 3) and no earlier
-  request to the block is waiting for a fill
+  request to the block is waiting for a fill or for its replay
 
 A request whose block is not on chip waits for the fill of its block and is
 then replayed. Its response comes after that fill has been taken, later than
@@ -204,9 +204,10 @@ The requirement allows a latency of up to 6 cycles. The design uses 5 and
 keeps the sixth cycle in reserve for timing. Should it be used, every
 latency of 5 in this document becomes 6.
 
-With the scheduler answering each fetch within 100 cycles and returning
-each drain credit within 100 cycles of a drain, all requests are answered
-within 2,000 cycles of its acceptance.
+With DRAIN_WATERMARK from 1 to 16, and the scheduler returning each fetch
+credit within 100 cycles of its fetch, answering each fetch within 100
+cycles and returning each drain credit within 100 cycles of a drain, all
+requests are answered within 2,000 cycles of their acceptance.
 
 4.3 Response fields
 -------------------
@@ -354,7 +355,8 @@ unless it is queued already. Updates with an error queue nothing. The
 queue holds 16 blocks. A queued block drains when any of the following
 holds, the oldest first:
 
-* it has waited DRAIN_DELAY cycles since it was queued
+* it has waited DRAIN_DELAY cycles since it was queued (the value at that
+  time)
 * the queue holds DRAIN_WATERMARK blocks or more (0 disables this)
 * a flush is running that covers it
 * a fill into its bank set needs its way (section 5.6)
@@ -498,11 +500,13 @@ reset, and 0x0000_0007 once it has ended with no traffic.
 A COMMAND bit that is written while its own command is running is ignored.
 Writing both bits starts both commands. COMMAND always reads zero.
 
-ERROR bits are set at the response of the failing request, or when the
-fill is taken for FILL_TAG. Writing 1 to a bit clears it, and a set in the
-same cycle wins over the clear. When a write leaves ERROR all zero,
-ERROR_INDEX is cleared too. The first error after that loads INDEX with the
-request's tag-block index and sets VALID. For a FILL_TAG error INDEX holds
+ERROR bits are set at the response of the failing request, or two edges
+after the fill is taken for FILL_TAG. Writing 1 to a bit clears it, and a
+set in the same cycle wins over the clear. When a write leaves ERROR all
+zero, ERROR_INDEX is cleared too. The first error after that loads INDEX
+with the request's tag-block index and sets VALID. When a write clears the
+only set bits in the cycle in which a new error arrives, the new error's
+bit is set and INDEX takes its index. For a FILL_TAG error INDEX holds
 {13'b0, ``fill_half``, ``fill_tag``}. If two errors arrive in the same
 cycle, the request's error is the one recorded.
 
@@ -531,7 +535,9 @@ REPLAYS   Request issued again after waiting, once per request that waited
 ``clk`` runs at 960 MHz (1.0416 ns), and at 1.0 GHz in the later revision.
 ``pclk`` runs at 100 MHz and is asynchronous to ``clk``. Both clocks must
 run during a reset, because all flops reset synchronously behind a
-two-flop synchronizer of its own domain.
+two-flop synchronizer of its own domain. Outside a reset ``pclk`` may stop.
+The core runs on without it, and APB accesses work again once ``pclk``
+runs again.
 
 7.2 Reset lengths
 -----------------
@@ -576,7 +582,9 @@ traffic go on. An access in flight is abandoned. A write in flight has
 either taken effect fully or not at all. ``pready``, ``pslverr`` and
 ``prdata`` are low during the reset. An access whose setup phase falls
 before the ``pclk`` side has left reset is held with ``pready`` low and
-completes normally once it has.
+completes normally once it has. No access starts while ``presetn`` is low,
+so after an access is abandoned by an APB reset, none starts until
+``presetn`` has risen.
 
 7.5 Port states
 ---------------
@@ -686,7 +694,9 @@ Drain in flight            Requests to a block being drained answer normally. An
 Tracker full               ``req_ready`` low. Fetches wait for credits.
 Replay queue full          ``req_ready`` low.
 Write queue full           ``req_ready`` low.
-Drain queue full           ``req_ready`` low.
+Drain queue full           ``req_ready`` low. With DRAIN_WATERMARK at 0 or above 16
+                           this can last until the oldest queued block has waited
+                           DRAIN_DELAY cycles.
 Fetch credits at zero      Fetches wait. Requests go on until the tracker is full.
 Drain credits at zero      Drains wait. Requests go on until the drain queue is full.
                            Fetches of pairs with a drain waiting are held.

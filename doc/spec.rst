@@ -384,8 +384,8 @@ Clock      ``func``          ``tagcache_1g``  ``shift``
 
 The setup uncertainty is 30 ps and the hold uncertainty 8 ps in both modes.
 Port budgets count from the mean clock arrival. Front-end ports get 40% of
-the period, DRAM-side ports 45%, APB ports 50% of ``pclk``, and all ports
-40% of the shift clock in ``shift``.
+the period and DRAM-side ports 45%. APB ports get 50% of ``pclk`` in both
+modes, and all other ports 40% of the shift clock in ``shift``.
 
 7.2 Resets
 ----------
