@@ -174,17 +174,17 @@ grid and clock tree. ``make views`` builds the views of the following table
 from the routed database into build/views, and ``make eco-views`` builds the
 same set for ``tagcache_1g`` from the last ECO round into build/views_1g.
 
-==============================  ===================================================
-File                            Content
-==============================  ===================================================
-tagcache.gds                    Merged layout, the SRAMs as empty cells
-tagcache.lef                    Abstract with pins, supply straps and obstructions
-tagcache_SS.lib, _TT, _FF       Timing model of the ports at each corner
-tagcache.v                      Verilog of the routed design, without fillers
-tagcache_SS.spef, _TT, _FF      Parasitics of the routed design at each corner
-tagcache_func_SS.sdc, _TT, _FF  ``func`` constraints with their values at the corner
-tagcache_shift.sdc              ``shift`` constraints as written
-==============================  ===================================================
+===============================  =====================================================
+File                             Content
+===============================  =====================================================
+tagcache.gds                     Merged layout, the SRAMs as empty cells
+tagcache.lef                     Abstract with pins, supply straps and obstructions
+tagcache_SS.lib, _TT, _FF        Timing model of the ports at each corner
+tagcache.v                       Verilog of the routed design, without fillers
+tagcache_SS.spef, _TT, _FF       Parasitics of the routed design at each corner
+tagcache_func_SS.sdc, _TT, _FF   ``func`` constraints with their values at the corner
+tagcache_shift_SS.sdc, _TT, _FF  ``shift`` constraints with their values at the corner
+===============================  =====================================================
 
 Each timing model is written in a session with only its own corner loaded,
 because with several corners loaded the fast model takes the slow
@@ -195,11 +195,12 @@ own. They leave out the block's path exceptions that use ``-through`` or
 kit has one set of extraction rules, so the three SPEF files hold the same
 parasitics, but each is written in its corner's session. The
 abstract shows the block's real M7 wires and leaves the reserved stripes of
-section 8 free. The port delays of the written ``func`` constraints count
-from the register whose extracted clock arrival is nearest the mean at
-that corner, the register that sign-off takes. In release 1.0 they were
-written before extraction and counted from another register, which put
-the front-end input budgets up to 13 ps apart from sign-off's.
+section 8 free. The constraints of both modes are written in sessions of
+their corner from the routed database with extracted parasitics and
+propagated clocks, without their driving cell, and load in the open timer
+alone. Their port delays count from the register whose extracted clock
+arrival is nearest the mean at that corner, the register that sign-off
+takes.
 
 10.1 Revisions
 --------------

@@ -64,21 +64,33 @@ gds: $(BACKEND)/final.gds
 # Hand-off views
 # =============================================================================
 
-# A timing model and parasitics for each corner, each from a session of its
-# own. The typical session also writes the abstract.
+# A timing model, parasitics and the func constraints for each corner, each
+# from a session of its own. The typical session also writes the abstract.
+# The shift constraints of each corner come from a second session, because
+# the timer cannot drop the func constraints once read.
 VIEWS        := build/views
 VIEW_CORNERS := SS TT FF
-VIEW_FILES    = $(VIEW_CORNERS:%=$(1)/tagcache_%.lib) $(VIEW_CORNERS:%=$(1)/tagcache_%.spef) $(1)/tagcache.lef
+VIEW_FILES    = $(VIEW_CORNERS:%=$(1)/tagcache_%.lib) $(VIEW_CORNERS:%=$(1)/tagcache_%.spef) \
+                $(VIEW_CORNERS:%=$(1)/tagcache_func_%.sdc) $(VIEW_CORNERS:%=$(1)/tagcache_shift_%.sdc) \
+                $(1)/tagcache.lef
 
 # view_rules FOLDER, database, logs, environment
 define view_rules
 $(1)/tagcache_%.lib: $(2) flow/views.tcl constraints/func.sdc
 	@mkdir -p $(3)
-	$(4) VIEW_CORNER=$$* VIEW_FOLDER=$(1) FLOW_IN=$$< \
+	$(4) VIEW_MODE=func VIEW_CORNER=$$* VIEW_FOLDER=$(1) FLOW_IN=$$< \
 	  $$(BACKEND_LAYOUT) flow/views.tcl > $(3)/views_$$*.log 2>&1 || (tail -20 $(3)/views_$$*.log; exit 1)
 
 $(1)/tagcache_%.spef: $(1)/tagcache_%.lib
 	@test -f $$@
+
+$(1)/tagcache_func_%.sdc: $(1)/tagcache_%.lib
+	@test -f $$@
+
+$(1)/tagcache_shift_%.sdc: $(2) flow/views.tcl constraints/shift.sdc
+	@mkdir -p $(3)
+	$(4) VIEW_MODE=shift VIEW_CORNER=$$* VIEW_FOLDER=$(1) FLOW_IN=$$< \
+	  $$(BACKEND_LAYOUT) flow/views.tcl > $(3)/views_shift_$$*.log 2>&1 || (tail -20 $(3)/views_shift_$$*.log; exit 1)
 
 $(1)/tagcache.lef: $(1)/tagcache_TT.lib
 	@test -f $$@
@@ -89,7 +101,6 @@ $(eval $(call view_rules,$(VIEWS),$(BACKEND)/9_final.odb,$(BACKEND_LOGS)))
 views: $(call VIEW_FILES,$(VIEWS)) $(BACKEND)/final.gds $(BACKEND)/final.v
 	cp $(BACKEND)/final.gds $(VIEWS)/tagcache.gds
 	cp $(BACKEND)/final.v $(VIEWS)/tagcache.v
-	cp constraints/shift.sdc $(VIEWS)/tagcache_shift.sdc
 
 # =============================================================================
 # Pictures

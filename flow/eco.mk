@@ -70,7 +70,6 @@ $(eval $(call view_rules,$(ECO_VIEWS),$(ECO_LAST)/9_final.odb,$(ECO)/logs,clk_pe
 eco-views: $(call VIEW_FILES,$(ECO_VIEWS)) $(ECO_LAST)/final.gds $(ECO_LAST)/final.v
 	cp $(ECO_LAST)/final.gds $(ECO_VIEWS)/tagcache.gds
 	cp $(ECO_LAST)/final.v $(ECO_VIEWS)/tagcache.v
-	cp constraints/shift.sdc $(ECO_VIEWS)/tagcache_shift.sdc
 
 # =============================================================================
 # Checks

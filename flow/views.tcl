@@ -16,10 +16,13 @@ read_db $::env(FLOW_IN)
 
 # Constraints without the driving cell, which the timing model would
 # otherwise add to every arc from an input. The top gives its own drivers.
+# The shift constraints are filtered alike, so both modes reach it in the
+# same form.
+set mode   $::env(VIEW_MODE)
 set folder $::env(VIEW_FOLDER)
 file mkdir $folder
-set source [open constraints/func.sdc]
-set copy   [open $folder/model_$corner.sdc w]
+set source [open constraints/$mode.sdc]
+set copy   [open $folder/model_${mode}_$corner.sdc w]
 foreach line [split [read $source] \n] {
   if {![string match set_driving_cell* $line]} {
     puts $copy $line
@@ -34,8 +37,15 @@ close $copy
 source $platform_dir/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set ::clock_tree_built 1
-read_sdc $folder/model_$corner.sdc
+read_sdc $folder/model_${mode}_$corner.sdc
 set_propagated_clock [all_clocks]
+
+# The timing model, parasitics and abstract are those of func, so a shift
+# session writes its constraints only.
+if {$mode eq "shift"} {
+  write_sdc $folder/tagcache_shift_$corner.sdc
+  exit
+}
 
 # =============================================================================
 # Views
