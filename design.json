@@ -43,7 +43,10 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=bound",
+      "+test=bound_oldest",
+      "+test=fill_edge"
     ]
   },
   "spec": "doc/spec.rst",

@@ -291,6 +291,22 @@ module tagcache_tb;
   int          latency_max_on_chip = 0;
   int          ready_low_cycles = 0;
 
+  // Answer bound of the runs whose scheduler keeps to the limits under
+  // which the bound holds, 0 elsewhere
+  int          answer_bound = 0;
+  int          answer_worst = 0;
+  longint      answer_worst_seq = 0;
+  bit          answer_late [256];
+  int          answer_late_count = 0;
+
+  // The first few late requests are listed, the rest only counted, so that
+  // the run goes on to its end
+  function automatic void report_late(string message);
+    answer_late_count++;
+    if (answer_late_count <= 4)
+      tb_error(message);
+  endfunction
+
   initial begin
     req_valid       = 1'b0;
     req_op          = '0;
@@ -313,6 +329,19 @@ module tagcache_tb;
   always @(negedge clk)
     if (outstanding == 0)
       empty_cycles++;
+
+  // Requests still waiting past the bound are reported before they answer,
+  // so that a request that never answers shows too.
+  always @(posedge clk)
+    if (answer_bound > 0 && cycle % 64 == 0)
+      for (int id = 0; id < 256; id++)
+        if (pending_valid[id] && !pending[id].exempt && !answer_late[id]
+            && cycle - pending[id].accept_cycle > answer_bound) begin
+          answer_late[id] = 1'b1;
+          report_late($sformatf("request %0d to block %05h unanswered %0d cycles after acceptance, bound %0d",
+                                pending[id].request.seq, block_index(pending[id].request.address),
+                                cycle - pending[id].accept_cycle, answer_bound));
+        end
 
   function automatic bit [21:0] set_key(bit [51:0] address);
     return {block_index(address), set_of(address)};
@@ -475,6 +504,7 @@ module tagcache_tb;
       tb_error($sformatf("bench reused id %0d", request.id));
     pending[request.id] = entry;
     pending_valid[request.id] = 1'b1;
+    answer_late[request.id] = 1'b0;
     outstanding++;
     if (!entry.exempt)
       block_queue[index].push_back(request.id);
@@ -572,6 +602,15 @@ module tagcache_tb;
                            entry.request.seq, index, latency));
       if (latency > latency_max_on_chip)
         latency_max_on_chip = latency;
+    end
+    if (answer_bound > 0 && !entry.exempt) begin
+      if (latency > answer_worst) begin
+        answer_worst = latency;
+        answer_worst_seq = entry.request.seq;
+      end
+      if (latency > answer_bound && !answer_late[id])
+        report_late($sformatf("request %0d to block %05h answered %0d cycles after acceptance, bound %0d",
+                              entry.request.seq, index, latency, answer_bound));
     end
     if (entry.must_fill && !(fill_cycle.exists(index) && fill_cycle[index] >= entry.fill_epoch))
       tb_error($sformatf("request %0d to block %05h answered with no fill of the block",
@@ -2511,6 +2550,211 @@ module tagcache_tb;
   endtask
 
   // ==========================================================================
+  // Runs: bound
+  // ==========================================================================
+
+  // Both blocks of several pairs in each of a few bank sets, so that most
+  // requests miss and evict
+  task automatic build_shared_pool(int bank_sets, int pairs_per_set);
+    int     sets [$];
+    int     bank_set;
+    index_t index;
+
+    pool.delete();
+    while (sets.size() < bank_sets) begin
+      bank_set = urange(127);
+      if (!(bank_set inside {sets}))
+        sets.push_back(bank_set);
+    end
+    foreach (sets[k]) begin
+      for (int pair = 0; pair < pairs_per_set; pair++) begin
+        index = fresh_block(2 * urange(1), sets[k]);
+        pool.push_back(index);
+        pool.push_back(neighbour(index));
+      end
+    end
+  endtask
+
+  localparam int ANSWER_BOUND = 2000;
+  localparam int SCHED_LIMIT  = 100;        // fill and credit returns of the bound
+
+  // Rounds of requests in every cycle, each round on new bank sets, under a
+  // scheduler that answers every fetch and returns every credit within
+  // SCHED_LIMIT cycles. The first case fills in any order, the second oldest
+  // first with four fetch credits.
+  task automatic run_bound(bit oldest_first);
+    int bank_sets;
+    int pairs_per_set;
+    int rounds;
+
+    if (oldest_first) begin
+      u_sched.fill_latency_min = 12;
+      u_sched.fill_latency_max = 59;
+      u_sched.fill_oldest_first = 1'b1;
+      u_sched.fetch_pool_size = 4;
+      u_sched.fetch_return_min = 5;
+      u_sched.fetch_return_max = 64;
+      u_sched.drain_return_min = 5;
+      u_sched.drain_return_max = 17;
+      bank_sets = 3;
+      pairs_per_set = 10;
+      rounds = 2;
+    end else begin
+      u_sched.fill_latency_min = 2;
+      u_sched.fill_latency_max = 22;
+      u_sched.fetch_pool_size = 8;
+      u_sched.fetch_return_min = 4;
+      u_sched.fetch_return_max = 45;
+      u_sched.drain_return_min = 9;
+      u_sched.drain_return_max = 11;
+      bank_sets = 3;
+      pairs_per_set = 7;
+      rounds = 3;
+    end
+    u_sched.drain_pool_size = 8;
+
+    // The credit pools start with the link
+    core_reset_pulse();
+    wait_ready();
+
+    traffic_hit_pct = 60;
+    traffic_idle_pct = 0;
+    traffic_depth = 2;
+    answer_bound = ANSWER_BOUND;
+    for (int round = 0; round < rounds; round++) begin
+      build_shared_pool(bank_sets, pairs_per_set);
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        traffic_update_pct = oldest_first ? urange(80, 20) : 50;
+        random_traffic(1000);
+      end
+    end
+    wait_quiet(4 * ANSWER_BOUND, "misses under the answer bound");
+    answer_bound = 0;
+    $display("worst answer %0d cycles after acceptance (request %0d), fetch to last fill at most %0d cycles",
+             answer_worst, answer_worst_seq, u_sched.fill_wait_max);
+    if (answer_late_count > 0)
+      tb_error($sformatf("%0d requests waited more than %0d cycles, the worst %0d", answer_late_count,
+                         ANSWER_BOUND, answer_worst));
+    if (u_sched.fill_wait_max > SCHED_LIMIT)
+      tb_error($sformatf("scheduler answered a fetch %0d cycles after it, beyond the %0d that the bound assumes",
+                         u_sched.fill_wait_max, SCHED_LIMIT));
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
+  // Run: fill_edge
+  // ==========================================================================
+
+  // Fills for an idle tag at set edges before the fetch that uses the tag
+  // again. Fetch credits are held at zero, so that each fetch leaves a fixed
+  // number of edges after the one credit given to it.
+  task automatic run_fill_edge();
+    index_t    x;
+    index_t    pair;
+    int        lag;
+    bit [4:0]  tag;
+    longint    credit_cycle;
+    longint    fetch_edge;
+    int        credits_before;
+    int        offsets [7];
+
+    write_reg(REG_ERROR, 32'h1f);
+
+    // Use up the fetch credits that the block holds
+    u_sched.fetch_hold = 1'b1;
+    while (u_sched.fetch_credits_out > 0) begin
+      lookup_hit(fresh_block(), 0);
+      wait_quiet(2000, "using fetch credits");
+    end
+
+    // Edges from the decision of a credit to the fetch that waited for it
+    x = fresh_block();
+    lookup_hit(x, 0);
+    wait_quiet_queue();
+    wait_cycles(40);
+    if (fetches_of_pair.exists(pair_of(x)))
+      tb_error("fetch sent with no fetch credit held");
+    credit_cycle = cycle + 4;
+    u_sched.fetch_credit_at = credit_cycle;
+    wait_quiet(2000, "fetch after one credit");
+    if (!fetches_of_pair.exists(pair_of(x))) begin
+      tb_error("no fetch after one fetch credit");
+      return;
+    end
+    lag = int'(fetch_cycle_of_pair[pair_of(x)] - credit_cycle);
+    tag = u_sched.last_fetch_tag;
+    $display("fetch with tag %0d %0d edges after the decision of its credit", tag, lag);
+
+    // Fills at the fetch's own edge and one edge before it are the cases
+    // that matter. The others fall while the fetch waits for its credit.
+    offsets = '{0, -1, -2, -3, -5, -12, -30};
+    foreach (offsets[k]) begin
+      x = fresh_block();
+      pair = pair_of(x);
+      u_sched.fill_hold = 1'b1;
+      lookup_hit(x, 1);
+      lookup_hit(neighbour(x), 2);
+      wait_quiet_queue();
+      wait_cycles(40);
+      credit_cycle = cycle + 40;
+      fetch_edge = credit_cycle + lag;
+      u_sched.fetch_credit_at = credit_cycle;
+      u_sched.timed_fill = '{tag: tag, half: x[0], data: ~model.dram_read(x)};
+      u_sched.timed_fill_at = fetch_edge + offsets[k] - 1;
+      credits_before = u_sched.fill_credits_back;
+      wait_cycles(int'(fetch_edge - cycle) + 8);
+      if (!fetches_of_pair.exists(pair) || fetch_cycle_of_pair[pair] != fetch_edge
+          || u_sched.last_fetch_tag != tag || u_sched.timed_fill_cycle != fetch_edge + offsets[k])
+        tb_error($sformatf("fill for tag %0d meant for %0d edges before its fetch: fetch of tag %0d at %0d, fill at %0d, expected %0d and %0d",
+                           tag, -offsets[k], u_sched.last_fetch_tag,
+                           fetches_of_pair.exists(pair) ? fetch_cycle_of_pair[pair] : -1,
+                           u_sched.timed_fill_cycle, fetch_edge, fetch_edge + offsets[k]));
+      if (u_sched.fill_credits_back != credits_before + 1)
+        tb_error($sformatf("no fill credit back for the fill for idle tag %0d, %0d edges before its fetch",
+                           tag, -offsets[k]));
+      expect_reg(REG_ERROR, 32'h10, 32'h1f,
+                 $sformatf("ERROR after a fill for idle tag %0d, %0d edges before its fetch", tag,
+                           -offsets[k]));
+      expect_reg(REG_ERROR_INDEX, {1'b1, 12'd0, 13'd0, x[0], tag}, 32'hffffffff,
+                 $sformatf("ERROR_INDEX after a fill for idle tag %0d, %0d edges before its fetch",
+                           tag, -offsets[k]));
+      write_reg(REG_ERROR, 32'h1f);
+
+      // The pair's own fills, and lookups of both blocks on chip
+      u_sched.fill_hold = 1'b0;
+      wait_quiet(2000, "requests waiting on their own fills");
+      for (int set = 0; set < 8; set += 2) begin
+        lookup_hit(x, set);
+        lookup_hit(neighbour(x), set);
+      end
+      wait_quiet(2000, "lookups of a pair filled after a dropped fill");
+      expect_reg(REG_ERROR, 32'h0, 32'h1f,
+                 $sformatf("ERROR after the own fills of a pair, the dropped fill %0d edges before its fetch",
+                           -offsets[k]));
+      write_reg(REG_ERROR, 32'h1f);
+    end
+
+    // Both halves of the idle tag with no fetch waiting
+    for (int half = 0; half < 2; half++) begin
+      u_sched.timed_fill = '{tag: tag, half: 1'(half), data: '1};
+      u_sched.timed_fill_at = cycle + 4;
+      credits_before = u_sched.fill_credits_back;
+      wait_cycles(12);
+      if (u_sched.fill_credits_back != credits_before + 1)
+        tb_error($sformatf("no fill credit back for a fill for idle tag %0d", tag));
+      expect_reg(REG_ERROR, 32'h10, 32'h1f, "ERROR after a fill for an idle tag");
+      expect_reg(REG_ERROR_INDEX, {1'b1, 12'd0, 13'd0, 1'(half), tag}, 32'hffffffff,
+                 "ERROR_INDEX after a fill for an idle tag");
+      write_reg(REG_ERROR, 32'h1f);
+    end
+
+    settle_and_compare();
+    check_counters();
+  endtask
+
+  // ==========================================================================
   // Run: apb
   // ==========================================================================
 
@@ -3069,6 +3313,9 @@ module tagcache_tb;
   // ==========================================================================
 
   task automatic finish_run();
+    if (u_sched.link_starts != core_resets)
+      tb_error($sformatf("%0d link starts checked for %0d core resets", u_sched.link_starts,
+                         core_resets));
     $display("test %s seed %0d: %0d requests, %0d responses, %0d hits, %0d misses, errors %0d/%0d/%0d, %0d fetches, %0d fills, %0d drains, %0d core resets, %0d cycles",
              test_name, seed, accepted_total, responses_total, hits_seen, misses_seen,
              errors_seen[1], errors_seen[2], errors_seen[3], u_sched.fetch_count,
@@ -3105,19 +3352,22 @@ module tagcache_tb;
     power_on_reset();
     read_parameters();
     case (test_name)
-      "workload":   run_workload();
-      "random":     run_random();
-      "collide":    run_collide();
-      "pressure":   run_pressure();
-      "drain":      run_drain();
-      "starve":     run_starve();
-      "errors":     run_errors();
-      "softerror":  run_soft_errors();
-      "apb":        run_apb();
-      "reset_core": run_reset_core();
-      "reset_apb":  run_reset_apb();
-      "reset_both": run_reset_both();
-      default:      tb_error($sformatf("unknown test %s", test_name));
+      "workload":     run_workload();
+      "random":       run_random();
+      "collide":      run_collide();
+      "pressure":     run_pressure();
+      "drain":        run_drain();
+      "starve":       run_starve();
+      "errors":       run_errors();
+      "softerror":    run_soft_errors();
+      "apb":          run_apb();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      "reset_both":   run_reset_both();
+      "bound":        run_bound(1'b0);
+      "bound_oldest": run_bound(1'b1);
+      "fill_edge":    run_fill_edge();
+      default:        tb_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end

@@ -50,8 +50,24 @@ module tc_dram_sched
   int  half_order        = 2;     // 0 even first, 1 odd first, 2 random
   bit  snapshot_at_fetch = 1;     // read DRAM when the fetch arrives, not when served
   int  max_tag           = 16;    // fetch_tag must be below this
+  bit  fill_oldest_first = 0;     // serve the oldest ready fetch, else any
   bit  verbose           = 0;
   bit  armed             = 0;     // set once the first reset has acted
+
+  // Credits that come back a set time after their fetch or drain, from a
+  // pool that starts full at every link start. A maximum of 0 keeps the
+  // slot count above.
+  int  fetch_pool_size   = 8;
+  int  fetch_return_min  = 0;
+  int  fetch_return_max  = 0;
+  int  drain_pool_size   = 8;
+  int  drain_return_min  = 0;
+  int  drain_return_max  = 0;
+
+  // Directed link events, each at one decision cycle. The port sees a value
+  // decided at cycle c at edge c+1.
+  longint fetch_credit_at = -1;   // one fetch credit, even while held
+  longint timed_fill_at   = -1;   // the timed fill below, ahead of any other
 
   // ==========================================================================
   // Counts seen by the bench
@@ -62,6 +78,12 @@ module tc_dram_sched
   int unsigned drain_count = 0;
   longint      last_fill_cycle = 0;
   longint      cycle = 0;
+  int unsigned link_starts = 0;
+  int unsigned fill_credits_back = 0;
+  longint      last_fetch_cycle = -1;
+  bit [4:0]    last_fetch_tag = '0;
+  longint      timed_fill_cycle = -1;
+  int          fill_wait_max = 0;        // fetch to its last fill, in cycles
 
   // ==========================================================================
   // Fetches being served
@@ -70,6 +92,7 @@ module tc_dram_sched
   typedef struct {
     bit [17:0] pair;
     bit [4:0]  tag;
+    longint    fetch_cycle;
     longint    ready_cycle;
     bit        first_half;
     int        halves_left;
@@ -88,9 +111,12 @@ module tc_dram_sched
   int fill_credits      = 0;
   bit link_seen         = 0;
   longint link_rise_cycle = 0;
-  int     initial_credits = 0;
   longint credit_due [$];
   longint drain_free [$];
+  int     fetch_pool = 0;
+  int     drain_pool = 0;
+  longint fetch_returns [$];
+  longint drain_returns [$];
 
   // Extra fills injected by a directed case
   typedef struct {
@@ -100,6 +126,7 @@ module tc_dram_sched
   } spurious_t;
 
   spurious_t spurious [$];
+  spurious_t timed_fill;
 
   // Queue elements are copied out and back, because some simulators lose a
   // write to a field of a queued struct.
@@ -124,6 +151,17 @@ module tc_dram_sched
     fill_credits = 0;
     credit_due.delete();
     drain_free.delete();
+    fetch_returns.delete();
+    drain_returns.delete();
+  endfunction
+
+  // Credit returns are kept in time order
+  function automatic void schedule_return(ref longint returns [$], input longint due);
+    int position;
+    position = returns.size();
+    while (position > 0 && returns[position - 1] > due)
+      position--;
+    returns.insert(position, due);
   endfunction
 
   function automatic int pick_fill();
@@ -137,6 +175,8 @@ module tc_dram_sched
     end
     if (candidates.size() == 0)
       return -1;
+    if (fill_oldest_first)
+      return candidates[0];
     return candidates[urange(candidates.size() - 1)];
   endfunction
 
@@ -199,10 +239,13 @@ module tc_dram_sched
       drain_credit_next = 1'b0;
       fill_valid_next = 1'b0;
     end else begin
+      // Every link starts with no credits on either side
       if (!link_seen) begin
         link_seen = 1'b1;
         link_rise_cycle = cycle;
-        initial_credits = 0;
+        link_starts++;
+        fetch_pool = fetch_pool_size;
+        drain_pool = drain_pool_size;
       end
 
       if (verbose && (fetch_valid || drain_valid || fill_credit || fill_valid))
@@ -210,20 +253,30 @@ module tc_dram_sched
                  cycle, fetch_valid, fetch_addr, fetch_tag, fill_valid, fill_tag, fill_half,
                  fill_credit, fill_credits, drain_valid, drain_addr);
 
+      // The two initial fill credits come at the two edges after the first
+      // edge with dram_link_up high, and a pulse at that first edge is no
+      // credit, because the link starts empty there.
+      if (cycle == link_rise_cycle && fill_credit === 1'b1)
+        tb_error($sformatf("link start %0d: fill_credit high at the first edge with dram_link_up",
+                           link_starts));
+      if (cycle > link_rise_cycle && cycle <= link_rise_cycle + 2 && fill_credit !== 1'b1)
+        tb_error($sformatf("link start %0d: fill_credit low at edge %0d after the first edge with dram_link_up",
+                           link_starts, cycle - link_rise_cycle));
+
       // Fill credits from the block
-      if (fill_credit) begin
+      if (fill_credit && cycle > link_rise_cycle) begin
         fill_credits++;
-        if (initial_credits < 2)
-          initial_credits++;
-        else if (credit_due.size() > 0)
-          void'(credit_due.pop_front());
-        else
-          tb_error("fill_credit pulse with no fill taken");
+        if (cycle > link_rise_cycle + 2) begin
+          if (credit_due.size() > 0) begin
+            void'(credit_due.pop_front());
+            fill_credits_back++;
+          end else begin
+            tb_error("fill_credit pulse with no fill taken");
+          end
+        end
         if (fill_credits > 2)
           tb_error($sformatf("fill credits held by the scheduler reach %0d", fill_credits));
       end
-      if (initial_credits < 2 && cycle > link_rise_cycle + 2)
-        tb_error("the two initial fill credits did not arrive after dram_link_up");
       if (credit_due.size() > 0 && credit_due[0] < cycle) begin
         tb_error("fill credit not returned within 2 cycles of a fill");
         void'(credit_due.pop_front());
@@ -238,6 +291,8 @@ module tc_dram_sched
           drain_credits_out--;
         drains_writing++;
         drain_free.push_back(cycle + drain_latency);
+        if (drain_return_max > 0)
+          schedule_return(drain_returns, cycle + urange(drain_return_max, drain_return_min));
         if (!model.drain(drain_addr, drain_data))
           tb_error($sformatf("drain of block %05h carries data that is no version of it",
                              drain_addr));
@@ -250,6 +305,10 @@ module tc_dram_sched
       // Fetch requests
       if (fetch_valid) begin
         fetch_count++;
+        last_fetch_cycle = cycle;
+        last_fetch_tag = fetch_tag;
+        if (fetch_return_max > 0)
+          schedule_return(fetch_returns, cycle + urange(fetch_return_max, fetch_return_min));
         if (fetch_credits_out == 0)
           tb_error("fetch_valid without a fetch credit");
         else
@@ -265,6 +324,7 @@ module tc_dram_sched
         pair_busy[fetch_addr] = 1'b1;
         entry.pair = fetch_addr;
         entry.tag = fetch_tag;
+        entry.fetch_cycle = cycle;
         entry.ready_cycle = cycle + urange(fill_latency_max, fill_latency_min);
         entry.first_half = (half_order == 2) ? 1'(urange(1)) : 1'(half_order);
         entry.halves_left = 2;
@@ -276,24 +336,59 @@ module tc_dram_sched
       end
 
       // Credit grants
-      if (!fetch_hold && fetch_credits_out + serving.size() < fetch_slots
-          && urange(99) >= credit_gap_pct) begin
+      while (fetch_returns.size() > 0 && fetch_returns[0] <= cycle) begin
+        void'(fetch_returns.pop_front());
+        fetch_pool++;
+      end
+      while (drain_returns.size() > 0 && drain_returns[0] <= cycle) begin
+        void'(drain_returns.pop_front());
+        drain_pool++;
+      end
+      fetch_credit_next = 1'b0;
+      if (cycle == fetch_credit_at) begin
         fetch_credit_next = 1'b1;
         fetch_credits_out++;
-      end else begin
-        fetch_credit_next = 1'b0;
+      end else if (fetch_return_max > 0) begin
+        if (!fetch_hold && fetch_pool > 0) begin
+          fetch_credit_next = 1'b1;
+          fetch_credits_out++;
+          fetch_pool--;
+        end
+      end else if (!fetch_hold && fetch_credits_out + serving.size() < fetch_slots
+                   && urange(99) >= credit_gap_pct) begin
+        fetch_credit_next = 1'b1;
+        fetch_credits_out++;
       end
-      if (!drain_hold && drain_credits_out + drains_writing < drain_slots
-          && urange(99) >= credit_gap_pct) begin
+      drain_credit_next = 1'b0;
+      if (drain_return_max > 0) begin
+        if (!drain_hold && drain_pool > 0) begin
+          drain_credit_next = 1'b1;
+          drain_credits_out++;
+          drain_pool--;
+        end
+      end else if (!drain_hold && drain_credits_out + drains_writing < drain_slots
+                   && urange(99) >= credit_gap_pct) begin
         drain_credit_next = 1'b1;
         drain_credits_out++;
-      end else begin
-        drain_credit_next = 1'b0;
       end
 
       // Fill returns, one per credit
       fill_valid_next = 1'b0;
-      if (fill_credits > 0 && urange(99) >= fill_gap_pct) begin
+      if (cycle == timed_fill_at) begin
+        if (fill_credits == 0) begin
+          tb_error($sformatf("no fill credit for the timed fill at cycle %0d", cycle));
+        end else begin
+          fill_valid_next = 1'b1;
+          fill_tag_next = timed_fill.tag;
+          fill_half_next = timed_fill.half;
+          fill_data_next = timed_fill.data;
+          fill_credits--;
+          fill_count++;
+          last_fill_cycle = cycle + 1;
+          timed_fill_cycle = cycle + 1;
+          credit_due.push_back(cycle + 2);
+        end
+      end else if (fill_credits > 0 && urange(99) >= fill_gap_pct) begin
         if (spurious.size() > 0) begin
           fill_valid_next = 1'b1;
           fill_tag_next = spurious[0].tag;
@@ -321,6 +416,8 @@ module tc_dram_sched
             credit_due.push_back(cycle + 2);
             entry.halves_left = entry.halves_left - 1;
             if (entry.halves_left == 0) begin
+              if (cycle + 1 - entry.fetch_cycle > fill_wait_max)
+                fill_wait_max = int'(cycle + 1 - entry.fetch_cycle);
               tag_busy[entry.tag] = 1'b0;
               pair_busy.delete(entry.pair);
               serving.delete(chosen);
