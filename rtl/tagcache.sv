@@ -213,6 +213,7 @@ module tagcache
   logic        coalescer_starve;
   logic [5:0]  tracker_free;
   logic        tracker_empty;
+  logic        credit_pending;
   logic [5:0]  replay_free;
   logic        replay_empty;
   logic [4:0]  coalescer_free;
@@ -296,7 +297,7 @@ module tagcache
   assign quiet   = !req_ready && !frontend_busy && !lookup_busy && tracker_empty && replay_empty;
   assign drained = coalescer_empty && !drain_pending && &queue_empty;
   assign idle    = !frontend_busy && !lookup_busy && tracker_empty && replay_empty && drained
-                && !fetch_valid && !drain_valid && !fill_credit;
+                && !fetch_valid && !drain_valid && !fill_credit && !credit_pending;
 
   tc_init u_init (
     .clk             (clk),
@@ -653,6 +654,7 @@ module tagcache
     .fill_tag         (fill_tag),
     .fill_half        (fill_half),
     .fill_credit      (fill_credit),
+    .credit_pending   (credit_pending),
     .buffer_write     (buffer_write),
     .buffer_entry     (buffer_entry),
     .buffer_half      (buffer_half),

@@ -49,6 +49,7 @@ module tc_tracker
   input  logic [4:0]                      fill_tag,
   input  logic                            fill_half,
   output logic                            fill_credit,
+  output logic                            credit_pending,
   output logic                            buffer_write,
   output logic [4:0]                      buffer_entry,
   output logic                            buffer_half,
@@ -96,6 +97,38 @@ module tc_tracker
 
   localparam int DEPTH      = TRACKER_DEPTH;
   localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int HALVES     = 2 * DEPTH;
+
+  // ==========================================================================
+  // Round-robin choice
+  // ==========================================================================
+
+  // Lowest set bit, from an OR over all lower bits formed in log steps
+  function automatic logic [HALVES-1:0] lowest(logic [HALVES-1:0] bits);
+    logic [HALVES-1:0] below;
+    below = bits << 1;
+    for (int step = 1; step < HALVES; step *= 2) begin
+      below |= below << step;
+    end
+    return bits & ~below;
+  endfunction
+
+  // First request above the one served last, else the lowest
+  function automatic logic [HALVES-1:0] round_robin(logic [HALVES-1:0] requests,
+                                                    logic [HALVES-1:0] after);
+    logic [HALVES-1:0] masked;
+    masked = requests & after;
+    return (|masked) ? lowest(masked) : lowest(requests);
+  endfunction
+
+  // Positions above the one served
+  function automatic logic [HALVES-1:0] above(logic [5:0] served);
+    logic [HALVES-1:0] mask;
+    for (int position = 0; position < HALVES; position++) begin
+      mask[position] = 6'(position) > served;
+    end
+    return mask;
+  endfunction
 
   // ==========================================================================
   // Entries
@@ -178,22 +211,36 @@ module tc_tracker
   // Fetch link
   // ==========================================================================
 
-  logic [4:0]  fetch_credits;
-  logic [4:0]  fetch_entry;
-  logic        fetch_any;
-  logic        fetch_send;
-  logic        chosen_valid;
-  logic [4:0]  chosen_entry;
-  logic [17:0] chosen_pair;
+  logic [4:0]       fetch_credits;
+  logic [DEPTH-1:0] fetch_armed;
+  logic [DEPTH-1:0] fetch_after;
+  logic [DEPTH-1:0] fetch_grant;
+  logic [4:0]       fetch_entry;
+  logic [17:0]      fetch_pair;
+  logic             fetch_any;
+  logic             fetch_send;
+  logic             chosen_valid;
+  logic [4:0]       chosen_entry;
+  logic [17:0]      chosen_pair;
+
+  assign fetch_armed = entry_valid & entry_fetch;
+  assign fetch_any   = |fetch_armed;
+  assign fetch_grant = DEPTH'(round_robin(HALVES'(fetch_armed), HALVES'(fetch_after)));
 
   always_comb begin
     fetch_entry = 5'd0;
-    fetch_any   = 1'b0;
-    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      if (entry_valid[entry] && entry_fetch[entry]) begin
-        fetch_entry = 5'(entry);
-        fetch_any   = 1'b1;
-      end
+    fetch_pair  = 18'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      fetch_entry |= fetch_grant[entry] ? 5'(entry) : 5'd0;
+      fetch_pair  |= fetch_grant[entry] ? entry_pair[entry] : 18'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_after <= '0;
+    end else if (fetch_send) begin
+      fetch_after <= DEPTH'(above({1'b0, chosen_entry}));
     end
   end
 
@@ -211,7 +258,7 @@ module tc_tracker
   always_ff @(posedge clk) begin
     if (!fetch_send) begin
       chosen_entry <= fetch_entry;
-      chosen_pair  <= entry_pair[INDEX_BITS'(fetch_entry)];
+      chosen_pair  <= fetch_pair;
     end
   end
 
@@ -240,6 +287,22 @@ module tc_tracker
 
   assign ev_fetch = fetch_valid;
 
+  // Tag of a fetch on the link at the last edge or the next
+  logic       fetch_recent;
+  logic [4:0] recent_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_recent <= 1'b0;
+    end else begin
+      fetch_recent <= fetch_send || fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_tag <= chosen_entry;
+  end
+
   // ==========================================================================
   // Fill link
   // ==========================================================================
@@ -248,7 +311,7 @@ module tc_tracker
   logic                  fill_known;
   logic                  fill_accept;
   logic                  fill_keep;
-  logic                  initial_credit;
+  logic [1:0]            start_credit;
   logic                  taken_valid;
   logic [4:0]            taken_tag;
   logic                  taken_half;
@@ -272,10 +335,15 @@ module tc_tracker
     taken_half <= fill_half;
   end
 
-  // Tags past the depth read entry 0 rather than an undefined value
+  // Tags past the depth read entry 0 rather than an undefined value. The
+  // send clears entry_fetch an edge before the fetch is on the link, so a
+  // fill taken at the send edge or at the next one passes the entry checks
+  // although it left the scheduler before the fetch was seen. It is refused
+  // through the tag of the recent fetch.
   assign taken_slot = taken_tag < 5'(DEPTH) ? INDEX_BITS'(taken_tag) : '0;
   assign fill_known = taken_tag < 5'(DEPTH) && entry_valid[taken_slot] && !entry_fetch[taken_slot]
-                   && !entry_returned[taken_slot][taken_half];
+                   && !entry_returned[taken_slot][taken_half]
+                   && !(fetch_recent && recent_tag == taken_tag);
 
   assign fill_accept = taken_valid && fill_known;
 
@@ -288,20 +356,25 @@ module tc_tracker
   assign fill_keep = entry_absent[taken_slot][taken_half]
                   && (cfg_neighbor || waiting[taken_slot][taken_half]);
 
-  // Two credits after the link comes up, then one back for every fill taken
+  // Two credits after the link comes up, then one back for every fill
+  // taken. The first start credit leaves one edge after dram_link_up rises,
+  // because a scheduler clears its count at the rise and would lose a
+  // credit that came with it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      fill_credit     <= 1'b0;
-      initial_credit  <= 1'b0;
-      ev_fill         <= 1'b0;
-      fill_error      <= 1'b0;
+      fill_credit  <= 1'b0;
+      start_credit <= 2'b00;
+      ev_fill      <= 1'b0;
+      fill_error   <= 1'b0;
     end else begin
-      fill_credit     <= link_rising || initial_credit || fill_take;
-      initial_credit  <= link_rising;
-      ev_fill         <= fill_take;
-      fill_error      <= taken_valid && !fill_known;
+      fill_credit  <= (|start_credit) || fill_take;
+      start_credit <= {start_credit[0], link_rising};
+      ev_fill      <= fill_take;
+      fill_error   <= taken_valid && !fill_known;
     end
   end
+
+  assign credit_pending = |start_credit;
 
   always_ff @(posedge clk) begin
     fill_error_index <= {13'd0, taken_half, taken_tag};
@@ -331,22 +404,30 @@ module tc_tracker
   logic [4:0]     port_wait;
   logic [4:0]     hold_wait;
 
-  logic [4:0]     pick_entry;
-  logic           pick_half;
-  logic           pick_any;
+  logic [HALVES-1:0] install_wanted;
+  logic [HALVES-1:0] install_after;
+  logic [HALVES-1:0] pick_grant;
+  logic [4:0]        pick_entry;
+  logic [17:0]       pick_pair;
+  logic              pick_half;
+  logic              pick_any;
+
+  // Halves are numbered {entry, half}
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_wanted
+    assign install_wanted[2*entry +: 2] = {2{entry_valid[entry]}} & entry_buffered[entry];
+  end
+
+  assign pick_any   = |install_wanted;
+  assign pick_grant = round_robin(install_wanted, install_after);
 
   always_comb begin
     pick_entry = 5'd0;
+    pick_pair  = 18'd0;
     pick_half  = 1'b0;
-    pick_any   = 1'b0;
-    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
-      for (int half = 1; half >= 0; half--) begin
-        if (entry_valid[entry] && entry_buffered[entry][half]) begin
-          pick_entry = 5'(entry);
-          pick_half  = 1'(half);
-          pick_any   = 1'b1;
-        end
-      end
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      pick_entry |= (|pick_grant[2*entry +: 2]) ? 5'(entry) : 5'd0;
+      pick_pair  |= (|pick_grant[2*entry +: 2]) ? entry_pair[entry] : 18'd0;
+      pick_half  |= pick_grant[2*entry+1];
     end
   end
 
@@ -490,15 +571,24 @@ module tc_tracker
     if (install_state == INSTALL_IDLE) begin
       target_entry     <= pick_entry;
       target_half      <= pick_half;
-      target_bank      <= {entry_pair[INDEX_BITS'(pick_entry)][0], pick_half};
-      target_set       <= entry_pair[INDEX_BITS'(pick_entry)][7:1];
-      target_block_tag <= entry_pair[INDEX_BITS'(pick_entry)][17:8];
+      target_bank      <= {pick_pair[0], pick_half};
+      target_set       <= pick_pair[7:1];
+      target_block_tag <= pick_pair[17:8];
     end
     if (install_state == INSTALL_CAPTURE) begin
       target_row <= tag_rows[target_bank];
     end
     if (install_write) begin
       target_way <= choice_way;
+    end
+  end
+
+  // The next pick starts above the half being installed
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      install_after <= '0;
+    end else if (install_state != INSTALL_IDLE) begin
+      install_after <= above({target_entry, target_half});
     end
   end
 
