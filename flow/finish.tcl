@@ -40,7 +40,10 @@ write_verilog -remove_cells $physical $final.v
 # Reports
 # =============================================================================
 
+# The constraints are read again on the extracted routes, so that the port
+# delays count from the register that sign-off takes.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_constraints
 
 report_worst_slack -max -digits 1 > [stage_report final_wns.rpt]
 report_worst_slack -min -digits 1 >> [stage_report final_wns.rpt]

@@ -197,6 +197,11 @@ if {[info exists ::env(ECO_REPAIR_SETTINGS)] && $::env(ECO_REPAIR_SETTINGS) ne "
 }
 set routed_hold_margin 12.0
 
+# The constraints were read before routing, and their port delays count
+# from the register then nearest the mean arrival. They are read again on
+# the extracted routes, so that the ports count from the register that
+# sign-off takes.
+read_constraints
 report_worst_slack -min -digits 1 > [stage_report route_extracted_wns.rpt]
 set snapshot [cell_snapshot]
 remove_fillers

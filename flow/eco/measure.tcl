@@ -27,6 +27,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $prefix.spef
 }
 
+# The constraints are read again on the extracted routes, so that the port
+# delays count from the register that sign-off takes.
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
 # =============================================================================
 # Reports
 # =============================================================================

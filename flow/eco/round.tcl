@@ -75,6 +75,11 @@ if {$failures == 0} {
     read_spef -corner $corner $folder/round.spef
   }
 
+  # Read again on the extracted routes, so that the port delays count from
+  # the register that sign-off takes
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+
   set frozen [cell_snapshot]
 
   # Only sizing, flavor swaps and buffers are allowed, each repair only
