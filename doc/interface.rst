@@ -316,8 +316,10 @@ are outstanding. No pair is fetched again until both fills of its previous
 fetch have been taken. A fetch tag is used again only after both fills of
 its previous use have been taken.
 
-A fetch is sent after the miss that needs it, as soon as a credit is held,
-and fetches leave at most every other cycle. Both halves are always fetched and returned, whatever CTRL.NEIGHBOR holds.
+A fetch is sent after the miss that needs it once a credit is held.
+Entries waiting for a fetch are served in turn, starting after the entry
+fetched last, so a waiting entry is fetched within ``TRACKER_DEPTH``\ −1
+other fetches. Fetches leave at most every other cycle. Both halves are always fetched and returned, whatever CTRL.NEIGHBOR holds.
 
 5.3 Fill
 --------
@@ -333,7 +335,9 @@ than two edges after it (a fill at edge *f* returns its credit at edge *f*\
 
 A fill whose ``fill_tag`` names an entry that is idle, or whose half has
 already been returned, is dropped and sets ERROR.FILL_TAG. It still returns
-its credit. ``fill_tag`` values at or above ``TRACKER_DEPTH`` name idle
+its credit. An entry is idle for fills up to and including the edge at
+which its fetch is first seen on the link, so a fill taken at that edge or
+earlier is dropped. ``fill_tag`` values at or above ``TRACKER_DEPTH`` name idle
 entries.
 
 5.4 Drain

@@ -186,7 +186,9 @@ A replayed request enters the pipeline in a cycle in which ``req_ready`` was
 held low for it and runs through S1 to S4 like a new request, with the same
 response timing. Replays of a half start once the half is installed, in
 arrival order, without waiting for the other half. A replayed request never
-matches its own entry.
+matches its own entry. The lowest-numbered ready list replays first. No new
+request is taken while a replay waits, and replays never join a list
+again, so a ready list waits for at most 31 other replays.
 
 An update that joins the replay queue gives up its write queue row and its
 drain queue entry in S2, so that updates waiting on a fill do not stop
@@ -223,7 +225,9 @@ request needs on the SRAMs involved:
 
 A request therefore sees either the old tags and rows or the new ones.
 Installs are made one at a time, so no other install writes the row between
-its read and its write.
+its read and its write. The buffered halves are installed in turn,
+starting after the half installed last, so a half waits for at most
+2 x ``TRACKER_DEPTH`` − 1 other installs.
 
 4.5 Updates and drains
 ----------------------
@@ -449,22 +453,24 @@ at the area of the scan flop (0.365 um2, 0.073 um2 more than the plain
 flop). The core area is the cell and macro area divided by 0.52, the height
 is the square root of that area over 2.2, and both are rounded up to whole
 rows (0.27 um) and sites (0.054 um, 11 sites to a row so that the ratio
-stays exact). The following table gives the derivation from the synthesis
-at RTL freeze, with ``TRACKER_DEPTH`` at |depth|.
+stays exact). The outline was sized at the first RTL freeze (57,702
+cells), and the synthesis of the RTL frozen now still rounds up to the
+same rows and sites. The following table gives the derivation from that
+synthesis, with ``TRACKER_DEPTH`` at |depth|.
 
 =========================================  ============
 Item                                       Value
 =========================================  ============
 SRAMs, 16 data and 4 block-tag             23,916 um2
-Cells with plain flops, 57,702 cells       10,829 um2
-Scan swap, 23,904 flops                    1,743 um2
-Cells and macros                           36,487 um2
-Core area at 52%                           70,168 um2
-Core height, 662 rows                      178.74 um
+Cells with plain flops, 58,146 cells       10,883 um2
+Scan swap, 23,947 flops                    1,746 um2
+Cells and macros                           36,545 um2
+Core area at 52%                           70,279 um2
+Core height, 662 rows (661.97)             178.74 um
 Core width, 7,282 sites                    393.23 um
 =========================================  ============
 
-Rounding up makes the core 70,286 um2, so placement starts at 51.9%. The
+Rounding up makes the core 70,286 um2, so placement starts at 52.0%. The
 die adds 44 sites on each side and 4 rows at the top and the bottom, which
 keeps it at 2.2:1 (397.98 x 180.90 um, 71,995 um2). The core must also be
 wide enough for the macro row with gaps of at least 3 um (section 9.3),
@@ -811,21 +817,22 @@ supply), which is the sign-off limit. Run S05 measured 7.4 mV (1.06%).
 10.6 RTL freeze
 ---------------
 
-The RTL is frozen at commit 5484e30, the last change to the RTL, the SRAM
-wrappers and the macro models. The frozen design is given in the following
-table, with the areas as the sign-off command reports them.
+The RTL is frozen at commit 59ea65c, the last change to the RTL, the SRAM
+wrappers and the macro models. The outline was frozen at the first RTL
+freeze, commit 5484e30, and is kept. The frozen design is given in the
+following table, with the areas as the sign-off command reports them.
 
 =========================================  ===================
 Item                                       Value
 =========================================  ===================
-RTL commit                                 5484e30
+RTL commit                                 59ea65c
 ``TRACKER_DEPTH``                          12
-Synthesized cells, without the SRAMs       57,702
+Synthesized cells, without the SRAMs       58,146
 Core, 662 rows of 7,282 sites              393.23 x 178.74 um
 Core area                                  70,285.6 um2
 Die                                        397.98 x 180.90 um
 Die area                                   71,994.6 um2
-Utilization at the start of placement      51.9%
+Utilization at the start of placement      52.0%
 =========================================  ===================
 
 The outline, macro row, pins and power grid stay as they are for both
