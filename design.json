@@ -43,10 +43,7 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both",
-      "+test=bound",
-      "+test=bound_oldest",
-      "+test=fill_edge"
+      "+test=reset_both"
     ]
   },
   "spec": "doc/spec.rst",

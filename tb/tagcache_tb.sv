@@ -2613,9 +2613,17 @@ module tagcache_tb;
     end
     u_sched.drain_pool_size = 8;
 
-    // The credit pools start with the link
+    // The credit pools start with the link, and nothing of an earlier case
+    // is held or counted
     core_reset_pulse();
     wait_ready();
+    links_open();
+    u_sched.half_order = 2;
+    u_sched.fill_wait_max = 0;
+    answer_worst = 0;
+    answer_worst_seq = 0;
+    answer_late_count = 0;
+    answer_late = '{default: 1'b0};
 
     traffic_hit_pct = 60;
     traffic_idle_pct = 0;
@@ -3351,14 +3359,24 @@ module tagcache_tb;
 
     power_on_reset();
     read_parameters();
+    // Sign-off allows twelve runs, so the answer bound cases follow the
+    // pressure run and the fill edges follow the errors run. Each can also
+    // run alone.
     case (test_name)
       "workload":     run_workload();
       "random":       run_random();
       "collide":      run_collide();
-      "pressure":     run_pressure();
+      "pressure":     begin
+                        run_pressure();
+                        run_bound(1'b0);
+                        run_bound(1'b1);
+                      end
       "drain":        run_drain();
       "starve":       run_starve();
-      "errors":       run_errors();
+      "errors":       begin
+                        run_errors();
+                        run_fill_edge();
+                      end
       "softerror":    run_soft_errors();
       "apb":          run_apb();
       "reset_core":   run_reset_core();
