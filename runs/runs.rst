@@ -52,6 +52,9 @@ S11    s11_signoff.rst                 sign-off    +100.8     0          +11.5  
 S11E   s11_signoff.rst                 sign-off    +59.2      0          +11.5     0         0      38,131
 S11R   s11_signoff.rst                 release     +100.8     0          +11.5     0         0      38,131
 S11R1  s11_signoff.rst                 release     +59.2      0          +11.5     0         0      38,131
+P05    p05_port_reference.rst          sign-off    +33.2      n/a        +8.2      n/a       n/a    n/a
+S12    s12_signoff.rst                 sign-off    +33.2      0          +8.2      0         0      38,305
+S12E   s12_signoff.rst                 sign-off    +10.9      0          +5.3      0         0      38,305
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -67,4 +70,6 @@ revision's sign-off within runs S07 and S09, S07R the release run of
 extracted timing of the release 1.1 layout. S10 failed on a planted fault
 that its plant could not apply, and S11 is the whole run of release 1.1,
 with S11E its 1.0 GHz revision and S11R and S11R1 the release runs of
-``tagcache`` and ``tagcache_1g`` on its build.
+``tagcache`` and ``tagcache_1g`` on its build. P05 is a probe of the ``slack``
+check alone on the mended tracker's layout, and S12 the whole run of
+release 1.2, with S12E its 1.0 GHz revision.
