@@ -123,8 +123,8 @@ the levels, because the chip's drop down to the M9 straps adds to the drop
 inside the block. The block keeps its own drop within 1.7% (12 mV), and the
 chip's grid must deliver the supply to every M9 strap of the block within
 the remaining 1.3% (9 mV). The plan gives the block about 94 mW at 1 GHz,
-54 mW in the macros and 40 mW in the logic. Sign-off run S11 counted
-122.7 mW at 960 MHz and 125.5 mW at 1.0 GHz in the testbench's workload.
+54 mW in the macros and 40 mW in the logic. Sign-off run S12 counted
+122.6 mW at 960 MHz and 125.4 mW at 1.0 GHz in the testbench's workload.
 Both count the SRAM power about twice, because the command adds the
 plan's macro power to the 2.7 mW that each macro's Liberty already gives.
 The chip should plan for the larger figure until the SRAMs have real data.
@@ -216,18 +216,17 @@ Item                                        ``tagcache``          ``tagcache_1g`
 Core period in ``func``                     1.0416 ns             1.000 ns
 Database                                    build/backend,        build/eco/e01, ECO
                                             routed                round E01
-Whole sign-off run                          S11                   S11
-``clk`` latency, SS / TT / FF               354 / 267 / 217 ps    354 / 267 / 217 ps
-``pclk`` latency, SS / TT / FF              63 / 46 / 37 ps       63 / 46 / 37 ps
-Worst setup slack, ``func`` at SS           +100.8 ps             +59.2 ps
-Worst hold slack, FF                        +11.5 ps              +11.5 ps
-Power, workload, SRAMs counted about twice  122.7 mW at 960 MHz   125.5 mW at 1.0 GHz
+Whole sign-off run                          S12                   S12
+``clk`` latency, SS / TT / FF               329 / 249 / 204 ps    329 / 249 / 204 ps
+``pclk`` latency, SS / TT / FF              87 / 62 / 49 ps       87 / 62 / 49 ps
+Worst setup slack, ``func`` at SS           +33.2 ps              +10.9 ps
+Worst hold slack, FF                        +8.2 ps               +5.3 ps
+Power, workload, SRAMs counted about twice  122.6 mW at 960 MHz   125.4 mW at 1.0 GHz
 Static drop, worst rail, estimate           1.06%                 1.08%
 ==========================================  ====================  ====================
 
-Round E01 found no failing endpoint at 1.000 ns and changed no cell, so
-both revisions have the same layout, netlist and clock tree (run record
-E01). The power figures count the SRAM power about twice (section 7), so
+Round E01 resized 30 cells to close 1.000 ns, so both revisions have the
+same placement, macros, grid and clock tree (run record S12). The power figures count the SRAM power about twice (section 7), so
 they bound the block's power and drop from above. Section 10.2 gives the
 margin that a top timed with the models must keep at the ports.
 
@@ -240,18 +239,21 @@ path that uses its whole budget still meets timing.
 Ports                               Setup,       Setup,       Hold, both
                                     960 MHz      1.0 GHz
 ==================================  ===========  ===========  ===========
-Front end, inputs                   +134.0 ps    +109.0 ps    +25.1 ps
-Front end, outputs                  +329.1 ps    +304.2 ps    +44.5 ps
-DRAM side, inputs                   +132.4 ps    +109.6 ps    +14.2 ps
-DRAM side, outputs                  +127.9 ps    +105.0 ps    +29.0 ps
-APB, inputs                         +4,632.8 ps  +4,632.8 ps  +20.1 ps
-APB, outputs                        +4,757.1 ps  +4,757.1 ps  +57.5 ps
+Front end, inputs                   +121.7 ps    +96.9 ps     +13.1 ps
+Front end, outputs                  +199.9 ps    +175.1 ps    +84.5 ps
+DRAM side, inputs                   +180.5 ps    +157.8 ps    +13.5 ps
+DRAM side, outputs                  +106.4 ps    +83.7 ps     +78.0 ps
+APB, inputs                         +4,611.4 ps  +4,611.4 ps  +19.7 ps
+APB, outputs                        +4,667.0 ps  +4,667.0 ps  +75.5 ps
 ==================================  ===========  ===========  ===========
 
-These come from ``make worst-paths`` in S11, one session a corner with
-that corner's parasitics. Their worst setup slack reads under sign-off's (+95.1 against +100.8 ps
-at 960 MHz, +53.5 against +59.2 ps at 1.0 GHz). The sign-off state of each revision is
-given in the project's README.
+These come from ``make worst-paths`` in S12, one session a corner with
+that corner's parasitics. Their worst setup slack reads under sign-off's
+(+16.9 against +33.2 ps at 960 MHz, +0.8 against +10.9 ps at 1.0 GHz).
+Their input hold reads about 5 ps over sign-off's, which found +8.2 ps
+from ``req_addr[16]``, so a chip should hold the block's inputs to the
+figure of section 10.1. The cause of that gap is not known. The sign-off
+state of each revision is given in the project's README.
 
 10.2 Timing models against the flat block
 -----------------------------------------
@@ -266,22 +268,22 @@ gains over the real block. The largest gain at any port of each group is
 given in the following table, and it is the margin that a top timed with
 the models must keep on that group. A negative figure means that the
 model is pessimistic at every port of the group. Both revisions give the
-same figures, which come from S11.
+same figures, which come from S12.
 
 ==================================  ===========  ===========
 Ports                               Setup, SS    Hold, FF
 ==================================  ===========  ===========
-Front end, inputs                   +0.02 ps     +6.11 ps
-Front end, outputs                  -13.71 ps    -8.04 ps
-DRAM side, inputs                   +0.03 ps     +1.52 ps
-DRAM side, outputs                  -12.97 ps    -8.02 ps
-``scan_in[0]`` to ``[14]``          +0.00 ps     +3.87 ps
-``scan_out[0]`` to ``[14]``         -13.95 ps    -8.04 ps
-APB, inputs                         +0.07 ps     0.00 ps
-APB, outputs                        -8.34 ps     -3.95 ps
-``presetn``, ``scan_in[15]``        +0.04 ps     +1.15 ps
-``scan_out[15]``                    -8.07 ps     -4.04 ps
-``rst_n``                           +55.45 ps    +0.44 ps
+Front end, inputs                   +0.04 ps     +1.36 ps
+Front end, outputs                  -14.05 ps    -8.19 ps
+DRAM side, inputs                   +0.04 ps     +1.13 ps
+DRAM side, outputs                  -14.00 ps    -8.19 ps
+``scan_in[0]`` to ``[14]``          +0.02 ps     +3.70 ps
+``scan_out[0]`` to ``[14]``         -14.03 ps    -11.70 ps
+APB, inputs                         +0.05 ps     +0.34 ps
+APB, outputs                        -10.56 ps    -5.57 ps
+``presetn``, ``scan_in[15]``        +0.04 ps     +3.78 ps
+``scan_out[15]``                    -10.69 ps    -8.15 ps
+``rst_n``                           +66.82 ps    -0.04 ps
 ==================================  ===========  ===========
 
 The input hold gain comes mostly from the driver, which sees a model pin
@@ -292,7 +294,7 @@ arcs carry no derate, so a top must apply the block's derates to them, as
 the check does. The setup arc from ``rst_n`` to ``pclk`` includes the
 block's ``pclk`` latency, which the bound on that crossing in the block's
 constraints leaves out (``set_max_delay -ignore_clock_latency``). The arc
-is therefore 55 ps optimistic, and a top that bounds the crossing must
+is therefore 67 ps optimistic, and a top that bounds the crossing must
 take the block's own figure for it. The check leaves that arc out of its
 verdict and holds every other group within 7 ps.
 

@@ -764,13 +764,13 @@ feeds the room count and the replay choice, and in the candidate search of
 the coalescer (run record R10 Block-Tag SRAM Pairs). The routed layout at twelve entries
 meets 1,042 ps by 88.8 ps after extraction (run record B03 Routed Layout at
 Twelve Entries).
-The spare latency cycle stays in reserve. The ECO round to 1.0 GHz (run
-record E01) found no endpoint failing at 1.000 ns on the routed database
-of either release, with the worst setup slack at +64.3 ps on that of
-release 1.0 and +53.5 ps on that of release 1.1 in the flow's extracted
-timing. It changed no cell, so no SLVT swap was made on these paths, and
-the SLVT share is what placement and routing repair left. These figures
-are estimates.
+The spare latency cycle stays in reserve. On the routed database of the
+RTL frozen now, the coalescer's candidate search limits setup, +33.2 ps
+at 960 MHz in sign-off. The ECO round to 1.0 GHz found 17 endpoints
+failing at 1.000 ns in the flow's extracted timing (worst -24.75 ps, 15 of
+them at the coalescer's candidate index) and closed them by resizing 30
+cells, for +10.9 ps in sign-off (run record S12). The SLVT share is 9.0%
+in both revisions. These figures are estimates.
 
 10.4 Area
 ---------
