@@ -69,8 +69,20 @@ The latest registers are those of replay slots 14 to 16
 tree builder's skew bound of 40 ps and the gated branches were left as in
 release 1.1, and the cause was not studied in this run. The layout
 picture shows the replay queue's cells in two places, the north band's
-east end and the south band's middle, so some replay slots sit far from
-the rest of their unit. Port registers lie
+east end and the south band's middle. A timing report of one late
+register, read after the run, shows where its arrival comes from:
+
+::
+
+   3   4.9  106.1  272.6 ^ clkbuf_4_10_0_clk/Y (BUFx12_ASAP7_75t_L)
+   ...
+  16  11.2   40.4  381.4 ^ clkbuf_leaf_213_clk/Y (BUFx8_ASAP7_75t_L)
+   (u_replay.g_slot[14].request_q[27] at x 286.0, y 159.8 um)
+
+One stage of the tree, ``clkbuf_4_10_0_clk`` with 4.9 fF of pins, takes
+106 ps at SS where its neighbours take 30 to 45 ps, so a long unbuffered
+wire leads to the replay slots in the north band's east end. Buffering
+that branch, or keeping the replay queue in one band, is the next step. Port registers lie
 within 41.7 ps of the mean (limit 52.1), and the SRAM leads within 54.4 to
 65.5 ps. The sign-off command's own skew figure is 83.3 ps and has no
 limit. All three items stand in signoff/pending.
