@@ -67,8 +67,7 @@ The latest registers are those of replay slots 14 to 16
 (``u_replay.g_slot[14].request_q`` at 381 ps), the earliest those of slice
 0's install data (``u_slice_0.install_data`` at 299 ps), at SS. Both the
 tree builder's skew bound of 40 ps and the gated branches were left as in
-release 1.1, and the cause was not studied in this run. The layout
-picture shows the replay queue's cells in two places, the north band's
+release 1.1. The layout picture shows the replay queue's cells in two places, the north band's
 east end and the south band's middle. A timing report of one late
 register, read after the run, shows where its arrival comes from:
 
@@ -82,8 +81,9 @@ register, read after the run, shows where its arrival comes from:
 One stage of the tree, ``clkbuf_4_10_0_clk`` with 4.9 fF of pins, takes
 106 ps at SS where its neighbours take 30 to 45 ps, so a long unbuffered
 wire leads to the replay slots in the north band's east end. Buffering
-that branch, or keeping the replay queue in one band, is the next step. Port registers lie
-within 41.7 ps of the mean (limit 52.1), and the SRAM leads within 54.4 to
+that branch, or keeping the replay queue in one band, is the next step.
+
+Port registers lie within 41.7 ps of the mean (limit 52.1), and the SRAM leads within 54.4 to
 65.5 ps. The sign-off command's own skew figure is 83.3 ps and has no
 limit. All three items stand in signoff/pending.
 
