@@ -178,6 +178,9 @@ detailed_route -output_drc [stage_report route_drc.rpt] -verbose 1
 # wire, so the taps are trimmed on the extracted routes.
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set register_mean [mean_clock_arrival clk slow]
+# The bare tree was measured on the global routes, so the trimmed report
+# gives no delay of the taps on their nets.
+unset ::tap_bare
 trim_taps [expr {$register_mean - $sram_lead}]
 report_taps [stage_report route_trimmed_taps.rpt] $register_mean
 write_db [file rootname $::env(FLOW_OUT)]_detailed.odb

@@ -16,10 +16,12 @@ set tap_wire_cost  0.1
 set tap_window     5.0
 set tap_passes     3
 
-# At most four taps, two SRAM pairs, join one tree net. Their wires add up
-# on the net and delay every register under it, which each tap alone sees
-# only in part.
+# At most four taps, two SRAM pairs, join one tree net.
 set tap_share      4
+
+# A tap whose net's taps delay the net's other loads by more than this, in
+# ps, is tuned again. One or two taps on a net add about 8 to 12 ps.
+set tap_load_limit 15.0
 
 # Delay of the tap's threshold flavors against its LVT delay. The flavors
 # share one footprint and their pins, so a swap needs no new placement or
@@ -153,6 +155,53 @@ proc move_tap {tap net} {
   set_dont_touch $cell
 }
 
+# =============================================================================
+# Delay that taps add to the tree
+# =============================================================================
+
+# A tap's wire loads its tree net and delays every register under the net's
+# other loads. Taps share nets and each adds to the others' load, so the
+# delay is measured against the tree with every tap off it: {pin arrival}
+# for each load of a tree net.
+proc bare_arrivals {refresh} {
+  set block [ord::get_db_block]
+  set spare [odb::dbNet_create $block sram_tap_bare]
+  set nets {}
+  foreach entry [sram_taps] {
+    set tap [lindex $entry 0]
+    lappend nets $tap [[$tap findITerm A] getNet]
+    move_tap $tap $spare
+  }
+  uplevel #0 $refresh
+  set bare {}
+  foreach point [tap_points] {
+    set pin [lindex $point 4]
+    if {[$pin isInputSignal]} {
+      dict set bare [$pin getName /] [lindex $point 3]
+    }
+  }
+  foreach {tap net} $nets {
+    move_tap $tap $net
+  }
+  odb::dbNet_destroy $spare
+  uplevel #0 $refresh
+  return $bare
+}
+
+# The most that the taps on a net delay its other loads against the bare
+# tree, in ps.
+proc net_load {net} {
+  set load 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match sram_tap_* [[$iterm getInst] getName]]} continue
+    set name [$iterm getName /]
+    if {[dict exists $::tap_bare $name]} {
+      set load [expr {max($load, [mid_arrival $iterm] - [dict get $::tap_bare $name])}]
+    }
+  }
+  return $load
+}
+
 proc set_tap_master {tap master} {
   if {$master eq [$tap getMaster]} return
   set cell [get_cells [$tap getName]]
@@ -213,8 +262,8 @@ proc fit_flavor {tap pin target flavors} {
 # tap's present net, only ranks nets and flavors. Up to tries nets are
 # measured, the first that lands within the window ends the search, and the
 # tap keeps the measured choice of least cost: the miss, the wire price and
-# the delay that the tap's wire adds to its net, which the registers under
-# that net take too.
+# the delay that the taps on its net add to the net's other loads, which the
+# registers under them take too.
 proc tune_tap {tap pin target points tries refresh} {
   set input [$tap findITerm A]
   lassign [pin_center $pin] x y
@@ -232,10 +281,11 @@ proc tune_tap {tap pin target points tries refresh} {
   set miss [fit_flavor $tap $pin $target $::tune_flavors]
 
   # A net over its share is kept only where no other net can be had.
-  set score [expr {$miss + $::tap_wire_cost * $distance}]
+  set load [net_load $net]
+  set score [expr {$miss + $::tap_wire_cost * $distance + $load}]
   if {[dict exists $shared $net] && [dict get $shared $net] >= $::tap_share} {
     set score 1e9
-  } elseif {$miss <= $::tap_window} {
+  } elseif {$miss <= $::tap_window && $load <= $::tap_load_limit} {
     return
   }
   set best [list $score $net [$tap getMaster]]
@@ -262,13 +312,13 @@ proc tune_tap {tap pin target points tries refresh} {
     move_tap $tap $candidate
     uplevel #0 $refresh
     set miss [fit_flavor $tap $pin $target $::tune_flavors]
-    lassign [dict get $nearest $candidate] distance arrival point
-    set load [expr {max(0.0, [mid_arrival $point] - $arrival)}]
+    set distance [lindex [dict get $nearest $candidate] 0]
+    set load [net_load $candidate]
     set score [expr {$miss + $::tap_wire_cost * $distance + $load}]
     if {$score < [lindex $best 0]} {
       set best [list $score $candidate [$tap getMaster]]
     }
-    if {$miss <= $::tap_window && $load <= $::tap_window} break
+    if {$miss <= $::tap_window && $load <= $::tap_load_limit} break
   }
 
   lassign $best score net master
@@ -280,9 +330,11 @@ proc tune_tap {tap pin target points tries refresh} {
 }
 
 # Taps share tree nets and move each other's arrivals, so each pass takes
-# up every tap left outside the window. The register mean is measured again
-# for each pass, since taps on upper nets shift it.
+# up every tap left outside the window, on a crowded net or on a net that
+# its taps delay by more than the load limit. The register mean is measured
+# again for each pass, since taps on upper nets shift it.
 proc tune_taps {lead tries refresh} {
+  set ::tap_bare [bare_arrivals $refresh]
   for {set pass 1} {1} {incr pass} {
     uplevel #0 $refresh
     set target [expr {[mean_clock_arrival clk slow] - $lead}]
@@ -290,8 +342,10 @@ proc tune_taps {lead tries refresh} {
     set outside {}
     foreach entry [sram_taps] {
       lassign $entry tap pin
+      set net [[$tap findITerm A] getNet]
       if {abs([mid_arrival $pin] - $target) > $::tap_window
-          || [dict get $shared [[$tap findITerm A] getNet]] > $::tap_share} {
+          || [dict get $shared $net] > $::tap_share
+          || [net_load $net] > $::tap_load_limit} {
         lappend outside $entry
       }
     }
@@ -320,17 +374,23 @@ proc trim_taps {target} {
   return $misses
 }
 
-# One line a tap: its tree net, flavor, arrival and lead over the register
-# mean.
+# One line a tap: its tree net, flavor, arrival, lead over the register
+# mean and the delay that the taps on its net add to the net's other loads,
+# where the bare tree was measured with the same parasitics.
 proc report_taps {file register_mean} {
   set report [open $file w]
-  puts $report [format "%-36s %-28s %-22s %9s %9s" sram tap_net tap_cell arrival lead]
+  puts $report [format "%-36s %-28s %-22s %9s %9s %9s" sram tap_net tap_cell arrival lead net_delay]
   foreach entry [sram_taps] {
     lassign $entry tap pin
     set arrival [mid_arrival $pin]
-    puts $report [format "%-36s %-28s %-22s %9.1f %9.1f" [[$pin getInst] getName] \
-      [[[$tap findITerm A] getNet] getName] [[$tap getMaster] getName] $arrival \
-      [expr {$register_mean - $arrival}]]
+    set net [[$tap findITerm A] getNet]
+    set load -
+    if {[info exists ::tap_bare]} {
+      set load [format %.1f [net_load $net]]
+    }
+    puts $report [format "%-36s %-28s %-22s %9.1f %9.1f %9s" [[$pin getInst] getName] \
+      [$net getName] [[$tap getMaster] getName] $arrival \
+      [expr {$register_mean - $arrival}] $load]
   }
   close $report
 }
