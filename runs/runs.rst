@@ -55,6 +55,7 @@ S11R1  s11_signoff.rst                 release     +59.2      0          +11.5  
 P05    p05_port_reference.rst          sign-off    +33.2      n/a        +8.2      n/a       n/a    n/a
 S12    s12_signoff.rst                 sign-off    +33.2      0          +8.2      0         0      38,305
 S12E   s12_signoff.rst                 sign-off    +10.9      0          +5.3      0         0      38,305
+P06    p06_sram_tap_load.rst           sign-off    +108.8     n/a        +10.9     n/a       n/a    n/a
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -72,4 +73,6 @@ that its plant could not apply, and S11 is the whole run of release 1.1,
 with S11E its 1.0 GHz revision and S11R and S11R1 the release runs of
 ``tagcache`` and ``tagcache_1g`` on its build. P05 is a probe of the ``slack``
 check alone on the mended tracker's layout, and S12 the whole run of
-release 1.2, with S12E its 1.0 GHz revision.
+release 1.2, with S12E its 1.0 GHz revision. P06 rebuilds S12's placement
+from the clock tree stage with the SRAM taps priced by the delay they add
+to the tree, and runs the clock-tree check and the ``slack`` check alone.
