@@ -56,6 +56,9 @@ P05    p05_port_reference.rst          sign-off    +33.2      n/a        +8.2   
 S12    s12_signoff.rst                 sign-off    +33.2      0          +8.2      0         0      38,305
 S12E   s12_signoff.rst                 sign-off    +10.9      0          +5.3      0         0      38,305
 P06    p06_sram_tap_load.rst           sign-off    +108.8     n/a        +10.9     n/a       n/a    n/a
+S13    s14_signoff.rst                 sign-off    +108.8     0          +10.9     0         0      38,080
+S14    s14_signoff.rst                 sign-off    +108.8     0          +10.9     0         0      38,080
+S14E   s14_signoff.rst                 sign-off    +67.2      0          +10.9     0         0      38,080
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -76,3 +79,6 @@ check alone on the mended tracker's layout, and S12 the whole run of
 release 1.2, with S12E its 1.0 GHz revision. P06 rebuilds S12's placement
 from the clock tree stage with the SRAM taps priced by the delay they add
 to the tree, and runs the clock-tree check and the ``slack`` check alone.
+S13 is a whole run of that change, stopped in its 1.0 GHz level after its
+``tagcache`` level failed on a stale pending row, and S14 the whole run
+of release 1.3, with S14E its 1.0 GHz revision.
