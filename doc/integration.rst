@@ -123,7 +123,7 @@ the levels, because the chip's drop down to the M9 straps adds to the drop
 inside the block. The block keeps its own drop within 1.7% (12 mV), and the
 chip's grid must deliver the supply to every M9 strap of the block within
 the remaining 1.3% (9 mV). The plan gives the block about 94 mW at 1 GHz,
-54 mW in the macros and 40 mW in the logic. Sign-off run S12 counted
+54 mW in the macros and 40 mW in the logic. Sign-off run S14 counted
 122.6 mW at 960 MHz and 125.4 mW at 1.0 GHz in the testbench's workload.
 Both count the SRAM power about twice, because the command adds the
 plan's macro power to the 2.7 mW that each macro's Liberty already gives.
@@ -216,17 +216,19 @@ Item                                        ``tagcache``          ``tagcache_1g`
 Core period in ``func``                     1.0416 ns             1.000 ns
 Database                                    build/backend,        build/eco/e01, ECO
                                             routed                round E01
-Whole sign-off run                          S12                   S12
-``clk`` latency, SS / TT / FF               329 / 249 / 204 ps    329 / 249 / 204 ps
-``pclk`` latency, SS / TT / FF              87 / 62 / 49 ps       87 / 62 / 49 ps
-Worst setup slack, ``func`` at SS           +33.2 ps              +10.9 ps
-Worst hold slack, FF                        +8.2 ps               +5.3 ps
+Whole sign-off run                          S14                   S14
+``clk`` latency, SS / TT / FF               334 / 252 / 205 ps    334 / 252 / 205 ps
+``pclk`` latency, SS / TT / FF              82 / 59 / 47 ps       82 / 59 / 47 ps
+Worst setup slack, ``func`` at SS           +108.8 ps             +67.2 ps
+Worst hold slack, FF                        +10.9 ps              +10.9 ps
 Power, workload, SRAMs counted about twice  122.6 mW at 960 MHz   125.4 mW at 1.0 GHz
 Static drop, worst rail, estimate           1.06%                 1.08%
 ==========================================  ====================  ====================
 
-Round E01 resized 30 cells to close 1.000 ns, so both revisions have the
-same placement, macros, grid and clock tree (run record S12). The power figures count the SRAM power about twice (section 7), so
+Round E01 found no failing endpoint at 1.000 ns and changed nothing, so
+both revisions have the same layout, and only the period and the figures
+that follow from it differ (run record S14). The power figures count the
+SRAM power about twice (section 7), so
 they bound the block's power and drop from above. Section 10.2 gives the
 margin that a top timed with the models must keep at the ports.
 
@@ -239,21 +241,24 @@ path that uses its whole budget still meets timing.
 Ports                               Setup,       Setup,       Hold, both
                                     960 MHz      1.0 GHz
 ==================================  ===========  ===========  ===========
-Front end, inputs                   +121.7 ps    +96.9 ps     +13.1 ps
-Front end, outputs                  +199.9 ps    +175.1 ps    +84.5 ps
-DRAM side, inputs                   +180.5 ps    +157.8 ps    +13.5 ps
-DRAM side, outputs                  +106.4 ps    +83.7 ps     +78.0 ps
-APB, inputs                         +4,611.4 ps  +4,611.4 ps  +19.7 ps
-APB, outputs                        +4,667.0 ps  +4,667.0 ps  +75.5 ps
+Front end, inputs                   +138.6 ps    +113.7 ps    +41.6 ps
+Front end, outputs                  +219.5 ps    +194.5 ps    +45.1 ps
+DRAM side, inputs                   +126.5 ps    +103.6 ps    +24.7 ps
+DRAM side, outputs                  +146.9 ps    +124.0 ps    +40.6 ps
+APB, inputs                         +4,615.2 ps  +4,615.2 ps  +18.8 ps
+APB, outputs                        +4,663.8 ps  +4,663.8 ps  +77.2 ps
 ==================================  ===========  ===========  ===========
 
-These come from ``make worst-paths`` in S12, one session a corner with
+These come from ``make worst-paths`` in S14, one session a corner with
 that corner's parasitics. Their worst setup slack reads under sign-off's
-(+16.9 against +33.2 ps at 960 MHz, +0.8 against +10.9 ps at 1.0 GHz).
-Their input hold reads about 5 ps over sign-off's, which found +8.2 ps
-from ``req_addr[16]``, so a chip should hold the block's inputs to the
-figure of section 10.1. The cause of that gap is not known. The sign-off
-state of each revision is given in the project's README.
+(+100.6 against +108.8 ps at 960 MHz, +59.0 against +67.2 ps at 1.0 GHz).
+The scan hop inside a slice that sign-off finds worst in hold, +10.9 ps,
+reads +12.3 ps there. Sign-off reports five hold paths a clock: on
+``clk`` all five are such scan hops, and on ``pclk`` they are APB inputs
+from +17.7 ps (``pwdata[11]``), where the tables give +18.8 ps. Its hold
+at the front-end and DRAM-side inputs was not read, so a chip should hold
+the block's inputs to the figure of section 10.1. The sign-off state of
+each revision is given in the project's README.
 
 10.2 Timing models against the flat block
 -----------------------------------------
@@ -268,22 +273,22 @@ gains over the real block. The largest gain at any port of each group is
 given in the following table, and it is the margin that a top timed with
 the models must keep on that group. A negative figure means that the
 model is pessimistic at every port of the group. Both revisions give the
-same figures, which come from S12.
+same figures, which come from S14.
 
 ==================================  ===========  ===========
 Ports                               Setup, SS    Hold, FF
 ==================================  ===========  ===========
-Front end, inputs                   +0.04 ps     +1.36 ps
-Front end, outputs                  -14.05 ps    -8.19 ps
-DRAM side, inputs                   +0.04 ps     +1.13 ps
-DRAM side, outputs                  -14.00 ps    -8.19 ps
-``scan_in[0]`` to ``[14]``          +0.02 ps     +3.70 ps
-``scan_out[0]`` to ``[14]``         -14.03 ps    -11.70 ps
-APB, inputs                         +0.05 ps     +0.34 ps
-APB, outputs                        -10.56 ps    -5.57 ps
-``presetn``, ``scan_in[15]``        +0.04 ps     +3.78 ps
-``scan_out[15]``                    -10.69 ps    -8.15 ps
-``rst_n``                           +66.82 ps    -0.04 ps
+Front end, inputs                   +0.04 ps     +1.61 ps
+Front end, outputs                  -14.12 ps    -8.24 ps
+DRAM side, inputs                   +0.04 ps     +1.27 ps
+DRAM side, outputs                  -13.46 ps    -8.21 ps
+``scan_in[0]`` to ``[14]``          +0.02 ps     +3.44 ps
+``scan_out[0]`` to ``[14]``         -19.44 ps    -11.69 ps
+APB, inputs                         +0.05 ps     +0.33 ps
+APB, outputs                        -10.61 ps    -5.54 ps
+``presetn``, ``scan_in[15]``        +0.04 ps     +4.02 ps
+``scan_out[15]``                    -10.68 ps    -5.64 ps
+``rst_n``                           +66.97 ps    -0.04 ps
 ==================================  ===========  ===========
 
 The input hold gain comes mostly from the driver, which sees a model pin

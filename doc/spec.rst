@@ -525,11 +525,14 @@ register tree, which eases hold into the SRAMs and setup out of them.
 Each SRAM clock pin is driven by a tap buffer of its own, placed beside the
 pin. Its input joins the register tree net that brings the pin's lead over
 the mean register arrival nearest 60 ps, and at most four taps join one
-tree net. The RVT, LVT and SLVT flavors of the tap share one footprint and
-move its delay in steps of about 10 ps. The tree net and flavor are chosen
-on the global routes, and after detailed routing each tap takes the flavor
-that brings its extracted lead nearest 60 ps. Every lead must lie within 40
-to 80 ps.
+tree net. A tap's wire loads its net and delays the registers under the
+net's other loads, so each choice also counts the delay that the taps on
+the net add to those loads against the tree without taps, and a net
+delayed by more than 15 ps gets its taps chosen again. The RVT, LVT and
+SLVT flavors of the tap share one footprint and move its delay in steps of
+about 10 ps. The tree net and flavor are chosen on the global routes, and
+after detailed routing each tap takes the flavor that brings its extracted
+lead nearest 60 ps. Every lead must lie within 40 to 80 ps.
 
 The block-tag SRAMs of banks *b* and *b*\ ^1 are read together, so each
 such pair is placed on one side of the 20 um middle as [MY][channel][R0]
@@ -765,12 +768,12 @@ the coalescer (run record R10 Block-Tag SRAM Pairs). The routed layout at twelve
 meets 1,042 ps by 88.8 ps after extraction (run record B03 Routed Layout at
 Twelve Entries).
 The spare latency cycle stays in reserve. On the routed database of the
-RTL frozen now, the coalescer's candidate search limits setup, +33.2 ps
-at 960 MHz in sign-off. The ECO round to 1.0 GHz found 17 endpoints
-failing at 1.000 ns in the flow's extracted timing (worst -24.75 ps, 15 of
-them at the coalescer's candidate index) and closed them by resizing 30
-cells, for +10.9 ps in sign-off (run record S12). The SLVT share is 9.0%
-in both revisions. These figures are estimates.
+RTL frozen now, the replay queue's list choice limits setup, +108.8 ps at
+960 MHz in sign-off, with the coalescer's candidate search a few ps
+behind. At 1.000 ns no endpoint fails in the flow's extracted timing
+(+59.0 ps), so the ECO round to 1.0 GHz changes nothing, and sign-off
+gives +67.2 ps (run record S14). The SLVT share is 10.8% in both
+revisions. These figures are estimates.
 
 10.4 Area
 ---------

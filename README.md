@@ -20,12 +20,14 @@ listed in the following table.
 | 1.0 | 2038afd | S09 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
 | 1.1 | 1767366 | S11 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
 | 1.2 | 331a3ff | S12 | not signed off: `SIGNOFF FAIL` on one fault that the failing own `clock-tree` check leaves unjudged, no release run | not signed off: `SIGNOFF PASS`, own `eco-clock-tree` check failing, no release run |
+| 1.3 | 31062e2 | S14 | signed off: `SIGNOFF PASS`, no release run | not signed off: `SIGNOFF OPEN` on `frozen` alone, no release run |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 mends three defects of the RTL and one of the views, and is a
-new layout from a new RTL freeze (commit 59ea65c). The tracker sends the
-two start credits of the fill link at the two edges after `dram_link_up`
+Release 1.3 has the RTL of release 1.2 and one change to the layout
+scripts. Release 1.2 mended three defects of the RTL and one of the
+views, from a new RTL freeze (commit 59ea65c). The tracker sends the two
+start credits of the fill link at the two edges after `dram_link_up`
 rises, fetches and installs waiting entries in turn, so that every request
 is answered within the bound of the Tag Cache Interface, section 4.2, and
 drops a fill taken at or before the edge at which the fetch of its tag is
@@ -34,42 +36,49 @@ release 1.1's RTL. The views hold `shift` constraints written for each
 corner, which load with the open tools alone. The flow reads the
 constraints again on the extracted routes before its last hold repair, so
 that its port delays count from the register that sign-off takes (run
-record P05). No functional ECO was made, so no ECO script or patch is left
-over. Round E01 of the 1.0 GHz revision runs on the new database.
+record P05).
 
-S12 is `make signoff` on commit 331a3ff beside the locked limits.
-Neither level is signed off. Level `tagcache` gave `SIGNOFF FAIL` with 28
-checks passed: the planted fault `sram_tap_at_root` could not be judged,
-because the project's own `clock-tree` check fails on the clean layout.
-Its register skew is 82.6 ps against the check's limit of 80 ps, with the
-registers of replay slots 14 to 16 clocked at 381 ps and those of slice
-0's install data at 299 ps around a mean of 322 ps. Every other check of
-the command passed. Level `tagcache_1g` gave `SIGNOFF PASS` with 30
-checks, its `frozen` check among them, but shares the tree and fails the
-own `eco-clock-tree` check on the same skew, so neither revision is
-signed off (see Open items). ECO round E01 resized 30 cells to close
-1.000 ns. Every other own check of both passed. The table gives the specification's targets
-against the measured figures, all from S12. Run record S12 holds the
-excerpts and the figures of release 1.1 beside them.
+Release 1.2's layout missed the own `clock-tree` check's register skew
+limit of 80 ps by 2.6 ps (run S12). The cause was four SRAM clock taps
+hung on one tree net, whose wires delayed the replay queue's registers
+under that net by about 60 ps. Release 1.3 chooses each tap's tree net
+with the delay that the net's taps add to its other loads counted in,
+against the tree without taps (commit 2def7d1), and its register skew is
+34.8 ps (run record P06). No functional ECO was made, so no ECO script or
+patch is left over. Round E01 of the 1.0 GHz revision runs on the new
+database and changes nothing, because no endpoint fails at 1.000 ns.
+
+S14 is `make signoff` on commit 31062e2 beside the locked limits. Level
+`tagcache` is signed off: `SIGNOFF PASS` with 29 checks passed, all 15
+planted faults caught. Level `tagcache_1g` gave `SIGNOFF OPEN` with 29
+checks passed and only the `frozen` check open: round E01 finds no
+failing endpoint at 1.000 ns and changes nothing, and the check refuses a
+start that equals the final layout (see Open items). All 15 own checks
+passed, the register skew of both revisions among them. The table gives
+the specification's targets against the measured figures, all from S14.
+Run record S14 holds the excerpts and the figures of release 1.2 beside
+them. S13, the same command on commit 2def7d1, failed `tagcache` only on
+a pending row that the new layout had made stale, and was stopped in
+`tagcache_1g`.
 
 | Target | Specification | `tagcache`, 960 MHz | `tagcache_1g`, 1.0 GHz |
 |---|---|---|---|
-| Core clock, func | 1.0416 ns, then 1.000 ns | setup +33.2 ps, extracted | setup +10.9 ps, extracted |
-| Hold, every mode at FF | no negative slack | +8.2 ps | +5.3 ps |
+| Core clock, func | 1.0416 ns, then 1.000 ns | setup +108.8 ps, extracted | setup +67.2 ps, extracted |
+| Hold, every mode at FF | no negative slack | +10.9 ps | +10.9 ps |
 | Setup TNS | 0 | 0 | 0 |
 | Every mode and corner | no negative slack | slack passes 36 of 36 items | slack passes 36 of 36 items |
-| SLVT share | at most 35% of cells | 9.0% | 9.0% |
-| ECO instances changed | at most 3% | n/a, the frozen layout | 30 of 74,756 resized, 0.04% (E01) |
+| SLVT share | at most 35% of cells | 10.8% | 10.8% |
+| ECO instances changed | at most 3% | n/a, the frozen layout | none (E01 finds no failing endpoint) |
 | Static drop, worst rail | 1.7% for the block | 1.06% (7.4 mV), SRAMs counted about twice | 1.08% (7.6 mV), SRAMs counted about twice |
 | Power, workload | none stated | 122.6 mW, SRAMs counted about twice | 125.4 mW, SRAMs counted about twice |
-| Cells | about 50,000 | 58,146 synthesized at RTL freeze, 74,736 placed | the same |
+| Cells | about 50,000 | 58,146 synthesized at RTL freeze, 72,703 placed | the same |
 | Die area | frozen at 71,995 um2 | 71,994.6 um2, 397.98 x 180.90 um | the same |
 | Hit throughput | 1.0 lookup a cycle | 1.000 | 1.000 |
 | Mixed throughput (one update in four lookups) | at least 0.8 | 0.800 | 0.800 |
 | Hit latency | at most 6 cycles | 5 cycles, bench assertion | 5 cycles |
-| Outline | 2.2:1, 52% at the start | 52.0% at the start, 54.5% routed | the same |
+| Outline | 2.2:1, 52% at the start | 52.0% at the start, 54.3% routed | the same |
 | Scan | 15 chains on clk and 1 on pclk | 16 chains flushed by the shift simulation | 16 chains flushed |
-| Register skew at SS | at most 80 ps, the `clock-tree` check's limit | 82.6 ps, missed | 82.6 ps, missed |
+| Register skew at SS | at most 80 ps, the `clock-tree` check's limit | 34.8 ps | 34.8 ps |
 | DRC, LVS, routing | no marker beyond a stock block's | no marker; LVS and routing pass | the same |
 | Coverage | 90% of lines and branches | 99.8% and 98.3% | 99.8% and 98.3% |
 | Mutants caught | 85% of all, 70% of control | 90.0% and 90.0% | 90.0% and 90.0% |
@@ -154,30 +163,34 @@ parasitics and repairs only failing endpoints and nets, by sizing, flavor
 swaps, buffers and local moves, with the other cells locked. Its netlist is
 proved equal to the frozen one, and checks/eco_frozen.py holds the changed
 instances to 3% (fill, decaps and taps left out) and the macros and supply
-wiring to the frozen ones. On the database of release 1.2, round E01 found
-17 failing setup endpoints at 1.000 ns (-24.75 ps in the flow's own
-timing) and resized 30 cells, and the sign-off command's `frozen` check
-passed on it (run record S12).
+wiring to the frozen ones. On the database of release 1.3, round E01 finds
+no failing endpoint at 1.000 ns (setup +59.0 ps and hold +12.1 ps in the
+flow's own timing) and changes nothing. The sign-off command's `frozen`
+check refuses a start that equals the final layout, so it cannot judge
+this round; the own `eco-frozen` and `eco-equivalence` checks stand in
+(see Open items). On release 1.2's database the same round resized 30
+cells (run record S12).
 
 ## Open items
 
-Release 1.2 is not signed off. The own `clock-tree` and `eco-clock-tree`
-checks find a register skew of 82.6 ps against their limit of 80 ps at SS
-on the tree that both revisions share, and the fault `sram_tap_at_root`,
-which that check judges, is left unjudged in the `tagcache` run. All
-three stand in signoff/pending with their figures. Nothing else is
-pending. The sign-off limit of 100,000 cells is a ceiling at twice the
-planned size, and checks/spec_figures.py holds the specification's
-75,000.
+Level `tagcache_1g` is not signed off. The sign-off command's `frozen`
+check stops on "frozen.start is the final layout itself", because round
+E01 changes nothing on release 1.3's database. The item stands in
+signoff/pending with a reason that starts with 'tool:'; the own
+`eco-frozen` check (0 instances changed) and `eco-equivalence` check
+stand in for it. Nothing else is pending. The sign-off limit of 100,000
+cells is a ceiling at twice the planned size, and checks/spec_figures.py
+holds the specification's 75,000.
 
-The deck marks 49,482 shapes in 13 rules that stock blocks break too. They
-lie on the V4 cuts of the grid's stacks, the cuts of the stacks from M5
-to M8, the router's V5 cuts and pads, and inside the kit's cells, which a
-stock grid and stock cells carry as well (run records P02 and P04, on
-release 1.1's layout; S12's markers were not sorted by shape). The
+The deck marks 48,732 shapes in 13 rules that stock blocks break too, in
+the 152 of 760 windows that it samples. They lie on the V4 cuts of the
+grid's stacks, the cuts of the stacks from M5 to M8, the router's V5 cuts
+and pads, and inside the kit's cells, which a stock grid and stock cells
+carry as well (run records P02 and P04, on release 1.1's layout; the
+markers of S12 and S14 were not sorted by shape). The
 timing model's setup arc from `rst_n` to `pclk` reads 67 ps optimistic and
 is left out of the `view-timing` verdict, since the block's own run holds
 that crossing (Tag Cache Integration Notes, section 10.2). Five mutants
 survive, each with the reason given in run record S07 (S07's survivor 108
-is S12's 107). runs/runs.rst lists
+is S14's 107). runs/runs.rst lists
 every run.
