@@ -122,8 +122,8 @@ checks on 11 cores and, beside them, the flow from synthesis through
 placement, the equivalence check of the placed netlist against the RTL, the
 early sign-off of the placed DEF at 960 MHz and at 1.0 GHz, and the
 floorplan and scan check. It ends on a pass and fail count. Through the
-CI entry point, with an empty home folder, on a clean clone of 331a3ff
-(release 1.2) it passed all six steps in 13.2 minutes.
+CI entry point, with an empty home folder, on a clean clone of 31062e2
+(release 1.3) it passed all six steps in 12.8 minutes.
 
 | Target | Result |
 |---|---|
