@@ -59,6 +59,7 @@ P06    p06_sram_tap_load.rst           sign-off    +108.8     n/a        +10.9  
 S13    s14_signoff.rst                 sign-off    +108.8     0          +10.9     0         0      38,080
 S14    s14_signoff.rst                 sign-off    +108.8     0          +10.9     0         0      38,080
 S14E   s14_signoff.rst                 sign-off    +67.2      0          +10.9     0         0      38,080
+S14R   s14_signoff.rst                 release     +108.8     0          +10.9     0         0      38,080
 =====  ==============================  ==========  =========  =========  ========  ========  =====  ==========
 
 Hold under ideal clocks is not repaired before the clock tree and is given
@@ -81,4 +82,5 @@ from the clock tree stage with the SRAM taps priced by the delay they add
 to the tree, and runs the clock-tree check and the ``slack`` check alone.
 S13 is a whole run of that change, stopped in its 1.0 GHz level after its
 ``tagcache`` level failed on a stale pending row, and S14 the whole run
-of release 1.3, with S14E its 1.0 GHz revision.
+of release 1.3, with S14E its 1.0 GHz revision and S14R the release run
+of ``tagcache`` on its build.

@@ -158,7 +158,20 @@ rules, in the 152 of 760 windows that the deck samples, and are not
 judged; they were not sorted by rule and shape in this run. The mutant
 survivors are 4, 7, 11, 95 and 107, as in S12.
 
-7. Not Done
+7. Release Run S14R
+===================
+
+S14R is ``signoff run signoff/tagcache.toml --release -j 8`` on S14's
+build, after S14, with runs/signoff.csv as S14 wrote it. It took 66
+minutes:
+
+::
+
+   PASS  faults       15 of 15 items passed, 689 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tagcache: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+8. Not Done
 ===========
 
 - No release run (``--release``) of ``tagcache_1g`` was made. Under the

@@ -20,7 +20,7 @@ listed in the following table.
 | 1.0 | 2038afd | S09 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
 | 1.1 | 1767366 | S11 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, release run `SIGNOFF FAIL` on it |
 | 1.2 | 331a3ff | S12 | not signed off: `SIGNOFF FAIL` on one fault that the failing own `clock-tree` check leaves unjudged, no release run | not signed off: `SIGNOFF PASS`, own `eco-clock-tree` check failing, no release run |
-| 1.3 | 31062e2 | S14 | signed off: `SIGNOFF PASS`, no release run | not signed off: `SIGNOFF OPEN` on `frozen` alone, no release run |
+| 1.3 | 31062e2 | S14 | signed off: `SIGNOFF PASS`, release run `SIGNOFF PASS` | not signed off: `SIGNOFF OPEN` on `frozen` alone, no release run |
 
 ## Release 1.3
 
@@ -57,7 +57,8 @@ start that equals the final layout (see Open items). All 15 own checks
 passed, the register skew of both revisions among them. The table gives
 the specification's targets against the measured figures, all from S14.
 Run record S14 holds the excerpts and the figures of release 1.2 beside
-them. S13, the same command on commit 2def7d1, failed `tagcache` only on
+them. The release run of `tagcache` on S14's build (`--release`, S14R)
+gave `SIGNOFF PASS` with 30 checks passed, the record check among them. S13, the same command on commit 2def7d1, failed `tagcache` only on
 a pending row that the new layout had made stale, and was stopped in
 `tagcache_1g`.
 
